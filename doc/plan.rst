@@ -1,0 +1,341 @@
+Lherzolite-VPU plan
+===================
+
+The Lherzolite-VPU is the 512-bit vector execution cluster of the inference
+core. It accepts one decoded bundle per cycle from the front end, reads up to
+four vector registers from a banked register file, executes one vector
+operation in four 128-bit lanes or in the permute/reduce unit, writes results
+and load data back, and streams store data to the vector TCM.
+
+It is built in ASAP7 at 900 MHz as three hardened levels. This document is the
+specification. Ports, registers and the outcome of colliding requests are
+given in the interface document (*Lherzolite-VPU interface*).
+
+Levels
+------
+
+======================  ===========================  =====================================================
+Level                   Instances                    Contents
+======================  ===========================  =====================================================
+``vpu_top``             one                          bundle skid buffer, decode, issue checks, write
+                                                     reservation table, load queue, store credits,
+                                                     AXI4-Lite slave and registers, reset stages
+``vpu_lane``            ``u_lane0`` to ``u_lane3``   register file slice (8 SRAMs), operand holds,
+                                                     five-source bypass, ALU, dot-product unit,
+                                                     narrowing, write-back, load buffer, store FIFO,
+                                                     permute port
+``vpu_permute``         ``u_permute``                word crossbar with byte shuffle, add and max
+                                                     reduction trees
+======================  ===========================  =====================================================
+
+Lane ``i`` holds bits ``128i+127`` to ``128i`` of every vector register and of
+both TCM buses. The sizing parameter ``MULTS_PER_LANE`` (8 or 16) sets the INT8
+multipliers of each lane's dot-product unit. It is set in ``rtl/vpu_config.vh``
+and read by the top and the lanes.
+
+Architectural state
+-------------------
+
+There are four threads. Each thread has 64 vector registers of 512 bits
+(``v0`` to ``v63``). A bundle names one thread, and every register it names
+belongs to that thread. Registers are not reset.
+
+A bundle carries one operation (``bnd_op``, with destination ``bnd_vd`` and up
+to three sources ``bnd_vs1`` to ``bnd_vs3``), an optional load (``bnd_ld_en``,
+``bnd_ld_vd``) and an optional store (``bnd_st_en``, ``bnd_st_vs``).
+
+Bundles take effect in the order they are accepted. Within one bundle, every
+read (operation sources and store source) sees the state left by all older
+bundles. The operation result is written to ``vd``, and the load data is then
+written to ``ld_vd``, so when both name one register, the load data is the
+final value. The store sends the value of ``st_vs`` before the bundle's own
+writes.
+
+Load data arrives on ``tcm_ld`` in bundle order: the n-th accepted beat
+belongs to the n-th bundle with ``ld_en`` set. Store beats leave on ``tcm_st``
+in bundle order.
+
+Operations
+----------
+
+``bnd_imm[1:0]`` gives the element width of ALU operations (0: 8 bits,
+1: 16 bits, 2 and 3: 32 bits). ``bnd_imm[6:2]`` is the shift amount, of which
+only the low 3, 4 or 5 bits are used for 8, 16 or 32-bit elements.
+``bnd_imm[7]`` is ignored. Word ``i`` of a register is bits ``32i+31`` to
+``32i``, and byte ``j`` is bits ``8j+7`` to ``8j``.
+
+=======  ==========  ========  =================================================================
+Code     Name        Sources   Result
+=======  ==========  ========  =================================================================
+0x00     NOP         none      nothing is written
+0x01     ADD         vs1 vs2   element sum, wrapping
+0x02     SUB         vs1 vs2   vs1 minus vs2 per element, wrapping
+0x03     MIN         vs1 vs2   signed minimum per element
+0x04     MAX         vs1 vs2   signed maximum per element
+0x05     AND         vs1 vs2   bitwise
+0x06     OR          vs1 vs2   bitwise
+0x07     XOR         vs1 vs2   bitwise
+0x08     SEL         all three bitwise ``(vs1 & vs3) | (vs2 & ~vs3)``
+0x09     SLL         vs1       logical left shift of each element by the immediate
+0x0A     SRL         vs1       logical right shift of each element
+0x0B     SRA         vs1       arithmetic right shift of each element
+0x10     DOT         all three word ``i`` is ``vs3.w[i]`` plus the four signed products
+                               ``vs1.b[4i+k] * vs2.b[4i+k]``, ``k`` = 0 to 3, wrapping at 32 bits
+0x11     NARROW      vs3       see below
+0x18     PERM        vs1 vs2   word ``i`` takes word ``vs2.w[i][3:0]`` of vs1, then byte ``j`` of
+                               the result is byte ``vs2.w[i][5+2j:4+2j]`` of that word
+0x19     REDADD      vs1       every word is the sum of the sixteen words of vs1, wrapping
+0x1A     REDMAX      vs1       every word is the signed maximum of the sixteen words of vs1
+=======  ==========  ========  =================================================================
+
+Every other code is executed as NOP: it reads and writes nothing, but its
+bundle's load and store still take place.
+
+NARROW rounds each 32-bit word of vs3 half up at bit 16 and saturates it to
+16 bits. The sum ``vs3.w + 0x8000`` is formed with 33 bits, shifted right
+arithmetically by 16, and clamped to -32768 to 32767. Lane ``l`` packs its four
+results into bits 63 to 0 of its slice (halfword ``e`` from its word ``e``) and
+writes zeros to bits 127 to 64. So halfwords ``8l`` to ``8l+3`` of the register
+hold results and halfwords ``8l+4`` to ``8l+7`` are zero.
+
+Pipeline
+--------
+
+Cycles count from acceptance (cycle 0, the edge at which ``bnd_valid`` and
+``bnd_ready`` are both high). "Edge n" is the rising edge that ends cycle n.
+
+=====  ==============================================================================
+Cycle  Work
+=====  ==============================================================================
+0      bundle accepted into the skid buffer
+1      issue: decode, pair conflicts, read steps, hazard checks, bypass selects, write
+       reservation; the issue controls are registered at the top's outputs
+2      the controls cross to the partitions and are registered at their inputs
+3      each lane drives its bank read addresses, which the SRAMs latch at edge 3
+4      SRAM data is steered into the operand holds (vs1, vs2, vs3) and the store hold
+5      five-source bypass feeds the ALU or the multipliers; store data is pushed into
+       the lane's store FIFO; permute operands are registered at the lane outputs
+6      ALU result written at edge 6; products summed; permute unit registers operands
+7      accumulate adder (DOT adds vs3, NARROW adds 0x8000 and narrows); permute
+       unit computes and registers its result
+8      MAC result written at edge 8; permute result registered at the lane input
+9      permute result written at edge 9
+=====  ==============================================================================
+
+With 8 multipliers a DOT multiplies in cycles 5 and 6 and is written at edge 9.
+A bundle held in issue for n cycles moves every later cycle by n.
+
+The write offset ``w`` of an operation is the number of cycles from its issue
+cycle to its write edge: 5 for ALU operations, 7 for DOT and NARROW (8 with
+8 multipliers) and 8 for PERM, REDADD and REDMAX. An operation issued in cycle
+``s`` writes at edge ``s+w``. A bundle issued in cycle ``t`` latches its bank
+reads at edge ``t+2``. The register file returns unknown data for a read of an
+address written at the same edge, so a bank read of a register sees a write only
+if ``t+2 > s+w``.
+
+Bypass
+------
+
+Each operand slot (vs1, vs2, vs3) selects one of five sources in cycle 5:
+
+======  ===============================  ===================================
+Select  Source                           Serves a producer issued ``d``
+                                         cycles before the consumer
+======  ===============================  ===================================
+0       operand hold (register file)     any write done before the read
+1       ALU result, age 1                ALU, ``d`` = 1
+2       ALU result, age 2                ALU, ``d`` = 2
+3       ALU result, age 3                ALU, ``d`` = 3
+4       MAC result register              DOT or NARROW, ``d = w - 4``
+                                         (3, or 4 with 8 multipliers)
+======  ===============================  ===================================
+
+A slot that takes a bypass source does not read its bank. Permute results,
+load data and store sources are never bypassed. So a DOT that reads an
+accumulator written by a DOT 1, 2, 4 or 5 bundles earlier is held (with 16
+multipliers), and a register-blocked kernel keeps at least two accumulators
+per thread.
+
+Register file
+-------------
+
+Each lane holds a 128-bit slice of 256 registers in four banks. Register ``n``
+of thread ``t`` sits in bank ``n mod 4`` at address ``{t, n[5:2]}``. A bank is
+two ``fakeregfile_64x64`` SRAMs (bits 63 to 0 and 127 to 64) behind the wrapper
+``rf_sram``, with the write mask tied to all ones. Each bank gives one read and
+one write per cycle.
+
+Issue rules
+-----------
+
+The issue stage holds the oldest accepted bundle. The reads of a bundle are
+its operation's sources (see the operations table) and its store source.
+Each read is a slot: 0 is vs1, 1 is vs2, 2 is vs3 and 3 is the store source.
+
+Read steps
+~~~~~~~~~~
+
+One conflict net is formed for each pair of active slots (six nets) by the
+module ``vpu_pair_conflict``. In A0 a pair conflicts when both slots are
+active and name the same bank. The read scheduler gives slot 0 step 0, and
+each later slot the lowest step that no earlier slot in conflict with it holds.
+The bundle takes as many read cycles as its highest step plus one. In each read
+cycle the top sends the read enables of the slots with that step. Only the last
+read cycle carries the operation, the load and the store, and it is the
+bundle's issue cycle. The holds of slots read earlier keep their data.
+
+Hold conditions
+~~~~~~~~~~~~~~~
+
+In its first read cycle a bundle is held while any of these is true:
+
+1. Read after write. For each active slot, take the youngest in-flight
+   operation that writes the slot's register. The slot needs no bypass if that
+   write is done before the read (``d >= w - 1``). Otherwise, for a bundle with
+   one read cycle and an operand slot, it takes the bypass source of the table
+   above if one matches. Any other case holds the bundle: a store slot, a
+   bundle with several read cycles, a DOT or NARROW at another distance, or any
+   permute result. A load waiting in the load queue to write the slot's
+   register also holds the bundle.
+2. Write after write. An in-flight operation to the same destination would
+   write at or after the new write (``w_old - d >= w_new``), or a load waiting
+   in the load queue names the destination.
+
+In its last read cycle (the only one, if there is one), a bundle is held while
+any of these is true:
+
+3. Write port. The reservation table already holds the destination bank at
+   offset ``w``. The table holds a bit for each bank and each of the next 9
+   write edges. Issue sets the bit and the table shifts every cycle.
+4. Load priority. The oldest load has waited 4 cycles or more with its data
+   present, and the operation writes that load's bank.
+5. Resources. With 8 multipliers, a DOT or NARROW was issued in the previous
+   cycle (the multipliers are in their second pass). The load queue holds 16
+   loads and the bundle has a load. The store credits are used up (8 stores
+   issued whose beats have not left) and the bundle has a store.
+
+A held cycle counts in one counter: HAZARD_STALLS for conditions 1 and 2,
+WRITE_STALLS for 3 and 4, none for 5. Each read cycle before the last counts
+in BANK_STALLS.
+
+Loads
+~~~~~
+
+Issue puts each load in the load queue (16 entries, in bundle order) in its
+issue cycle. The top raises ``tcm_ld_ready`` only while a queued load has no
+data yet and its count of the lanes' load buffers (beats accepted minus loads
+written) is below 4. Each lane registers its 128-bit slice of the beat and
+pushes it into its load buffer (4 entries) one edge later.
+
+The oldest load with data is written when its bank is free at the edge two
+cycles ahead and no in-flight operation writes its register at or after that
+edge. The top decides in cycle ``c``, the lane registers the command at edge
+``c+1`` and writes the bank at edge ``c+2`` from its buffer head. The load stays
+in the queue (and holds readers and writers of its register) until the end of
+cycle ``c``. After 4 cycles of waiting with data present, condition 4 holds
+new bundles whose operation writes that bank, so a slot frees within 9 cycles.
+
+Stores
+~~~~~~
+
+The top counts store credits at issue (stores issued minus beats sent, at
+most 8). A store is read with the operands, pushed into each lane's FIFO at
+edge 4 after its issue cycle, and sent from the FIFO heads, so all four slices
+of one store leave in one beat. The top keeps a copy of the FIFO depth from
+which ``tcm_st_valid`` is registered. ``tcm_st_ready`` goes unregistered into
+each lane's FIFO pop, so a head advances at every beat.
+
+Resets
+------
+
+``rst_n`` and ``aresetn`` are active low and sampled at the rising edge of
+their own clock. Edge R is the first edge that samples ``rst_n`` low.
+
+* At edge R the skid buffer is cleared, and ``bnd_ready``, ``tcm_ld_ready`` and
+  ``tcm_st_valid`` are 0 from the cycle after it. A handshake at edge R is
+  discarded.
+* The top registers ``rst_n`` at edge R and resets its own ``clk`` logic at
+  edge R+1. The partitions register that stage and reset at edge R+2. All
+  in-flight work of the ``clk`` domain is dropped, including the load buffers
+  and store FIFOs. The register file keeps its contents.
+* Edge E is the first edge that samples ``rst_n`` high again. The readies can
+  rise from the cycle after edge E+2, when every partition has released.
+* From the cycle after edge R until the cycle after edge E+2, an AXI4-Lite
+  access to STATUS or a counter completes with SLVERR and no effect.
+
+While ``aresetn`` is sampled low, ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` are 0 from the cycle after that ``aclk`` edge, pending
+responses are dropped and CTRL and SCRATCH return to 0. The ``clk`` domain keeps
+running.
+
+Clocks
+------
+
+``clk`` runs at 1.111 ns. ``aclk`` is ``clk`` divided by two in the core's
+clock divider, so every rising edge of ``aclk`` coincides with a rising edge of
+``clk``. Paths between them are timed as synchronous paths and need no
+synchronizer. In scan shift (mode ``shift``), ``scan_en`` is 1 and both clocks
+run at 10 ns.
+
+``clk`` enters the top on its north edge and its tree feeds the partitions'
+clock pins (north edge, centre) and the top's own registers. The top's
+registers are balanced to the partitions' internal insertion delay. The
+``aclk`` tree reaches only the AXI4-Lite slave and is balanced to ``clk`` at
+the crossing registers. SRAM clock pins hang on the register tree. Clock gates
+are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with ``scan_en``
+on the test enable.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers.
+
+==============================================  ==============  =========
+Ports                                           Delay           Clock
+==============================================  ==============  =========
+``bnd_*`` inputs                                500 ps          ``clk``
+``bnd_ready``, ``tcm_ld_ready``, ``tcm_st_ready``  555 ps       ``clk``
+``tcm_ld_*``, ``tcm_st_*`` data and valid       445 ps          ``clk``
+``s_axil_*``                                    1,000 ps        ``aclk``
+resets, scan, other                             half the period own clock
+every port in ``shift``                         5,000 ps        10 ns
+==============================================  ==============  =========
+
+Minimum delays are 0. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs
+carry 10 fF.
+
+Scan and test
+-------------
+
+Scan is full, with chains of at most 600 flops, each in one clock domain and
+one level. Each level declares its scan ports in RTL (``scan_en``,
+``scan_in``, ``scan_out``), with the outputs tied low until the chains are
+stitched. The top joins partition chains to its own scan ports.
+
+=============  ======  ==========================================
+Level          Chains  Ports
+=============  ======  ==========================================
+``vpu_lane``   8       ``scan_in[7:0]``, ``scan_out[7:0]``
+``vpu_permute`` 3      ``scan_in[2:0]``, ``scan_out[2:0]``
+``vpu_top``    38      3 of its own (2 ``clk``, 1 ``aclk``), then
+                       lanes 0 to 3 and the permute unit
+=============  ======  ==========================================
+
+Targets
+-------
+
+============================  ===========================================
+Target                        Value
+============================  ===========================================
+clock                         900 MHz at SS, 0.63 V, 100 C
+uncertainty                   setup 33 ps, hold 8 ps; derates 5%
+utilization                   lanes 48%, permute/reduce 50%
+channels between partitions   at most 12 um
+aspect                        top about 2:1, lanes portrait 1:1.3
+routing                       partitions to M6, top to M7, M8 and M9 power
+SLVT                          at most 28% of cells at every level
+static IR drop                3% per rail: 1.0% in each partition, 2.0% in
+                              the top, 1.5 mW per SRAM
+scan chains                   at most 600 flops
+spares                        3% of cell area, groups at most 15 um apart
+============================  ===========================================
