@@ -70,7 +70,7 @@ Bundle handshake
 ~~~~~~~~~~~~~~~~
 
 A bundle is accepted at an edge where ``bnd_valid`` and ``bnd_ready`` are both
-1. ``bnd_ready`` is a register. It falls when the skid buffer (two entries
+1. ``bnd_ready`` is a register. It falls when the skid buffer (one entry
 beside the issue stage) fills, or while CTRL.HOLD is 1, and it is 0 during
 reset (plan, section Resets). ``bnd_valid`` may rise and fall freely, and the
 other ``bnd_`` inputs are read only at an accepting edge.
@@ -130,7 +130,8 @@ Bits that the table does not name read 0. CTRL and SCRATCH reset to 0 with
 count in the ``clk`` domain and wrap.
 
 IDLE is 1 when the skid buffer and the issue stage are empty, no operation is
-in flight, the load queue is empty and the store FIFOs are empty.
+in flight, the load queue is empty, no load write is pending and every issued
+store has left on ``tcm_st``.
 
 STATUS and the counters belong to the ``clk`` domain. From the cycle after the
 edge that samples ``rst_n`` low until the readies may rise again, an access to
@@ -243,8 +244,8 @@ register at one edge                         both act at the same ``aclk`` edge,
 CTRL.CLEAR and a counted event at one edge   The counter is cleared; the event is lost.
 A handshake at an edge that samples          The handshake is discarded: the bundle or beat
 ``rst_n`` low                                has no effect.
-``rst_n`` low in mid-traffic                 All in-flight ``clk`` work is dropped; register
-                                             contents written before the reset stay.
+``rst_n`` low in mid-traffic                 All in-flight ``clk`` work is dropped. A register
+                                             with a write in flight is undefined afterwards.
 ``aresetn`` low in mid-traffic               The AXI4-Lite transfer in progress is dropped;
                                              the ``clk`` domain keeps running.
 An AXI4-Lite access to a ``clk``-domain      SLVERR with no effect, read data 0.

@@ -205,8 +205,10 @@ In its last read cycle (the only one, if there is one), a bundle is held while
 any of these is true:
 
 3. Write port. The reservation table already holds the destination bank at
-   offset ``w``. The table holds a bit for each bank and each of the next 9
-   write edges. Issue sets the bit and the table shifts every cycle.
+   the edge ``w`` cycles ahead. The table holds a bit for each bank and each of
+   the next 8 write edges. Issue sets the bit of its operation and the table
+   shifts every cycle. An operation with ``w`` = 8 finds its edge free, since no
+   earlier operation can reach it.
 4. Load priority. The oldest load has waited 4 cycles or more with its data
    present, and the operation writes that load's bank.
 5. Resources. With 8 multipliers, a DOT or NARROW was issued in the previous
@@ -215,8 +217,12 @@ any of these is true:
    issued whose beats have not left) and the bundle has a store.
 
 A held cycle counts in one counter: HAZARD_STALLS for conditions 1 and 2,
-WRITE_STALLS for 3 and 4, none for 5. Each read cycle before the last counts
-in BANK_STALLS.
+else WRITE_STALLS for 3 and 4, else none for 5. Each read cycle before the
+last counts in BANK_STALLS. Hazards are checked only in the first read cycle,
+because no other bundle issues while one is in its read cycles, so an older
+write can only finish earlier. A bundle with several read cycles takes no
+bypass source at all, so its first read cycle waits until every register it
+reads can be read from the banks.
 
 Loads
 ~~~~~
@@ -256,8 +262,10 @@ their own clock. Edge R is the first edge that samples ``rst_n`` low.
   discarded.
 * The top registers ``rst_n`` at edge R and resets its own ``clk`` logic at
   edge R+1. The partitions register that stage and reset at edge R+2. All
-  in-flight work of the ``clk`` domain is dropped, including the load buffers
-  and store FIFOs. The register file keeps its contents.
+  in-flight work of the ``clk`` domain is dropped, including the load queue,
+  the load buffers and the store FIFOs. The register file is not reset. A
+  register whose operation or load was in flight at edge R holds an undefined
+  value afterwards, and every other register keeps its contents.
 * Edge E is the first edge that samples ``rst_n`` high again. The readies can
   rise from the cycle after edge E+2, when every partition has released.
 * From the cycle after edge R until the cycle after edge E+2, an AXI4-Lite

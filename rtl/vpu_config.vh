@@ -4,6 +4,6 @@
 localparam MULTS_PER_LANE = 16;
 
 // write offsets from the issue cycle to the write edge
-localparam WOFF_ALU = 5;
-localparam WOFF_MAC = (MULTS_PER_LANE == 16) ? 7 : 8;
-localparam WOFF_PERM = 8;
+localparam [3:0] WOFF_ALU = 4'd5;
+localparam [3:0] WOFF_MAC = (MULTS_PER_LANE == 16) ? 4'd7 : 4'd8;
+localparam [3:0] WOFF_PERM = 4'd8;
