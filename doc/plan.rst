@@ -312,6 +312,38 @@ every port in ``shift``                         5,000 ps        10 ns
 Minimum delays are 0. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs
 carry 10 fF.
 
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+A path between two partitions runs from a register in one, through its output
+pin, the top's wires and repeaters, and the other's input pin, to a register.
+Each partition gets 35% of the period (389 ps) for its side of a registered
+port, so every registered partition port is constrained with 722 ps (65%) of
+outside delay. That leaves the top 1,111 - 33 - 2 x 389 = 300 ps for the wire
+between them, enough for about 400 um of repeated M5 and M6 routing, while the
+longest partition-to-partition run (lane 0 to the permute unit's north edge) is
+about 250 um.
+
+Ports that meet a top-level pin take the top's budget plus 100 ps for the
+wire from the pin, or 200 ps where one centre pin feeds all four lanes.
+
+==============================  =====  ==============  ====================
+Lane port                       Dir    Outside delay   Inside the lane
+==============================  =====  ==============  ====================
+issue controls, ``ldw_*``,       in    722 ps          389 ps
+``rst_n``, ``tcm_ld_ready``
+``perm_res``                     in    722 ps          389 ps
+``perm_vs1``, ``perm_vs2``       out   722 ps          389 ps
+``tcm_ld_data``                  in    545 ps          533 ps
+``tcm_ld_valid``                 in    645 ps          433 ps
+``tcm_st_data``                  out   545 ps          533 ps
+``tcm_st_ready``                 in    755 ps          323 ps, to the FIFO pop
+==============================  =====  ==============  ====================
+
+Every port of the permute unit is registered and gets 722 ps. Setup
+uncertainty (33 ps) is taken from the inside share. In ``shift`` every
+partition port gets half of the 10 ns period.
+
 Scan and test
 -------------
 

@@ -1,5 +1,6 @@
 // Read pair conflicts
 
+(* keep_hierarchy *)
 module vpu_pair_conflict (
     input  wire [3:0]  active,
     input  wire [23:0] regs,

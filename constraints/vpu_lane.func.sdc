@@ -1,0 +1,63 @@
+# Lherzolite-VPU lane, functional mode
+
+# Clock
+set clk_period 1111
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Register file SRAMs
+# The SRAM has only a typical view, so its arcs take 10% of derate in place
+# of a slow and a fast corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Mean clock arrival
+source /opt/signoff/sdc.tcl
+set clk_mean [at_mean_arrival clk]
+
+# Reset and issue controls
+set issue_inputs [get_ports {rst_n iss_* ldw_*}]
+set_input_delay {*}$clk_mean -max 722 $issue_inputs
+set_input_delay {*}$clk_mean -min 0 $issue_inputs
+
+# TCM load slice
+set_input_delay {*}$clk_mean -max 645 [get_ports tcm_ld_valid]
+set_input_delay {*}$clk_mean -min 0 [get_ports tcm_ld_valid]
+set_input_delay {*}$clk_mean -max 722 [get_ports tcm_ld_ready]
+set_input_delay {*}$clk_mean -min 0 [get_ports tcm_ld_ready]
+set_input_delay {*}$clk_mean -max 545 [get_ports tcm_ld_data]
+set_input_delay {*}$clk_mean -min 0 [get_ports tcm_ld_data]
+
+# TCM store slice
+# tcm_st_ready goes unregistered into the store FIFO pop, so the pop path
+# has only the 356 ps left of the cycle inside the lane.
+set_input_delay {*}$clk_mean -max 755 [get_ports tcm_st_ready]
+set_input_delay {*}$clk_mean -min 0 [get_ports tcm_st_ready]
+set_output_delay {*}$clk_mean -max 545 [get_ports tcm_st_data]
+set_output_delay {*}$clk_mean -min 0 [get_ports tcm_st_data]
+
+# Permute port
+set_output_delay {*}$clk_mean -max 722 [get_ports {perm_vs1 perm_vs2}]
+set_output_delay {*}$clk_mean -min 0 [get_ports {perm_vs1 perm_vs2}]
+set_input_delay {*}$clk_mean -max 722 [get_ports perm_res]
+set_input_delay {*}$clk_mean -min 0 [get_ports perm_res]
+
+# Scan
+set clk_half [expr {$clk_period / 2.0}]
+set_input_delay {*}$clk_mean -max $clk_half [get_ports scan_en]
+set_input_delay {*}$clk_mean -min 0 [get_ports scan_en]
+set_input_delay {*}$clk_mean -max 722 [get_ports scan_in]
+set_input_delay {*}$clk_mean -min 0 [get_ports scan_in]
+set_output_delay {*}$clk_mean -max 722 [get_ports scan_out]
+set_output_delay {*}$clk_mean -min 0 [get_ports scan_out]

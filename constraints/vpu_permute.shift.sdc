@@ -1,0 +1,33 @@
+# Lherzolite-VPU permute unit, scan shift mode
+
+# Clock
+set clk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan enable
+# Hold scan_en at 1 for the whole mode, so that every flop takes its scan
+# input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Mean clock arrival
+source /opt/signoff/sdc.tcl
+set clk_mean [at_mean_arrival clk]
+
+# Every port
+set half [expr {$clk_period / 2.0}]
+set_input_delay {*}$clk_mean -max $half [all_inputs -no_clocks]
+set_input_delay {*}$clk_mean -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$clk_mean -max $half [all_outputs]
+set_output_delay {*}$clk_mean -min 0 [all_outputs]

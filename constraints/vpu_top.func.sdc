@@ -1,0 +1,63 @@
+# Lherzolite-VPU top, functional mode
+
+# Clocks
+# aclk is clk divided by two in the core's clock divider, with rising edges
+# aligned, so both start at 0 and paths between them are timed as synchronous.
+set clk_period 1111
+set aclk_period 2222
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name aclk -period $aclk_period [get_ports aclk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Mean clock arrivals
+source /opt/signoff/sdc.tcl
+set clk_mean [at_mean_arrival clk]
+set aclk_mean [at_mean_arrival aclk]
+
+# clk: bundle from the front end
+set bundle_inputs [get_ports -filter "direction == input" bnd_*]
+set_input_delay {*}$clk_mean -max 500 $bundle_inputs
+set_input_delay {*}$clk_mean -min 0 $bundle_inputs
+
+# clk: handshake readies
+set_output_delay {*}$clk_mean -max 555 [get_ports {bnd_ready tcm_ld_ready}]
+set_output_delay {*}$clk_mean -min 0 [get_ports {bnd_ready tcm_ld_ready}]
+set_input_delay {*}$clk_mean -max 555 [get_ports tcm_st_ready]
+set_input_delay {*}$clk_mean -min 0 [get_ports tcm_st_ready]
+
+# clk: TCM load and store beats
+set_input_delay {*}$clk_mean -max 445 [get_ports {tcm_ld_valid tcm_ld_data}]
+set_input_delay {*}$clk_mean -min 0 [get_ports {tcm_ld_valid tcm_ld_data}]
+set_output_delay {*}$clk_mean -max 445 [get_ports {tcm_st_valid tcm_st_data}]
+set_output_delay {*}$clk_mean -min 0 [get_ports {tcm_st_valid tcm_st_data}]
+
+# clk: reset and scan
+set clk_half [expr {$clk_period / 2.0}]
+set_input_delay {*}$clk_mean -max $clk_half [get_ports {rst_n scan_en scan_in}]
+set_input_delay {*}$clk_mean -min 0 [get_ports {rst_n scan_en scan_in}]
+set_output_delay {*}$clk_mean -max $clk_half [get_ports scan_out]
+set_output_delay {*}$clk_mean -min 0 [get_ports scan_out]
+
+# aclk: AXI4-Lite slave
+set axi_inputs [get_ports -filter "direction == input" s_axil_*]
+set axi_outputs [get_ports -filter "direction == output" s_axil_*]
+set_input_delay {*}$aclk_mean -max 1000 $axi_inputs
+set_input_delay {*}$aclk_mean -min 0 $axi_inputs
+set_output_delay {*}$aclk_mean -max 1000 $axi_outputs
+set_output_delay {*}$aclk_mean -min 0 $axi_outputs
+
+# aclk: reset
+set aclk_half [expr {$aclk_period / 2.0}]
+set_input_delay {*}$aclk_mean -max $aclk_half [get_ports aresetn]
+set_input_delay {*}$aclk_mean -min 0 [get_ports aresetn]

@@ -1,0 +1,45 @@
+# Lherzolite-VPU top, scan shift mode
+
+# Clocks
+set clk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name aclk -period $clk_period [get_ports aclk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan enable
+# Hold scan_en at 1 for the whole mode, so that every flop takes its scan
+# input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Mean clock arrivals
+source /opt/signoff/sdc.tcl
+set clk_mean [at_mean_arrival clk]
+set aclk_mean [at_mean_arrival aclk]
+set half [expr {$clk_period / 2.0}]
+
+# clk: bundle, TCM beats, reset and scan
+set clk_inputs [get_ports -filter "direction == input" {bnd_* tcm_* rst_n scan_*}]
+set clk_outputs [get_ports -filter "direction == output" {bnd_* tcm_* scan_*}]
+set_input_delay {*}$clk_mean -max $half $clk_inputs
+set_input_delay {*}$clk_mean -min 0 $clk_inputs
+set_output_delay {*}$clk_mean -max $half $clk_outputs
+set_output_delay {*}$clk_mean -min 0 $clk_outputs
+
+# aclk: AXI4-Lite slave and its reset
+set aclk_inputs [get_ports -filter "direction == input" {s_axil_* aresetn}]
+set aclk_outputs [get_ports -filter "direction == output" s_axil_*]
+set_input_delay {*}$aclk_mean -max $half $aclk_inputs
+set_input_delay {*}$aclk_mean -min 0 $aclk_inputs
+set_output_delay {*}$aclk_mean -max $half $aclk_outputs
+set_output_delay {*}$aclk_mean -min 0 $aclk_outputs

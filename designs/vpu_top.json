@@ -1,0 +1,104 @@
+{
+  "top": "vpu_top",
+  "files": [
+    "rtl/vpu_top.v",
+    "rtl/vpu_axil.v",
+    "rtl/vpu_counters.v",
+    "rtl/vpu_issue.v",
+    "rtl/vpu_load_queue.v",
+    "rtl/vpu_pair_conflict.v",
+    "rtl/vpu_read_sched.v",
+    "rtl/vpu_reset.v",
+    "rtl/vpu_skid.v",
+    "rtl/vpu_store_ctrl.v",
+    "rtl/vpu_lane.v",
+    "rtl/lane_alu.v",
+    "rtl/lane_bypass.v",
+    "rtl/lane_control.v",
+    "rtl/lane_dot.v",
+    "rtl/lane_load_buffer.v",
+    "rtl/lane_narrow.v",
+    "rtl/lane_permute_port.v",
+    "rtl/lane_regfile.v",
+    "rtl/lane_round.v",
+    "rtl/lane_store_fifo.v",
+    "rtl/rf_sram.v",
+    "rtl/vpu_permute.v",
+    "rtl/permute_add_tree.v",
+    "rtl/permute_compressor.v",
+    "rtl/permute_crossbar.v",
+    "rtl/permute_max_tree.v",
+    "rtl/clock_gate.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "vpu_tb",
+    "files": [
+      "tb/vpu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=bank",
+      "+test=hazard",
+      "+test=alu",
+      "+test=mac",
+      "+test=permute",
+      "+test=loadstore",
+      "+test=axil",
+      "+test=reset_clk",
+      "+test=reset_aclk",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/vpu_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "vpu_lane",
+    "vpu_permute"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/vpu_top/config.mk",
+    "sdc": [
+      "constraints/vpu_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,135 @@
+Lherzolite-VPU design review
+============================
+
+The plan was reviewed before design work, against the requirements alone, by
+working concrete cases through it. Each finding below gives the failing case,
+its severity, the fix in the specification (or the reason for none) and the
+test or run that covers it. Bench runs are named by their plusargs
+(``+test=NAME``) and belong to the top-level testbench. Flow runs are recorded
+under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - With ``tcm_st_ready`` low, stores issued in consecutive cycles pass a
+       "FIFO full" check made at issue, because a store reaches the lane FIFO
+       four cycles later, and overflow it. A load buffer whose space is read
+       from the lanes fails the same way.
+     - The top counts store credits at issue (stores issued minus beats sent)
+       and load-buffer entries (beats accepted minus loads written). The store
+       FIFOs hold 8 entries, which covers the credit loop at one store per
+       cycle.
+     - ``+test=loadstore`` (handshakes held off and released under a load and
+       a store in every bundle, every beat and register checked)
+   * - R2
+     - serious
+     - A lane that learns of a store handshake one cycle late drives the beat
+       just taken again, so the TCM takes it twice or stores run at half rate.
+     - ``tcm_st_ready`` goes unregistered into each lane's FIFO pop, the one
+       exception to registered partition ports, with an input budget of 755 ps
+       at the lane.
+     - ``+test=loadstore`` (one store per cycle with ``tcm_st_ready``
+       toggling); the lane's placed timing of the pop path
+   * - R3
+     - serious
+     - ``add v4 = v1 + v2`` with a load of v4 in the same bundle: if the TCM
+       answers at once, the load lands before the add's write and v4 ends as
+       the sum. Write after write at issue cannot see it, because the load's
+       slot is chosen when its data arrives.
+     - A load is written only after every older write to its register, its
+       own bundle's operation included, and after its bundle's reads. When one
+       bundle's operation and load name one register, the load is the final
+       value.
+     - ``+test=loadstore`` (ALU, MAC and permute destinations equal to the
+       load destination, same and earlier bundles, TCM answering at once and
+       late); ``+test=random``
+   * - R4
+     - serious
+     - ``bnd_ready`` from a register leaves no path from ``rst_n``, so a
+       bundle is handshaken at the edge that resets the skid buffer and is
+       lost, and reset stages stretch this over several cycles.
+     - Resets are specified in sampled terms: a handshake at the edge that
+       samples ``rst_n`` low is discarded, the partitions reset two edges later,
+       and the readies rise only after every partition has released.
+     - ``+test=reset_clk``, ``+test=reset_aclk`` (mid-traffic, valid high at
+       the reset edge, an access in the first cycle after each reset)
+   * - R5
+     - serious
+     - Half-to-even rounding in B0 needs the accumulator's bits 14 to 0 where
+       narrowing rounds. If A0 does not read them there, synthesis removes
+       them and B0 cannot rebuild them from 30 spare gates.
+     - NARROW takes its accumulator through the vs3 slot and rounds in the
+       shared accumulate adder, so the bits are live. The rounding decision is
+       the kept module ``lane_round``, whose inputs include those bits.
+     - ``+test=mac`` (exact halves of both parities, saturation); the netlist
+       check ``scripts/check_round_nets.tcl`` on the lane's synthesized netlist
+   * - R6
+     - serious
+     - B0 makes conflict patterns that A0 never shows (vs1 and vs2 both v4, vs3
+       v8: pair 1-2 clear, 1-3 and 2-3 set). A scheduler right for every A0
+       pattern can give slot 3 a second read step but only one extra cycle.
+     - The six pair nets come from the kept module ``vpu_pair_conflict``. The
+       scheduler gives each slot a step and takes the highest step plus one
+       read cycles, for every combination of the nets.
+     - ``tests/read_sched`` (all 1,024 net and slot patterns, and a
+       deliberately wrong scheduler that it must reject)
+   * - R7
+     - serious
+     - Four threads in round robin, each reusing one accumulator, make every
+       DOT depend on the one four bundles earlier, which no bypass source
+       serves, so four DOTs take six cycles.
+     - No hardware change: the bypass has five sources. The reuse rule is
+       specified (a DOT reading an accumulator written by a DOT 1, 2, 4 or 5
+       bundles earlier is held), and register-blocked kernels keep at least
+       two accumulators per thread.
+     - ``+test=workload`` (figures ``macs_per_cycle`` and
+       ``mac_utilization_pct``); ``+test=hazard`` (held cycles measured against
+       the rule)
+   * - R8
+     - serious
+     - A lane 112 um tall holds exactly a column of four 28 um SRAMs, which is
+       not a whole number of rows and leaves no margin, so the macros cannot be
+       placed legally.
+     - The lane outline follows from the SRAM column and the first synthesis
+       (plan, section Floorplan), and the permute unit matches its height.
+     - First synthesis cell counts against the outline (``runs/``); the
+       floorplan check ``scripts/check_floorplan.tcl``; placement of every
+       level
+   * - R9
+     - serious
+     - Lane 0's permute port must run up a 10 um channel beside lane 1, about
+       480 vertical tracks for at least 384 wires, with two turns.
+     - The port carries only 12 bits of each vs2 word (304 wires), channels are
+       12 um, and lanes 0 and 3 enter the permute unit's north edge.
+     - Top-level global route with no channel overflow (``runs/``)
+   * - R10
+     - minor
+     - At distance 3 a dependent ALU operation takes age 3 from the bypass,
+       yet its bank read falls on the producer's write edge and returns
+       unknown data.
+     - A slot that takes a bypass source does not read its bank.
+     - The project's SRAM model reports a read of an address written at the
+       same edge as an error, in every bench run
+   * - R11
+     - minor
+     - Narrowing moves elements 2 and 3 across bit 64, against the claim that
+       nothing crosses it.
+     - The claim names narrowing and the permute port; the narrowing logic and
+       its spares sit at the lane centre.
+     - Lane placement picture (``runs/``)
+   * - R12
+     - minor
+     - The top's 3% of spares spread thinly over a wide band leaves too few
+       gates near issue for change (a), and far spares cost delay against the
+       80 ps reserve.
+     - The top's own logic is one compact region above the permute unit.
+     - Top placement picture (``runs/``); the spare check comes with the
+       spare cells

@@ -1,0 +1,60 @@
+# Shared flow settings
+
+export PROJECT_HOME := $(abspath $(LEVEL_DIR)/../..)
+FLOW_SCRIPTS := $(PROJECT_HOME)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NICKNAME = $(DESIGN_NAME)
+export VERILOG_INCLUDE_DIRS = $(PROJECT_HOME)/rtl
+
+# Constraints of the functional mode
+SDC_DIR ?= $(PROJECT_HOME)/constraints
+export FLOW_SDC = $(abspath $(SDC_DIR)/$(DESIGN_NAME).func.sdc)
+export SDC_FILE = $(FLOW_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# Synthesis
+# LVT comes first, so flops, ties and clock buffers are LVT.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+
+# Map to LVT and RVT only. ABC sees SLVT at the same area and takes it almost
+# everywhere (57% of the permute unit's cells), so SLVT is left to the repair
+# steps, which take it on failing paths only.
+do-yosys: override DONT_USE_CELLS += *_ASAP7_75t_SL
+
+# Corners for timing and repair
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LEVEL_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LEVEL_FAST_LIBS)
+
+# Floorplan
+# The outline comes from the synthesized area (flow/scripts/outline.tcl).
+-include $(WORK_HOME)/outline.mk
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+export PIN_LAYER_H = M6
+export PIN_LAYER_V = M5
+export IO_PLACER_H = $(PIN_LAYER_H)
+export IO_PLACER_V = $(PIN_LAYER_V)
+
+# Checks run inside the stages
+export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supply.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_setup.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/drop_partial_blockages.tcl
+
+# Layout
+export GDS_ALLOW_EMPTY = fake.*

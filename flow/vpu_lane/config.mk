@@ -1,0 +1,32 @@
+# Lane partition
+
+export DESIGN_NAME = vpu_lane
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(LEVEL_DIR)/../common.mk
+
+export VERILOG_FILES = $(PROJECT_HOME)/rtl/vpu_lane.v \
+                       $(wildcard $(PROJECT_HOME)/rtl/lane_*.v) \
+                       $(PROJECT_HOME)/rtl/rf_sram.v \
+                       $(PROJECT_HOME)/rtl/clock_gate.v
+
+# Register file SRAMs
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+LEVEL_SLOW_LIBS = $(SRAM_LIB)
+LEVEL_FAST_LIBS = $(SRAM_LIB)
+
+# Keep the narrowing round bit for the metal-only change
+export SYNTH_KEEP_MODULES = lane_round
+
+# Outline: 48% utilization of the synthesized cells and SRAMs, portrait at
+# 1:1.3, and at least as tall as the SRAM column (four SRAMs on 104 rows each)
+export OUTLINE_UTILIZATION = 48
+export OUTLINE_ASPECT = 1.3
+export OUTLINE_MIN_HEIGHT = 112.32
+# The margin holds the pins and keeps the core on the site, row and M4 track grids.
+export OUTLINE_MARGIN = 2.16
+
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export MAX_ROUTING_LAYER = M6
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,19 @@
+# Permute and reduce partition
+
+export DESIGN_NAME = vpu_permute
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(LEVEL_DIR)/../common.mk
+
+export VERILOG_FILES = $(PROJECT_HOME)/rtl/vpu_permute.v \
+                       $(wildcard $(PROJECT_HOME)/rtl/permute_*.v) \
+                       $(PROJECT_HOME)/rtl/clock_gate.v
+
+# Outline: the lanes' core height, and the width for 50% utilization
+export OUTLINE_UTILIZATION = 50
+export OUTLINE_MATCH = $(WORK_HOME)/../vpu_lane/outline.mk
+# The margin holds the pins and keeps the core on the site, row and M4 track grids.
+export OUTLINE_MARGIN = 2.16
+
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export MAX_ROUTING_LAYER = M6
+export PLACE_DENSITY = 0.62

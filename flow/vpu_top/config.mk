@@ -1,0 +1,31 @@
+# Top level
+
+export DESIGN_NAME = vpu_top
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(LEVEL_DIR)/../common.mk
+
+# The partitions come in as hardened blocks, so their RTL stays out
+export VERILOG_FILES = $(filter-out %/vpu_lane.v %/vpu_permute.v,$(wildcard $(PROJECT_HOME)/rtl/vpu_*.v)) \
+                       $(PROJECT_HOME)/rtl/clock_gate.v
+
+# Partition views from their placed databases
+PARTITION_RESULTS = $(foreach level,vpu_lane vpu_permute,$(WORK_HOME)/../$(level)/results/asap7/$(level)/base/$(level))
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_RESULTS))
+export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(PARTITION_RESULTS))
+LEVEL_SLOW_LIBS = $(addsuffix _slow.lib,$(PARTITION_RESULTS))
+LEVEL_FAST_LIBS = $(addsuffix _fast.lib,$(PARTITION_RESULTS))
+
+# Keep the pair conflict nets for the metal-only change
+export SYNTH_KEEP_MODULES = vpu_pair_conflict
+
+# Outline: the row of partitions with 12 um channels, at 2:1
+export OUTLINE_PARTITIONS = u_lane0 u_lane1 u_permute u_lane2 u_lane3
+export OUTLINE_CHANNEL = 12
+export OUTLINE_ASPECT = 0.5
+export OUTLINE_MARGIN = 2.16
+
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export PIN_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.60

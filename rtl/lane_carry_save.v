@@ -1,0 +1,20 @@
+// Carry-save adder row
+
+module lane_carry_save #(
+    parameter WIDTH = 16
+) (
+    input  wire [WIDTH-1:0] x,
+    input  wire [WIDTH-1:0] y,
+    input  wire [WIDTH-1:0] z,
+    (* keep *)
+    output wire [WIDTH-1:0] sum,
+    (* keep *)
+    output wire [WIDTH-1:0] carry
+);
+
+    wire [WIDTH-1:0] majority = (x & y) | (x & z) | (y & z);
+
+    assign sum = x ^ y ^ z;
+    assign carry = {majority[WIDTH-2:0], 1'b0};
+
+endmodule

@@ -1,0 +1,49 @@
+# Lherzolite-VPU top level
+include = "signoff/vpu_top.limits.toml"
+design = "designs/vpu_top.json"
+
+# aclk is clk divided by two outside the block, with rising edges aligned
+related_clocks = [["clk", "aclk"]]
+
+[vars]
+results = "build/vpu_top/results/asap7/vpu_top/base"
+lane = "build/vpu_lane/results/asap7/vpu_lane/base"
+permute = "build/vpu_permute/results/asap7/vpu_permute/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Sign-off holds scan_en at 0 here. The flow reads the functional file alone.
+[[mode]]
+name = "func"
+sdc = ["constraints/func_mode.sdc", "constraints/vpu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vpu_top.shift.sdc"]
+
+# Inside every lane. The kit's model has other ports than its LEF and Liberty.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# hardened partitions, simulated as their RTL
+[[macro]]
+name = "vpu_lane"
+lef = "$lane/vpu_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/vpu_lane_slow.lib", typical = "$lane/vpu_lane_typ.lib", fast = "$lane/vpu_lane_fast.lib" }
+
+[[macro]]
+name = "vpu_permute"
+lef = "$permute/vpu_permute.lef"
+gds = "$permute/6_final.gds"
+lib = { slow = "$permute/vpu_permute_slow.lib", typical = "$permute/vpu_permute_typ.lib", fast = "$permute/vpu_permute_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops and chains are added by the layout flow, and the RTL ties scan_out[2:0] low until then"
