@@ -54,16 +54,20 @@ $(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
 	  $(call orfs,$*,$(BUILD)/$*,clean_floorplan); fi
 	$(call orfs,$*,$(BUILD)/$*,floorplan)
 
-# Placement, then the run's figures and the summary for the floorplan check
+# Placement, then the run's figures and the summary for the floorplan check,
+# each written again only after a new placement
 $(addprefix place-,$(LEVELS)): place-%: floorplan-%
 	$(call orfs,$*,$(BUILD)/$*,place)
-	$(call script,$*,$(BUILD)/$*,place_summary,SUMMARY_FILE=$(BUILD)/$*/placed.json)
+	if [ ! $(BUILD)/$*/placed.json -nt $(call results,$*)/3_place.odb ]; then \
+	  $(call script,$*,$(BUILD)/$*,place_summary,SUMMARY_FILE=$(BUILD)/$*/placed.json); fi
 	ln -sf results/asap7/$*/base/3_place.odb $(BUILD)/$*/placed.odb
 
 # Abstract views of a placed partition, one corner a session
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
-	$(call script,$*,$(BUILD)/$*,write_abstract,ABSTRACT_CORNER=slow)
-	$(call script,$*,$(BUILD)/$*,write_abstract,ABSTRACT_CORNER=fast)
+	for corner in slow fast; do \
+	  if [ ! $(call results,$*)/$*_$$corner.lib -nt $(call results,$*)/3_place.odb ]; then \
+	    $(call script,$*,$(BUILD)/$*,write_abstract,ABSTRACT_CORNER=$$corner) || exit 1; fi; \
+	done
 
 # CI: the lane from a fresh build through global placement, with the
 # constraint, macro and supply checks that the stages run

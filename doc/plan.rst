@@ -152,9 +152,9 @@ Select  Source                           Serves a producer issued ``d``
 
 A slot that takes a bypass source does not read its bank. Permute results,
 load data and store sources are never bypassed. So a DOT that reads an
-accumulator written by a DOT 1, 2, 4 or 5 bundles earlier is held (with 16
-multipliers), and a register-blocked kernel keeps at least two accumulators
-per thread.
+accumulator written by a DOT 1, 2, 4 or 5 bundles earlier is held with 16
+multipliers, and one written 1, 2, 3, 5 or 6 bundles earlier with 8. A
+register-blocked kernel therefore keeps at least two accumulators per thread.
 
 Register file
 -------------
@@ -211,8 +211,9 @@ any of these is true:
    earlier operation can reach it.
 4. Load priority. The oldest load has waited 4 cycles or more with its data
    present, and the operation writes that load's bank.
-5. Resources. With 8 multipliers, a DOT or NARROW was issued in the previous
-   cycle (the multipliers are in their second pass). The load queue holds 16
+5. Resources. With 8 multipliers, the bundle's operation is a DOT or NARROW
+   and a DOT or NARROW was issued in the previous cycle (the multipliers are
+   in their second pass). The load queue holds 16
    loads and the bundle has a load. The store credits are used up (8 stores
    issued whose beats have not left) and the bundle has a store.
 

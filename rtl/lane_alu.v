@@ -115,16 +115,7 @@ module lane_alu (
                                    a[15:8], separator_a_q[0], a[7:0]};
             wire [34:0] adder_b = {b_operand[31:24], separator_b_q[2], b_operand[23:16], separator_b_q[1],
                                    b_operand[15:8], separator_b_q[0], b_operand[7:0]};
-            wire [34:0] adder_sum;
-
-            lane_adder #(
-                .WIDTH (35)
-            ) u_adder (
-                .a        (adder_a),
-                .b        (adder_b),
-                .carry_in (subtract_q),
-                .sum      (adder_sum)
-            );
+            wire [34:0] adder_sum = adder_a + adder_b + {34'd0, subtract_q};
 
             wire [31:0] sum = {adder_sum[34:27], adder_sum[25:18], adder_sum[16:9], adder_sum[7:0]};
 

@@ -38,21 +38,24 @@ module lane_dot (
     end
 
     // Multiply the sixteen byte pairs
-    wire [255:0] products;
+    // Each product is registered as a carry-save pair of 18-bit rows, so the
+    // carry-propagate add falls in cycle 6, once for the four products of a word.
+    wire [575:0] products;
 
     genvar multiplier;
 
     generate
         if (MULTS_PER_LANE == 16) begin : one_pass
             wire         product_clock;
-            wire [255:0] product;
-            reg  [255:0] product_q;
+            wire [575:0] product;
+            reg  [575:0] product_q;
 
             for (multiplier = 0; multiplier < 16; multiplier = multiplier + 1) begin : multipliers
                 lane_multiplier u_multiplier (
-                    .a       (source1[8*multiplier +: 8]),
-                    .b       (source2[8*multiplier +: 8]),
-                    .product (product[16*multiplier +: 16])
+                    .a             (source1[8*multiplier +: 8]),
+                    .b             (source2[8*multiplier +: 8]),
+                    .product_sum   (product[36*multiplier +: 18]),
+                    .product_carry (product[36*multiplier+18 +: 18])
                 );
             end
 
@@ -76,19 +79,20 @@ module lane_dot (
             wire         first_clock;
             wire         second_clock;
             wire         second_pass = stage_valid[1] & ~narrow_q;
-            wire [127:0] product;
+            wire [287:0] product;
             reg  [127:0] upper_q;
-            reg  [127:0] product_low_q;
-            reg  [127:0] product_high_q;
+            reg  [287:0] product_low_q;
+            reg  [287:0] product_high_q;
 
             wire [63:0] factors1 = second_pass ? upper_q[63:0] : source1[63:0];
             wire [63:0] factors2 = second_pass ? upper_q[127:64] : source2[63:0];
 
             for (multiplier = 0; multiplier < 8; multiplier = multiplier + 1) begin : multipliers
                 lane_multiplier u_multiplier (
-                    .a       (factors1[8*multiplier +: 8]),
-                    .b       (factors2[8*multiplier +: 8]),
-                    .product (product[16*multiplier +: 16])
+                    .a             (factors1[8*multiplier +: 8]),
+                    .b             (factors2[8*multiplier +: 8]),
+                    .product_sum   (product[36*multiplier +: 18]),
+                    .product_carry (product[36*multiplier+18 +: 18])
                 );
             end
 
@@ -121,50 +125,35 @@ module lane_dot (
         end
     endgenerate
 
-    // Sum the four products of each word
+    // Sum the four products of each word from their eight rows
     wire [71:0] product_sum;
 
     genvar word;
 
     generate
         for (word = 0; word < 4; word = word + 1) begin : sums
-            wire [15:0] product0 = products[64*word +: 16];
-            wire [15:0] product1 = products[64*word+16 +: 16];
-            wire [15:0] product2 = products[64*word+32 +: 16];
-            wire [15:0] product3 = products[64*word+48 +: 16];
-            wire [17:0] first_sum;
-            wire [17:0] first_carry;
-            wire [17:0] second_sum;
-            wire [17:0] second_carry;
+            wire [143:0] rows = products[144*word +: 144];
+            wire [17:0]  sum1;
+            wire [17:0]  carry1;
+            wire [17:0]  sum2;
+            wire [17:0]  carry2;
+            wire [17:0]  sum3;
+            wire [17:0]  carry3;
+            wire [17:0]  sum4;
+            wire [17:0]  carry4;
+            wire [17:0]  sum5;
+            wire [17:0]  carry5;
+            wire [17:0]  sum6;
+            wire [17:0]  carry6;
 
-            lane_carry_save #(
-                .WIDTH (18)
-            ) u_first (
-                .x     ({{2{product0[15]}}, product0}),
-                .y     ({{2{product1[15]}}, product1}),
-                .z     ({{2{product2[15]}}, product2}),
-                .sum   (first_sum),
-                .carry (first_carry)
-            );
+            lane_carry_save u_level1_low (.x(rows[17:0]), .y(rows[35:18]), .z(rows[53:36]), .sum(sum1), .carry(carry1));
+            lane_carry_save u_level1_high (.x(rows[71:54]), .y(rows[89:72]), .z(rows[107:90]), .sum(sum2), .carry(carry2));
+            lane_carry_save u_level2_low (.x(sum1), .y(carry1), .z(sum2), .sum(sum3), .carry(carry3));
+            lane_carry_save u_level2_high (.x(carry2), .y(rows[125:108]), .z(rows[143:126]), .sum(sum4), .carry(carry4));
+            lane_carry_save u_level3 (.x(sum3), .y(carry3), .z(sum4), .sum(sum5), .carry(carry5));
+            lane_carry_save u_level4 (.x(sum5), .y(carry5), .z(carry4), .sum(sum6), .carry(carry6));
 
-            lane_carry_save #(
-                .WIDTH (18)
-            ) u_second (
-                .x     (first_sum),
-                .y     (first_carry),
-                .z     ({{2{product3[15]}}, product3}),
-                .sum   (second_sum),
-                .carry (second_carry)
-            );
-
-            lane_adder #(
-                .WIDTH (18)
-            ) u_adder (
-                .a        (second_sum),
-                .b        (second_carry),
-                .carry_in (1'b0),
-                .sum      (product_sum[18*word +: 18])
-            );
+            assign product_sum[18*word +: 18] = sum6 + carry6;
         end
     endgenerate
 
@@ -197,16 +186,7 @@ module lane_dot (
             wire [31:0] accumulator = addend_q[32*word +: 32];
             wire [17:0] sum = product_sum_q[18*word +: 18];
             wire [32:0] increment = sum_narrow_q ? 33'h0_0000_8000 : {{15{sum[17]}}, sum};
-            wire [32:0] word_total;
-
-            lane_adder #(
-                .WIDTH (33)
-            ) u_adder (
-                .a        ({accumulator[31], accumulator}),
-                .b        (increment),
-                .carry_in (1'b0),
-                .sum      (word_total)
-            );
+            wire [32:0] word_total = {accumulator[31], accumulator} + increment;
 
             assign upper_sum[17*word +: 17] = word_total[32:16];
             assign accumulator_low[16*word +: 16] = accumulator[15:0];

@@ -12,27 +12,31 @@ module lane_store_fifo (
 );
 
     // The oldest entry sits in head_q, which drives tcm_st_data, and the
-    // other seven in a ring. The late tcm_st_ready then reaches only the head
-    // gate, the read pointer and the count.
+    // other seven in a ring. A pop at every edge where tcm_st_ready is 1 and
+    // the FIFO holds an entry then reaches only the head gate, the read
+    // pointer and the count.
     reg [3:0] count_q;
     reg [2:0] write_pointer_q;
     reg [2:0] read_pointer_q;
 
     wire not_empty = (count_q != 4'd0);
     wire several = (count_q[3:1] != 3'd0);
-    wire pop = tcm_st_ready & not_empty;
 
-    // Write every push behind a valid head into the ring
-    // When the only entry leaves as a new one arrives, the new one goes
-    // straight to the head and its ring copy is skipped.
+    // Prepare both outcomes of tcm_st_ready
+    // tcm_st_ready arrives late and unregistered, so it only selects between
+    // outcomes computed from registers. When the only entry leaves as a new
+    // one arrives, the new one goes straight to the head and the ring skips
+    // its copy.
     wire ring_push = push & not_empty;
-    wire ring_pop = pop & (several | push);
+    wire ring_advance = several | ring_push;
+    wire head_load_idle = push & ~not_empty;
+    wire head_load_ready = push | not_empty;
 
     wire [2:0] write_pointer_next = (write_pointer_q == 3'd6) ? 3'd0 : write_pointer_q + 3'd1;
     wire [2:0] read_pointer_next = (read_pointer_q == 3'd6) ? 3'd0 : read_pointer_q + 3'd1;
 
     wire [3:0] count_after_push = count_q + {3'b000, push};
-    wire [3:0] count_after_pop = count_after_push - 4'd1;
+    wire [3:0] count_after_pop = not_empty ? count_after_push - 4'd1 : count_after_push;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -40,11 +44,11 @@ module lane_store_fifo (
             write_pointer_q <= 3'd0;
             read_pointer_q <= 3'd0;
         end else begin
-            count_q <= pop ? count_after_pop : count_after_push;
+            count_q <= tcm_st_ready ? count_after_pop : count_after_push;
             if (ring_push) begin
                 write_pointer_q <= write_pointer_next;
             end
-            if (ring_pop) begin
+            if (tcm_st_ready & ring_advance) begin
                 read_pointer_q <= read_pointer_next;
             end
         end
@@ -94,7 +98,7 @@ module lane_store_fifo (
 
     clock_gate u_head_gate (
         .clk     (clk),
-        .en      (pop | (push & ~not_empty)),
+        .en      (tcm_st_ready ? head_load_ready : head_load_idle),
         .test_en (scan_en),
         .gclk    (head_clock)
     );

@@ -2,7 +2,7 @@
 
 read_db $::env(RESULTS_DIR)/1_synth.odb
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set dbu [expr { double([$block getDbUnitsPerMicron]) }]
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $::env(PLACE_SITE)]
 if { $site == "NULL" } {
   foreach lib [[ord::get_db] getLibs] {

@@ -10,7 +10,7 @@ export VERILOG_FILES = $(PROJECT_HOME)/rtl/vpu_permute.v \
 
 # Outline: the lanes' core height, and the width for 50% utilization
 export OUTLINE_UTILIZATION = 50
-export OUTLINE_MATCH = $(WORK_HOME)/../vpu_lane/outline.mk
+export OUTLINE_MATCH = $(abspath $(WORK_HOME)/../vpu_lane/outline.mk)
 # The margin holds the pins and keeps the core on the site, row and M4 track grids.
 export OUTLINE_MARGIN = 2.16
 

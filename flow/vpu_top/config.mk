@@ -9,7 +9,7 @@ export VERILOG_FILES = $(filter-out %/vpu_lane.v %/vpu_permute.v,$(wildcard $(PR
                        $(PROJECT_HOME)/rtl/clock_gate.v
 
 # Partition views from their placed databases
-PARTITION_RESULTS = $(foreach level,vpu_lane vpu_permute,$(WORK_HOME)/../$(level)/results/asap7/$(level)/base/$(level))
+PARTITION_RESULTS = $(foreach level,vpu_lane vpu_permute,$(abspath $(WORK_HOME)/../$(level))/results/asap7/$(level)/base/$(level))
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_RESULTS))
 export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(PARTITION_RESULTS))
 LEVEL_SLOW_LIBS = $(addsuffix _slow.lib,$(PARTITION_RESULTS))

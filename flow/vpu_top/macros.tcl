@@ -56,6 +56,32 @@ foreach layer {M1 M2 M3 M4} {
 }
 puts [format "Keep-out %.3f %.3f %.3f %.3f" {*}[lmap value $keepout { expr { $value / double($dbu) } }]]
 
+# Cut the rows under the keep-out, since tapcell fills rows across a
+# placement blockage and the rails would follow them
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMax] <= $keepout_y0 || [$box yMin] >= $keepout_y1 ||
+       [$box xMax] <= $keepout_x0 || [$box xMin] >= $keepout_x1 } {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orientation [$row getOrient]
+  set west_sites [expr { ($keepout_x0 - [$box xMin]) / $site_width }]
+  set east_x [expr { [$box xMin] + (($keepout_x1 - [$box xMin] + $site_width - 1) / $site_width) * $site_width }]
+  set east_sites [expr { ([$box xMax] - $east_x) / $site_width }]
+  set west_x [$box xMin]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  if { $west_sites > 0 } {
+    odb::dbRow_create $block ${name}_west $site $west_x $y $orientation HORIZONTAL $west_sites $site_width
+  }
+  if { $east_sites > 0 } {
+    odb::dbRow_create $block ${name}_east $site $east_x $y $orientation HORIZONTAL $east_sites $site_width
+  }
+}
+
 # Hold the top's own cells in a 50 x 90 um area above the permute unit, issue
 # and queues in its lower half nearest the row, the AXI4-Lite slave and the
 # rest in its upper half nearest the pins

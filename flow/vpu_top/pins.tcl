@@ -32,15 +32,16 @@ foreach bterm [$block getBTerms] {
 }
 place_pin_row $handshake south [expr { $centre - 2 }] [expr { $centre + 2 }]
 
-# North: a port that reaches the top's own cells lies over the regions, one
-# that reaches only partitions lies above their pins
-set region [lindex [[[$block findRegion control] getBoundaries] 0]]
+# North: a port that reaches only partitions lies above their pins, and every
+# other one over the regions
+set region [lindex [[$block findRegion control] getBoundaries] 0]
 set region_left [expr { [$region xMin] / double($dbu) }]
-set region_width [expr { [$region dx] / double($dbu) }]
+set region_width [expr { [$region getDX] / double($dbu) }]
 set own {}
 set north {}
-foreach bterm [lsort -command { apply {{a b} { string compare -dictionary [$a getName] [$b getName] }} } [$block getBTerms]] {
-  set name [$bterm getName]
+set names [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName }]]
+foreach name $names {
+  set bterm [$block findBTerm $name]
   if { [$bterm getSigType] in {POWER GROUND} || [string match tcm_* $name] } {
     continue
   }
@@ -50,10 +51,11 @@ foreach bterm [lsort -command { apply {{a b} { string compare -dictionary [$a ge
       set reaches_own 1
     }
   }
-  if { $reaches_own } {
+  set x [partition_pin_x $name]
+  if { $reaches_own || $x == "" } {
     lappend own $name
   } else {
-    lappend north [list $name [partition_pin_x $name]]
+    lappend north [list $name $x]
   }
 }
 set index 0
