@@ -209,8 +209,10 @@ any of these is true:
    the next 8 write edges. Issue sets the bit of its operation and the table
    shifts every cycle. An operation with ``w`` = 8 finds its edge free, since no
    earlier operation can reach it.
-4. Load priority. The oldest load has waited 4 cycles or more with its data
-   present, and the operation writes that load's bank.
+4. Load priority. The oldest load has spent 4 cycles or more at the head of
+   the load queue with its data present, and the operation writes that load's
+   bank. The count starts in the first cycle in which the load is the oldest
+   and has its data, and restarts when a load is written.
 5. Resources. With 8 multipliers, the bundle's operation is a DOT or NARROW
    and a DOT or NARROW was issued in the previous cycle (the multipliers are
    in their second pass). The load queue holds 16

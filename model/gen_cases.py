@@ -6,9 +6,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from vpu_model import (ADD, AND, DOT, MASK32, MASK512, MAX, MIN, NARROW, NOP, OR, PERM,
-                       REDADD, REDMAX, SEL, SLL, SOURCE_SLOTS, SRA, SRL, SUB, UNDEFINED_CODES,
-                       XOR, Architecture, Bundle, IssueModel, join, op_class,
+from vpu_model import (ADD, AND, DOT, MASK32, MASK512, MAX, MIN, MULTS_PER_LANE, NARROW, NOP, OR,
+                       PERM, REDADD, REDMAX, SEL, SLL, SOURCE_SLOTS, SRA, SRL, SUB, UNDEFINED_CODES,
+                       XOR, Architecture, Bundle, IssueConfig, IssueModel, join, op_class,
                        read_steps, writes)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -28,6 +28,8 @@ STORE = {"ready": 0, "random": 1, "held": 2, "toggle": 3}
 
 MASK_ALL = 0x1F
 MASK_STRUCTURAL = 0x13
+
+OFFSET = IssueConfig().write_offset
 
 
 def register(bank, index):
@@ -52,10 +54,11 @@ def random_vector(rng):
 
 class Segment:
     def __init__(self, name, front="always", load="once", store="ready", parameter=0,
-                 interrupted=False, robust=False, exact=False):
+                 interrupted=False, robust=False, exact=False, timed=False):
         self.name = name
         self.robust = robust
         self.exact = exact
+        self.timed = timed
         self.front = front
         self.load = load
         self.store = store
@@ -155,7 +158,7 @@ class ResultStream:
         self.pending = []
 
 
-# shared initial register contents
+# initial register contents of every case
 
 def make_init(rng):
     segment = Segment("initial registers")
@@ -168,49 +171,83 @@ def make_init(rng):
 
 # workload: register-blocked dot products on four threads
 
-WORKLOAD_ITERATIONS = 6
+# Each thread computes 2 x 2 output tiles, one DOT for each tile element and step. The
+# accumulators of alternate tiles, and the operands of alternate steps, use separate registers.
+WORKLOAD_TILES = 3
+WORKLOAD_STEPS = 4
+TILE_ROWS = 2
+TILE_COLUMNS = 2
+ELEMENTS = TILE_ROWS * TILE_COLUMNS
 
 
-def accumulator(number):
-    return register(number % 2, number // 2)
+def bias(column):
+    return register(column, 1)
 
 
-def operand_a(group, index):
-    return register(2, 4 * group + index)
+def accumulator(tile, row, column):
+    return register(column, 2 + TILE_ROWS * (tile % 2) + row)
 
 
-def operand_b(group, index):
-    return register(3, 4 * group + index)
+def operand_a(step, row):
+    return register(2, 2 + TILE_ROWS * (step % 2) + row)
+
+
+def operand_b(step, column):
+    return register(3, 2 + TILE_COLUMNS * (step % 2) + column)
+
+
+def operand_order(step):
+    """The operands of one thread in one step, in the order in which its DOTs first read them."""
+    order = []
+    for element in range(ELEMENTS):
+        row, column = divmod(element, TILE_COLUMNS)
+        for value in (operand_a(step, row), operand_b(step, column)):
+            if value not in order:
+                order.append(value)
+    return order
 
 
 def case_workload(rng):
     case = Case("workload", rng)
-    kernel = case.segment("dot kernel")
-    for iteration in range(WORKLOAD_ITERATIONS):
-        group = iteration % 2
-        for position in range(16):
-            row, column = divmod(position, 4)
-            for thread in range(4):
-                bundle = Bundle(thread=thread, op=DOT, vd=accumulator(position),
-                                vs1=operand_a(group, row), vs2=operand_b(group, column),
-                                vs3=accumulator(position))
-                data = None
-                if position % 2 == 0 and iteration + 1 < WORKLOAD_ITERATIONS:
-                    item = position // 2
-                    bundle.ld_en = True
-                    if item < 4:
-                        bundle.ld_vd = operand_a(1 - group, item)
-                    else:
-                        bundle.ld_vd = operand_b(1 - group, item - 4)
-                    data = random_vector(rng)
-                if position % 8 == 1:
-                    bundle.st_en = True
-                    bundle.st_vs = accumulator((position + 7) % 16)
-                kernel.add(fill_unused(bundle, rng), data)
-    results = case.segment("kernel results")
-    for thread in range(4):
-        for number in range(16):
-            results.add(fill_unused(Bundle(thread=thread, st_en=True, st_vs=accumulator(number)), rng))
+    kernel = case.segment("dot kernel", exact=True)
+    steps = WORKLOAD_TILES * WORKLOAD_STEPS
+    slots = 4 * ELEMENTS
+
+    # DOTs issue every other cycle. Pair p of a step is the DOT of element p // 4 for thread
+    # p % 4, then a bundle of the same thread that loads an operand of the next step, stores
+    # a finished result, or both. After the last step, empty pairs hold the last stores.
+    finished = {}
+    for step in range(steps + 1):
+        tile, within = divmod(step, WORKLOAD_STEPS)
+        following = operand_order(step + 1) if step + 1 < steps else []
+        for position in range(slots):
+            pair = step * slots + position
+            element, thread = divmod(position, 4)
+            if step < steps:
+                row, column = divmod(element, TILE_COLUMNS)
+                vd = accumulator(tile, row, column)
+                dot = Bundle(thread=thread, op=DOT, vd=vd, vs1=operand_a(step, row), vs2=operand_b(step, column),
+                             vs3=bias(column) if within == 0 else vd)
+                kernel.add(fill_unused(dot, rng))
+
+                # store a tile's result in the thread's next pair, 9 cycles after its last DOT
+                if within == WORKLOAD_STEPS - 1:
+                    finished[pair + 4] = vd
+            elif finished:
+                kernel.add(fill_unused(Bundle(thread=thread), rng))
+            else:
+                break
+
+            other = Bundle(thread=thread)
+            data = None
+            if element < len(following):
+                other.ld_en = True
+                other.ld_vd = following[element]
+                data = random_vector(rng)
+            if pair in finished:
+                other.st_en = True
+                other.st_vs = finished.pop(pair)
+            kernel.add(fill_unused(other, rng), data)
     return case
 
 
@@ -352,10 +389,9 @@ def case_hazard(rng):
 
     # store source written by an ALU, DOT, NARROW or permute operation
     segment = new_segment("store distances")
-    cases = [(ADD, 5), (DOT, 7), (NARROW, 7), (PERM, 8), (REDMAX, 8)]
     number = 0
-    for op, offset in cases:
-        for distance in range(1, offset + 1):
+    for op in (ADD, DOT, NARROW, PERM, REDMAX):
+        for distance in range(1, OFFSET(op) + 1):
             thread = number % 4
             produced = register(number % 4, 10 + number % 6)
             segment.add(fill_unused(Bundle(thread=thread, op=op, imm=2, vd=produced, vs1=register((number + 1) % 4, 1),
@@ -373,7 +409,7 @@ def case_hazard(rng):
     pairs = [(DOT, DOT, 2), (DOT, DOT, 0), (DOT, ADD, 1), (DOT, NARROW, 2), (NARROW, ADD, 0), (NARROW, DOT, 2),
              (DOT, PERM, 0)]
     for producer, consumer_op, slot in pairs:
-        for distance in range(1, 7):
+        for distance in range(1, OFFSET(producer)):
             thread = number % 4
             produced = register(0, 4 + number % 8)
             segment.add(fill_unused(Bundle(thread=thread, op=producer, vd=produced, vs1=register(1, 1),
@@ -430,6 +466,10 @@ def case_hazard(rng):
         [(PERM, 2), (DOT, 3), (None, 0), (ADD, 2)],
         [(DOT, 1), (DOT, 1), (ADD, 1), (ADD, 1)],
     ]
+    for older, younger, bank in ((DOT, ADD, 2), (NARROW, SUB, 3), (PERM, DOT, 0), (REDADD, NARROW, 1)):
+        distance = OFFSET(older) - OFFSET(younger)
+        if distance > 0:
+            patterns.append([(older, bank)] + [(None, 0)] * (distance - 1) + [(younger, bank)])
     number = 0
     for pattern_index, pattern in enumerate(patterns):
         for thread_shift in (0, 1):
@@ -454,7 +494,7 @@ def case_hazard(rng):
     number = 0
     for older in (ADD, DOT, NARROW, PERM, REDMAX):
         for younger in (ADD, SLL, DOT, NARROW, PERM, REDADD):
-            for distance in (1, 2, 3):
+            for distance in (1, 2, 3, 4):
                 thread = number % 4
                 value = register(number % 4, 8 + number % 8)
                 segment.add(fill_unused(Bundle(thread=thread, op=older, imm=2, vd=value,
@@ -487,25 +527,26 @@ def case_hazard(rng):
         store_all(segment, [(0, value), (1, value)], spacing=1)
         number += 1
 
-    # accumulator reuse by dot products
+    # accumulator reuse by dot products, with DOTs between and with ALU operations between
     segment = new_segment("accumulator reuse")
     stored = []
-    for distance in range(1, 7):
-        accumulator_register = register(0, 8 + distance)
-        segment.add(fill_unused(Bundle(thread=0, op=DOT, vd=accumulator_register, vs1=register(1, 1),
-                                       vs2=register(2, 1), vs3=accumulator_register), rng))
-        for filler in range(distance - 1):
-            thread = 1 + filler % 3
-            other = register(filler % 2, 12 + filler // 3)
-            segment.add(fill_unused(Bundle(thread=thread, op=DOT, vd=other, vs1=register(2, 3),
-                                           vs2=register(3, 3), vs3=register((filler + 1) % 2, 1)), rng))
-            stored.append((thread, other))
-        segment.add(fill_unused(Bundle(thread=0, op=DOT, vd=accumulator_register, vs1=register(1, 2),
-                                       vs2=register(2, 2), vs3=accumulator_register), rng))
-        stored.append((0, accumulator_register))
-        segment.nops(10)
-        store_all(segment, stored, spacing=1)
-        stored = []
+    for filler_op in (DOT, XOR):
+        for distance in range(1, OFFSET(DOT) + 1):
+            accumulator_register = register(0, 4 + distance)
+            segment.add(fill_unused(Bundle(thread=0, op=DOT, vd=accumulator_register, vs1=register(1, 1),
+                                           vs2=register(2, 1), vs3=accumulator_register), rng))
+            for filler in range(distance - 1):
+                thread = 1 + filler % 3
+                other = register(filler % 2, 12 + filler // 3)
+                segment.add(fill_unused(Bundle(thread=thread, op=filler_op, vd=other, vs1=register(2, 3),
+                                               vs2=register(3, 3), vs3=register((filler + 1) % 2, 1)), rng))
+                stored.append((thread, other))
+            segment.add(fill_unused(Bundle(thread=0, op=DOT, vd=accumulator_register, vs1=register(1, 2),
+                                           vs2=register(2, 2), vs3=accumulator_register), rng))
+            stored.append((0, accumulator_register))
+            segment.nops(10)
+            store_all(segment, stored, spacing=1)
+            stored = []
 
     # four threads with one accumulator each, then two each
     for accumulators in (1, 2):
@@ -835,6 +876,30 @@ def case_loadstore(rng):
     segment.nops(2)
     for thread in range(4):
         segment.add(fill_unused(Bundle(thread=thread, st_en=True, st_vs=register(thread, 9)), rng))
+
+    # Operations write the load's bank at every edge, so the load is written only after load
+    # priority has held them. Each load's data arrives after the one before has been written,
+    # so that the wait of every load starts when its data arrives.
+    spacing = 16
+    length = 52
+    for name, ops in (("alu", (ADD, SUB, XOR, SLL)), ("permute", (PERM, REDADD)), ("dot and permute", (DOT, PERM))):
+        segment = case.segment("load priority, %s stream" % name, timed=True)
+        final = {}
+        for index in range(length):
+            thread = index % 4
+            bundle = Bundle(thread=thread, op=ops[index % len(ops)], imm=index % 3, vd=register(1, 8 + index // 4 % 4),
+                            vs1=register(2, 1 + index % 2), vs2=register(3, 1 + index % 2), vs3=register(0, 1))
+            data = None
+            if index % spacing == 4 and index + spacing <= length:
+                bundle.ld_en = True
+                bundle.ld_vd = register(1, 12 + index // spacing)
+                final[(thread, bundle.ld_vd)] = True
+                data = random_vector(rng)
+            final[(thread, bundle.vd)] = True
+            segment.add(fill_unused(bundle, rng), data)
+        segment.nops(8)
+        for thread, value in final:
+            segment.add(fill_unused(Bundle(thread=thread, st_en=True, st_vs=value), rng))
     return case
 
 
@@ -1070,6 +1135,19 @@ def expected_counters(segment, rng):
             if result.write_stalls or result.hazard_stalls:
                 raise ValueError("%s: bundles are held" % segment.name)
             return counters, MASK_ALL, []
+
+        # loads answered at once, one waiting at a time, so that the model fixes every counter
+        if segment.timed:
+            if (segment.front, segment.load, segment.store) != ("always", "once", "ready"):
+                raise ValueError("%s: a timed segment needs a front end, TCM and store port that never wait"
+                                 % segment.name)
+            result = IssueModel().run(segment.bundles)
+            other = IssueModel(IssueConfig(wait_from_head=True)).run(segment.bundles)
+            if result.counters() != other.counters():
+                raise ValueError("%s: counters depend on when a load starts to wait" % segment.name)
+            if result.ambiguous:
+                raise ValueError("%s: %s" % (segment.name, result.ambiguous[0][2]))
+            return list(result.counters()), MASK_ALL, []
         return counters, MASK_STRUCTURAL, []
     result = IssueModel().run(segment.bundles)
     mask = MASK_ALL
@@ -1130,6 +1208,7 @@ def emit(case, init, report):
         line_count = len(segment.bundles) if number == 0 else len(lines)
         word = first_bundle | line_count << 16 | first_load << 32 | len(segment.loads) << 48
         word |= store_base << 64 | len(stores) << 80 | mask << 96 | modes << 104 | segment.parameter << 112
+        word |= MULTS_PER_LANE << 120
         for index, value in enumerate(counters):
             word |= (value & MASK32) << (128 + 32 * index)
         segment_lines.append(hex_word(word, 288))
@@ -1148,14 +1227,19 @@ def emit(case, init, report):
     return size
 
 
-def workload_figures(case, init):
+def workload_figures(case):
+    """MACs per cycle from the first acceptance to the last DOT's write, as the testbench measures them."""
     kernel = case.segments[0]
-    result = IssueModel().run(kernel.bundles)
-    dots = sum(bundle.op == DOT for bundle in kernel.bundles)
-    last = max(cycle for cycle, bundle in zip(result.issue_cycles, kernel.bundles) if bundle.op == DOT)
-    cycles = last + 7
-    return "workload model: %d dot bundles, stalls %d/%d/%d, %.2f MACs per cycle" % (
-        dots, result.bank_stalls, result.write_stalls, result.hazard_stalls, 64.0 * dots / cycles)
+    config = IssueConfig()
+    result = IssueModel(config).run(kernel.bundles)
+    stalls = (result.bank_stalls, result.write_stalls, result.hazard_stalls, result.resource_stalls)
+    if any(stalls) or result.issue_cycles != list(range(1, len(kernel.bundles) + 1)):
+        raise ValueError("workload kernel is held: stalls %d/%d/%d/%d" % stalls)
+    dots = [cycle for cycle, bundle in zip(result.issue_cycles, kernel.bundles) if bundle.op == DOT]
+    span = dots[-1] + config.write_offset(DOT) - (result.issue_cycles[0] - 1)
+    macs = 64.0 * len(dots) / span
+    return "workload model: %d dot bundles in %d cycles, %.2f MACs per cycle, %.1f%% of %d" % (
+        len(dots), span, macs, 100.0 * macs / (4 * MULTS_PER_LANE), 4 * MULTS_PER_LANE)
 
 
 def main():
@@ -1173,10 +1257,11 @@ def main():
         case = builder(random.Random(seed))
         total += emit(case, init, report)
         if name == "workload":
-            report.append(workload_figures(case, init))
+            report.append(workload_figures(case))
     for number in (1, 2):
         case = case_random(random.Random(100 + number), number)
         total += emit(case, init, report)
+    print("cases for %d multipliers a lane" % MULTS_PER_LANE)
     for line in report:
         print(line)
     print("wrote %d bytes to %s" % (total, os.path.relpath(CASES, ROOT)))

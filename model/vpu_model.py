@@ -1,5 +1,7 @@
 # Lherzolite-VPU reference model
 
+import os
+import re
 from dataclasses import dataclass, field
 
 THREADS = 4
@@ -47,6 +49,28 @@ STORE_SLOT = 3
 
 class ModelError(Exception):
     pass
+
+
+# sizing parameter, taken from the RTL configuration so that the two cannot drift
+
+CONFIG_FILE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "vpu_config.vh")
+
+
+def read_mults_per_lane(path=CONFIG_FILE):
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    found = re.findall(r"\blocalparam\s+(?:integer\s+)?MULTS_PER_LANE\s*=\s*(\d+)\s*;", text)
+    if len(found) != 1:
+        raise ModelError("%s sets MULTS_PER_LANE %d times" % (path, len(found)))
+    value = int(found[0])
+    if value not in (8, 16):
+        raise ModelError("%s sets MULTS_PER_LANE to %d, not 8 or 16" % (path, value))
+    return value
+
+
+MULTS_PER_LANE = read_mults_per_lane()
 
 
 def op_class(op):
@@ -115,7 +139,7 @@ class Bundle:
         return active
 
 
-# element helpers
+# element access
 
 def word_of(value, index):
     return (value >> (32 * index)) & MASK32
@@ -296,7 +320,7 @@ class Architecture:
 
 @dataclass
 class IssueConfig:
-    mults_per_lane: int = 16
+    mults_per_lane: int = MULTS_PER_LANE
     b0: bool = False
     # a held cycle that meets conditions of both groups counts as a hazard stall
     hazard_first: bool = True
@@ -304,6 +328,9 @@ class IssueConfig:
     distance_at_slot: bool = False
     # write after write with several read cycles measures from the last read cycle
     waw_at_last: bool = False
+    # the oldest load counts its wait from the later of its data arriving and the older load's write,
+    # rather than from its data arriving
+    wait_from_head: bool = False
     load_queue_depth: int = 16
     load_buffer_depth: int = 4
     store_credits: int = 8
@@ -382,6 +409,7 @@ class IssueResult:
     store_edges: list = field(default_factory=list)
     load_edges: list = field(default_factory=list)
     last_write_edge: int = 0
+    resource_stalls: int = 0
     ambiguous: list = field(default_factory=list)
 
     def counters(self):
@@ -454,6 +482,8 @@ class IssueModel:
         reserved = {}
         queue = []
         buffered = 0
+        releases = []
+        head_since = None
         load_ready = False
         stores_issued = []
         stores_sent = 0
@@ -480,8 +510,12 @@ class IssueModel:
 
             # oldest load with data: wait counter for condition 4
             oldest = queue[0] if queue else None
-            starving = (oldest is not None and oldest.present is not None
-                        and now - oldest.present >= config.load_wait_limit)
+            starving = False
+            if oldest is not None and oldest.present is not None:
+                since = oldest.present
+                if config.wait_from_head and head_since is not None:
+                    since = max(since, head_since)
+                starving = now - since >= config.load_wait_limit
 
             # issue stage
             held_by = None
@@ -517,7 +551,8 @@ class IssueModel:
                             write_port = bank(bundle.vd) in edge_banks
                             if starving and bank(oldest.register) == bank(bundle.vd):
                                 write_port = True
-                        if config.mults_per_lane == 8 and previous_mac == now - 1:
+                        if (config.mults_per_lane == 8 and op_class(bundle.op) == "mac"
+                                and previous_mac == now - 1):
                             resource = True
                         if bundle.ld_en and len(queue) >= config.load_queue_depth:
                             resource = True
@@ -533,6 +568,7 @@ class IssueModel:
                         held_by = "hazard"
                     elif resource:
                         held_by = "resource"
+                        result.resource_stalls += 1
                     if held_by == "hazard":
                         result.hazard_stalls += 1
                     elif held_by == "write":
@@ -583,10 +619,13 @@ class IssueModel:
                     result.store_edges.append(now)
                     stores_sent += 1
 
-            # end of cycle
+            # end of cycle; the lane frees its buffer entry at the write edge
             if written is not None:
                 queue.remove(written)
-                buffered -= 1
+                releases.append(now + 2)
+                head_since = now + 1
+            buffered -= releases.count(now)
+            releases = [edge for edge in releases if edge > now]
             flights = [flight for flight in flights if flight.edge > now]
             waiting = any(load.beat is None for load in queue)
             load_ready = waiting and buffered < config.load_buffer_depth

@@ -4,7 +4,12 @@
 
 module vpu_tb;
 
-  localparam int MULTS_PER_LANE = 16;
+  // MULTS_PER_LANE from the RTL configuration
+  `include "vpu_config.vh"
+
+  // cycles from issue to the write edge of a DOT
+  localparam int DOT_OFFSET = MULTS_PER_LANE == 8 ? 8 : 7;
+
   localparam int INIT_COUNT = 256;
   localparam int BUNDLE_DEPTH = 4096;
   localparam int LOAD_DEPTH = 1280;
@@ -378,7 +383,7 @@ module vpu_tb;
     end
   end
 
-  // timing helpers
+  // timing tasks
 
   task automatic cycles(input int count);
     repeat (count) @(posedge clk);
@@ -719,6 +724,10 @@ module vpu_tb;
     $readmemh(path, store_memory, 0);
     path = {"tests/cases/", name, "_segments.hex"};
     $readmemh(path, segment_memory, 0);
+    if (int'(segment_memory[0][127:120]) != MULTS_PER_LANE) begin
+      fail($sformatf("%s cases were generated for %0d multipliers a lane, the RTL has %0d", name,
+                     segment_memory[0][127:120], MULTS_PER_LANE));
+    end
   endtask
 
   // resets
@@ -745,10 +754,21 @@ module vpu_tb;
     int last;
     int dots;
     int span;
+    int write_edge;
     real macs;
     real utilization;
     run_segment(0);
     run_segment(1);
+
+    // The front end offers a kernel bundle at every edge, so a bundle held in issue shows as a
+    // missing acceptance. The kernel ends with stores, which would show a held last DOT.
+    for (int i = bundle_first + 1; i < bundle_end; i++) begin
+      if (accept_edge[i] != accept_edge[i - 1] + 1) begin
+        fail($sformatf("kernel bundle %0d accepted at edge %0d, %0d edges after the one before", i - bundle_first,
+                       accept_edge[i], accept_edge[i] - accept_edge[i - 1]));
+      end
+    end
+
     first = accept_edge[bundle_first];
     last = first;
     dots = 0;
@@ -758,15 +778,20 @@ module vpu_tb;
         last = accept_edge[i];
       end
     end
-    span = last + 8 - first;
+
+    // The window runs from the edge that accepts the first kernel bundle to the write edge of
+    // the last DOT, which is DOT_OFFSET + 1 edges after its acceptance when it is not held.
+    // Each DOT bundle is 64 INT8 MACs, and the peak is 4 lanes of MULTS_PER_LANE.
+    write_edge = last + DOT_OFFSET + 1;
+    span = write_edge - first;
     macs = 64.0 * dots / span;
     utilization = 100.0 * macs / (4.0 * MULTS_PER_LANE);
-    $display("  %0d DOT bundles from edge %0d to the last write at edge %0d", dots, first, last + 8);
+    $display("  %0d DOT bundles from edge %0d to the last write at edge %0d, %0d multipliers a lane", dots, first,
+             write_edge, MULTS_PER_LANE);
     $display("FIGURE macs_per_cycle %0.2f", macs);
     $display("FIGURE mac_utilization_pct %0.2f", utilization);
     $display("FIGURE kernel_start_ns %0.3f", (first - 1) * period_ns + low_ns);
-    $display("FIGURE kernel_end_ns %0.3f", (last + 7) * period_ns + low_ns);
-    run_segment(2);
+    $display("FIGURE kernel_end_ns %0.3f", (write_edge - 1) * period_ns + low_ns);
   endtask
 
   // every bundle loads and stores: eight stores use every credit while both channels are held
@@ -852,6 +877,11 @@ module vpu_tb;
     wait_idle();
     read_counters(closing);
     check_counters(11, opening, closing);
+
+    // load priority under a write to the load's bank at every edge
+    for (int number = 12; number < SEGMENT_DEPTH && segment_memory[number][31:16] != 0; number++) begin
+      run_segment(number);
+    end
   endtask
 
   task automatic test_axil();
