@@ -30,13 +30,15 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 script = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(3).tcl RUN_LOG_NAME_STEM=$(3) $(4))
 
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS))
-.PHONY: $(addprefix abstract-,$(PARTITIONS)) ci-flow
+.PHONY: $(addprefix abstract-,$(PARTITIONS)) ci-flow ci-synth-vpu_permute ci-synth-vpu_top
 
 # Synthesis, then the outline sized from its area
-# ORFS copies the constraints at synthesis and notices only a newer file, so
-# other constraints than the last run's start the level again.
+# ORFS copies the constraints at synthesis and notices only a newer file, and
+# it does not see the RTL's include files. Other constraints than the last
+# run's, or a newer include file, start the level again.
 $(addprefix synth-,$(LEVELS)): synth-%:
-	if ! cmp -s $(SDC_DIR)/$*.func.sdc $(call results,$*)/1_2_yosys.sdc; then \
+	if ! cmp -s $(SDC_DIR)/$*.func.sdc $(call results,$*)/1_2_yosys.sdc || \
+	  [ -n "$$(find $(CURDIR)/rtl -name '*.vh' -newer $(call results,$*)/1_2_yosys.v 2>/dev/null)" ]; then \
 	  rm -f $(call results,$*)/clock_period.txt; fi
 	$(call orfs,$*,$(BUILD)/$*,synth)
 	$(call script,$*,$(BUILD)/$*,outline,OUTLINE_FILE=$(BUILD)/$*/outline.mk)
@@ -79,7 +81,23 @@ ci-flow:
 	$(call script,vpu_lane,$(CI_WORK),outline,OUTLINE_FILE=$(CI_WORK)/outline.mk)
 	$(call orfs,vpu_lane,$(CI_WORK),3_3_place_gp SKIP_REPORT_METRICS=1)
 
+# CI: synthesis of the other levels, for their constraint checks. The top keeps
+# the partitions as black boxes, since their views come only from placement.
+ci-synth-vpu_permute:
+	rm -rf $(BUILD)/ci/vpu_permute
+	$(call orfs,vpu_permute,$(BUILD)/ci/vpu_permute,synth SKIP_REPORT_METRICS=1)
+
+ci-synth-vpu_top:
+	rm -rf $(BUILD)/ci/vpu_top
+	$(call orfs,vpu_top,$(BUILD)/ci/vpu_top,$(BUILD)/ci/vpu_top/results/asap7/vpu_top/base/1_2_yosys.v PARTITION_VIEWS=0)
+
 # Run any ORFS target of a level, for example to redo one stage:
 # make orfs-vpu_lane TARGET=do-3_3_place_gp
 $(addprefix orfs-,$(LEVELS)): orfs-%:
 	$(call orfs,$*,$(BUILD)/$*,$(TARGET))
+
+# CI: the project's own tests, sign-off's function checks at every level, the
+# lane's flow through global placement, and the early checks (scripts/ci.sh)
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,4 +1,4 @@
-# Shared flow settings
+# Flow settings common to the levels
 
 export PROJECT_HOME := $(abspath $(LEVEL_DIR)/../..)
 FLOW_SCRIPTS := $(PROJECT_HOME)/flow/scripts
@@ -21,9 +21,9 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 
-# Map to LVT and RVT only. ABC sees SLVT at the same area and takes it almost
-# everywhere (57% of the permute unit's cells), so SLVT is left to the repair
-# steps, which take it on failing paths only.
+# Map to LVT and RVT only. ABC sees SLVT at the same area and takes it for
+# more than half of the cells, so SLVT is left to the repair steps, which take
+# it on failing paths only.
 do-yosys: override DONT_USE_CELLS += *_ASAP7_75t_SL
 
 # Corners for timing and repair
@@ -54,7 +54,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_setup.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/drop_partial_blockages.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/prepare_legalization.tcl
 
 # Layout
 export GDS_ALLOW_EMPTY = fake.*

@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement procedures
 
 # List the bits low to high of a bus
 proc bus_bits { name low high } {

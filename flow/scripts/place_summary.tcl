@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
     lappend macros [format {{"name": "%s", "master": "%s", "orientation": "%s", "box": %s}} \
-      [$inst getName] [$master getName] [$inst getOrient] [box_um [$inst getBBox]]]
+      [string map {\\ {}} [$inst getName]] [$master getName] [$inst getOrient] [box_um [$inst getBBox]]]
   } elseif { [$master getType] == "CORE_WELLTAP" || [string match TAPCELL* [$master getName]] } {
     set tap_area [expr { $tap_area + $area }]
   } else {

@@ -4,16 +4,26 @@ export DESIGN_NAME = vpu_top
 LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(LEVEL_DIR)/../common.mk
 
-# The partitions come in as hardened blocks, so their RTL stays out
+# The partitions come in as hardened blocks, with views from their placed
+# databases. Without those views (PARTITION_VIEWS = 0, a synthesis check), their
+# RTL is read and kept as black boxes, and only the netlist can be written.
+PARTITION_VIEWS ?= 1
+ifeq ($(PARTITION_VIEWS),1)
 export VERILOG_FILES = $(filter-out %/vpu_lane.v %/vpu_permute.v,$(wildcard $(PROJECT_HOME)/rtl/vpu_*.v)) \
                        $(PROJECT_HOME)/rtl/clock_gate.v
-
-# Partition views from their placed databases
 PARTITION_RESULTS = $(foreach level,vpu_lane vpu_permute,$(abspath $(WORK_HOME)/../$(level))/results/asap7/$(level)/base/$(level))
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_RESULTS))
 export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(PARTITION_RESULTS))
 LEVEL_SLOW_LIBS = $(addsuffix _slow.lib,$(PARTITION_RESULTS))
 LEVEL_FAST_LIBS = $(addsuffix _fast.lib,$(PARTITION_RESULTS))
+else
+export VERILOG_FILES = $(wildcard $(PROJECT_HOME)/rtl/*.v)
+export SYNTH_BLACKBOXES = vpu_lane vpu_permute
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+# The size rule for kept modules stops on a black box, which has no area, so
+# only the named modules are kept here.
+export SYNTH_HIERARCHICAL = 0
+endif
 
 # Keep the pair conflict nets for the metal-only change
 export SYNTH_KEEP_MODULES = vpu_pair_conflict

@@ -85,11 +85,15 @@ foreach row [$block getRows] {
 # Hold the top's own cells in a 50 x 90 um area above the permute unit, issue
 # and queues in its lower half nearest the row, the AXI4-Lite slave and the
 # rest in its upper half nearest the pins
+# The boxes follow the rows and sites, so that no row is split between them.
 set permute [[$block findInst u_permute] getBBox]
-set region_width [expr { 50 * $dbu }]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set region_width [expr { round(50.0 * $dbu / $site_width) * $site_width }]
 set region_left [expr { ([$permute xMin] + [$permute xMax] - $region_width) / 2 }]
+set region_left [expr { [$core xMin] + (($region_left - [$core xMin]) / $site_width) * $site_width }]
 set region_bottom [expr { [$permute yMax] + 10 * $dbu }]
-set half_height [expr { 45 * $dbu }]
+set region_bottom [expr { [$core yMin] + (($region_bottom - [$core yMin] + $row_height - 1) / $row_height) * $row_height }]
+set half_height [expr { round(45.0 * $dbu / $row_height) * $row_height }]
 set issue [odb::dbRegion_create $block issue]
 odb::dbBox_create $issue $region_left $region_bottom [expr { $region_left + $region_width }] \
   [expr { $region_bottom + $half_height }]
