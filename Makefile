@@ -66,7 +66,7 @@ $(addprefix place-,$(LEVELS)): place-%: floorplan-%
 
 # Abstract views of a placed partition, one corner a session
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 	  if [ ! $(call results,$*)/$*_$$corner.lib -nt $(call results,$*)/3_place.odb ]; then \
 	    $(call script,$*,$(BUILD)/$*,write_abstract,ABSTRACT_CORNER=$$corner) || exit 1; fi; \
 	done
@@ -101,3 +101,7 @@ $(addprefix orfs-,$(LEVELS)): orfs-%:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Trial global route of a placed level, ahead of the clock tree
+$(addprefix trial-route-,$(LEVELS)): trial-route-%:
+	$(call script,$*,$(BUILD)/$*,global_route_trial)

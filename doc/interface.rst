@@ -209,8 +209,10 @@ Port               Dir   Width  Description
 ``perm_valid`` and ``perm_op`` are registered at edge 2 and delayed inside the
 unit. The operands are registered at edge 6, the result is computed in cycle 7
 and registered at edge 7. ``perm_res`` changes only at edge 7 of a valid
-operation and holds its value at every other edge, in reset too, so an
-operation that is dropped by a reset never reaches it. A ``perm_op`` of 3 gives
+operation and holds its value at every other edge, in reset too. The unit
+registers ``rst_n`` once, so a low ``rst_n`` sampled at edge R clears its
+operations at edge R+1. An operation whose edge 7 is R+1 still reaches
+``perm_res``; every later one is dropped. A ``perm_op`` of 3 gives
 a result of zero. Pins: control, clock, reset and scan on the north
 edge; lanes 1 and 2 on the west and east edges; lanes 0 and 3 on the north
 edge, west and east of centre.

@@ -296,6 +296,57 @@ the crossing registers. SRAM clock pins hang on the register tree. Clock gates
 are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with ``scan_en``
 on the test enable.
 
+Floorplan
+---------
+
+The outlines are derived from the first synthesis (``flow/scripts/outline.tcl``
+writes them into the build). Each lane is portrait at 1:1.3 and 48%
+utilization, the permute unit takes the lanes' height at 50%, and the top
+holds the five partitions in its south row with 12 um channels.
+
+=============  ==================  ============  ==============================
+Level          Outline (um)        Utilization   Cells (synthesis)
+=============  ==================  ============  ==============================
+``vpu_lane``   96.3 x 127.4        48.0%         27,007 with 8 SRAMs (estimate
+                                                 22,000)
+``vpu_permute`` 65.4 x 127.4       51.2%         31,959 (estimate 19,000)
+``vpu_top``    503.1 x 254.9       46.8%         5,664 of its own (estimate
+                                                 10,000)
+=============  ==================  ============  ==============================
+
+The lane is taller than the SRAM column (four 28 um SRAMs, 112 um), so the
+SRAMs sit flush with the south corners of the core and leave a band of rows
+above them. In each lane the west column holds bits 63 to 0 of banks 0 to 3
+from south to north and is mirrored so that its pins face east, and the east
+column holds bits 127 to 64 with its pins facing west. The datapath lies
+between them. Lane pins are the issue controls, clock, reset and scan on the
+north edge, the TCM slices on the south edge, and the permute port on the
+upper half of the east edge.
+
+The top's south row holds, from west to east, lane 0, lane 1, the permute
+unit, lane 2 and lane 3. Lanes 2 and 3 are mirrored about the vertical axis so
+that every permute port faces the permute unit. Lanes 1 and 2 connect straight
+across their channels to the permute unit's side edges, and lanes 0 and 3 run
+up the channels beside their neighbours into its north edge. The top's own
+logic lies in two fenced regions of about 50 x 45 um above the permute unit,
+the issue logic nearest the row and the queues, counters and AXI4-Lite slave
+above it. The keep-out (20 x 20 um with a 2 um halo) is centred at 35% of the
+width and 75% of the height. It holds no row, cell, tap or M1 to M4 shape.
+
+The TCM data pins lie on the top's south edge, each under its lane's own pins,
+and the bundle, AXI4-Lite, clock, reset and scan pins on the north edge.
+
+Power
+~~~~~
+
+Static IR drop adds along the path from the bumps to a cell: the top's mesh
+(M8 and M9, fed at points 40 um apart for each rail, the assumed bump pitch)
+and its M5 and M6 grid carry the current to the partitions' M6 supply pins,
+and each partition's own M5 and M6 straps carry it on to the rows. The 3%
+budget per rail is therefore shared as 2.0% in the top and 1.0% in each
+partition, with 1.5 mW for each SRAM. The partitions' M5 straps cross the
+SRAMs' supply pins on M4.
+
 Port budgets
 ------------
 

@@ -31,6 +31,8 @@ SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LEVEL_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LEVEL_FAST_LIBS)
+# The typical corner serves only the partitions' typical timing views
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LEVEL_TYP_LIBS)
 
 # Floorplan
 # The outline comes from the synthesized area (flow/scripts/outline.tcl).

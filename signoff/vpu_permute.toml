@@ -24,6 +24,21 @@ sdc = ["constraints/vpu_permute.shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# The unit testbench sees perm_res at every edge, which the top's ports hide.
+[[extra_bench]]
+top = "permute_tb"
+files = [
+    "rtl/vpu_permute.v",
+    "rtl/clock_gate.v",
+    "rtl/permute_crossbar.v",
+    "rtl/permute_add_tree.v",
+    "rtl/permute_max_tree.v",
+    "rtl/permute_compressor.v",
+    "rtl/permute_prefix_adder.v",
+    "tb/permute_tb.sv",
+]
+plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=reset +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

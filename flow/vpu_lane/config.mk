@@ -14,6 +14,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 LEVEL_SLOW_LIBS = $(SRAM_LIB)
 LEVEL_FAST_LIBS = $(SRAM_LIB)
+LEVEL_TYP_LIBS = $(SRAM_LIB)
 
 # Keep the narrowing round bit for the metal-only change
 export SYNTH_KEEP_MODULES = lane_round

@@ -27,19 +27,19 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | placed setup WNS: lane FILL, permute FILL, top FILL | P1, P2, P3 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | placed setup WNS: lane 0 ps (worst +72), permute -0.9 ps, top 0 ps (worst +8); estimates before the clock tree | P1, P2, P3 |
 | Placed timing at this stage | WNS no worse than -56 ps | met at every level | P1, P2, P3 |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC; 5% derates | constraints |
-| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the top's SDC; `signoff --early` passes | E1 |
-| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | FILL | S1 |
-| MULTS_PER_LANE | 8 or 16, nearest the lane estimate | 8 (lane FILL cells, 16 gives FILL) | S1 |
+| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; `signoff --early` passes at every level | E1 |
+| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | lane 27,007 (+23%), permute 31,959 (+68%), top 5,664 (-43%); 145,651 in all (+24%) | S1 |
+| MULTS_PER_LANE | 8 or 16, nearest the lane estimate | 8: lane 24,927 cells, against 27,143 with 16 | S1 |
 | Sustained INT8 MACs per cycle | at least 30.4 (locked goal) | 31.43 | bench `+test=workload` |
 | MAC utilization | at least 95% | 98.21% | bench `+test=workload` |
-| Utilization | lanes 48%, permute 50% | FILL | P1, P2 |
-| Channels between partitions | at most 12 um | FILL | P3 |
-| Aspect | top about 2:1, lanes 1:1.3 portrait | FILL | P1, P3 |
+| Utilization | lanes 48%, permute 50% | lane 48.0%, permute 51.2% | P1, P2 |
+| Channels between partitions | at most 12 um | 12 um; trial global route with no overflow | P3 |
+| Aspect | top about 2:1, lanes 1:1.3 portrait | top 503.1 x 254.9 um (1.97:1), lane 96.3 x 127.4 um (1:1.32) | P1, P3 |
 | Routing layers | partitions M6, top M7, M8 and M9 power | set in the flow; not routed yet | open |
-| SLVT | at most 28% of cells | FILL | P1, P2, P3 |
+| SLVT | at most 28% of cells | lane 0%, permute 1.6%, top 0.2% | P1, P2, P3 |
 | Static IR drop | 3% per rail (1.0% + 2.0%) | not run yet | open |
 | Scan chains | at most 600 flops | scan ports declared; chains not stitched yet | open |
 | Spares | 3% of cell area, groups 15 um apart | not placed yet | open |
