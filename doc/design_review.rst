@@ -70,7 +70,7 @@ under ``runs/``.
        shared accumulate adder, so the bits are live. The rounding decision is
        the kept module ``lane_round``, whose inputs include those bits.
      - ``+test=mac`` (exact halves of both parities, saturation); the netlist
-       check ``scripts/check_round_nets.tcl`` on the lane's synthesized netlist
+       check ``scripts/check_round_nets.py`` on the lane's synthesized netlist
    * - R6
      - serious
      - B0 makes conflict patterns that A0 never shows (vs1 and vs2 both v4, vs3
@@ -101,7 +101,7 @@ under ``runs/``.
      - The lane outline follows from the SRAM column and the first synthesis
        (plan, section Floorplan), and the permute unit matches its height.
      - First synthesis cell counts against the outline (``runs/``); the
-       floorplan check ``scripts/check_floorplan.tcl``; placement of every
+       floorplan check ``scripts/check_floorplan.py``; placement of every
        level
    * - R9
      - serious
@@ -109,7 +109,8 @@ under ``runs/``.
        480 vertical tracks for at least 384 wires, with two turns.
      - The port carries only 12 bits of each vs2 word (304 wires), channels are
        12 um, and lanes 0 and 3 enter the permute unit's north edge.
-     - Top-level global route with no channel overflow (``runs/``)
+     - Trial global route of the placed top with no overflow (``make
+       trial-route-vpu_top``, run P3 in ``runs/``)
    * - R10
      - minor
      - At distance 3 a dependent ALU operation takes age 3 from the bypass,
@@ -124,12 +125,13 @@ under ``runs/``.
        nothing crosses it.
      - The claim names narrowing and the permute port; the narrowing logic and
        its spares sit at the lane centre.
-     - Lane placement picture (``runs/``)
+     - Lane placement picture (run P1 in ``runs/``); the spare groups at the
+       lane centre are not placed yet
    * - R12
      - minor
      - The top's 3% of spares spread thinly over a wide band leaves too few
        gates near issue for change (a), and far spares cost delay against the
        80 ps reserve.
      - The top's own logic is one compact region above the permute unit.
-     - Top placement picture (``runs/``); the spare check comes with the
-       spare cells
+     - Top placement picture (run P3 in ``runs/``); the spare check comes
+       with the spare cells, which are not placed yet

@@ -64,29 +64,29 @@ only the low 3, 4 or 5 bits are used for 8, 16 or 32-bit elements.
 ``bnd_imm[7]`` is ignored. Word ``i`` of a register is bits ``32i+31`` to
 ``32i``, and byte ``j`` is bits ``8j+7`` to ``8j``.
 
-=======  ==========  ========  =================================================================
-Code     Name        Sources   Result
-=======  ==========  ========  =================================================================
-0x00     NOP         none      nothing is written
-0x01     ADD         vs1 vs2   element sum, wrapping
-0x02     SUB         vs1 vs2   vs1 minus vs2 per element, wrapping
-0x03     MIN         vs1 vs2   signed minimum per element
-0x04     MAX         vs1 vs2   signed maximum per element
-0x05     AND         vs1 vs2   bitwise
-0x06     OR          vs1 vs2   bitwise
-0x07     XOR         vs1 vs2   bitwise
-0x08     SEL         all three bitwise ``(vs1 & vs3) | (vs2 & ~vs3)``
-0x09     SLL         vs1       logical left shift of each element by the immediate
-0x0A     SRL         vs1       logical right shift of each element
-0x0B     SRA         vs1       arithmetic right shift of each element
-0x10     DOT         all three word ``i`` is ``vs3.w[i]`` plus the four signed products
-                               ``vs1.b[4i+k] * vs2.b[4i+k]``, ``k`` = 0 to 3, wrapping at 32 bits
-0x11     NARROW      vs3       see below
-0x18     PERM        vs1 vs2   word ``i`` takes word ``vs2.w[i][3:0]`` of vs1, then byte ``j`` of
-                               the result is byte ``vs2.w[i][5+2j:4+2j]`` of that word
-0x19     REDADD      vs1       every word is the sum of the sixteen words of vs1, wrapping
-0x1A     REDMAX      vs1       every word is the signed maximum of the sixteen words of vs1
-=======  ==========  ========  =================================================================
+=======  ==========  =========  =================================================================
+Code     Name        Sources    Result
+=======  ==========  =========  =================================================================
+0x00     NOP         none       nothing is written
+0x01     ADD         vs1 vs2    element sum, wrapping
+0x02     SUB         vs1 vs2    vs1 minus vs2 per element, wrapping
+0x03     MIN         vs1 vs2    signed minimum per element
+0x04     MAX         vs1 vs2    signed maximum per element
+0x05     AND         vs1 vs2    bitwise
+0x06     OR          vs1 vs2    bitwise
+0x07     XOR         vs1 vs2    bitwise
+0x08     SEL         all three  bitwise ``(vs1 & vs3) | (vs2 & ~vs3)``
+0x09     SLL         vs1        logical left shift of each element by the immediate
+0x0A     SRL         vs1        logical right shift of each element
+0x0B     SRA         vs1        arithmetic right shift of each element
+0x10     DOT         all three  word ``i`` is ``vs3.w[i]`` plus the four signed products
+                                ``vs1.b[4i+k] * vs2.b[4i+k]``, ``k`` = 0 to 3, wrapping at 32 bits
+0x11     NARROW      vs3        see below
+0x18     PERM        vs1 vs2    word ``i`` takes word ``vs2.w[i][3:0]`` of vs1, then byte ``j`` of
+                                the result is byte ``vs2.w[i][5+2j:4+2j]`` of that word
+0x19     REDADD      vs1        every word is the sum of the sixteen words of vs1, wrapping
+0x1A     REDMAX      vs1        every word is the signed maximum of the sixteen words of vs1
+=======  ==========  =========  =================================================================
 
 Every other code is executed as NOP: it reads and writes nothing, but its
 bundle's load and store still take place.
@@ -304,15 +304,15 @@ writes them into the build). Each lane is portrait at 1:1.3 and 48%
 utilization, the permute unit takes the lanes' height at 50%, and the top
 holds the five partitions in its south row with 12 um channels.
 
-=============  ==================  ============  ==============================
-Level          Outline (um)        Utilization   Cells (synthesis)
-=============  ==================  ============  ==============================
-``vpu_lane``   96.3 x 127.4        48.0%         27,007 with 8 SRAMs (estimate
-                                                 22,000)
-``vpu_permute`` 65.4 x 127.4       51.2%         31,959 (estimate 19,000)
-``vpu_top``    503.1 x 254.9       46.8%         5,664 of its own (estimate
-                                                 10,000)
-=============  ==================  ============  ==============================
+===============  ==================  ============  ==============================
+Level            Outline (um)        Utilization   Cells (synthesis)
+===============  ==================  ============  ==============================
+``vpu_lane``     96.3 x 127.4        48.0%         27,007 with 8 SRAMs (estimate
+                                                   22,000)
+``vpu_permute``  65.4 x 127.4        51.2%         31,959 (estimate 19,000)
+``vpu_top``      503.1 x 254.9       46.8%         5,664 of its own (estimate
+                                                   10,000)
+===============  ==================  ============  ==============================
 
 The lane is taller than the SRAM column (four 28 um SRAMs, 112 um), so the
 SRAMs sit flush with the south corners of the core and leave a band of rows
@@ -352,16 +352,16 @@ Port budgets
 
 Port budgets count from the mean clock arrival at the registers.
 
-==============================================  ==============  =========
-Ports                                           Delay           Clock
-==============================================  ==============  =========
-``bnd_*`` inputs                                500 ps          ``clk``
-``bnd_ready``, ``tcm_ld_ready``, ``tcm_st_ready``  555 ps       ``clk``
-``tcm_ld_*``, ``tcm_st_*`` data and valid       445 ps          ``clk``
-``s_axil_*``                                    1,000 ps        ``aclk``
-resets, scan, other                             half the period own clock
-every port in ``shift``                         5,000 ps        10 ns
-==============================================  ==============  =========
+=================================================  ================  =========
+Ports                                              Delay             Clock
+=================================================  ================  =========
+``bnd_*`` inputs                                   500 ps            ``clk``
+``bnd_ready``, ``tcm_ld_ready``, ``tcm_st_ready``  555 ps            ``clk``
+``tcm_ld_*``, ``tcm_st_*`` data and valid          445 ps            ``clk``
+``s_axil_*``                                       1,000 ps          ``aclk``
+resets, scan, other                                half the period   own clock
+every port in ``shift``                            5,000 ps          10 ns
+=================================================  ================  =========
 
 Minimum delays are 0. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs
 carry 10 fF.
@@ -384,18 +384,20 @@ wire from the pin, or 200 ps where one centre pin feeds all four lanes.
 ==============================  =====  ==============  ====================
 Lane port                       Dir    Outside delay   Inside the lane
 ==============================  =====  ==============  ====================
-issue controls, ``ldw_*``,       in    722 ps          389 ps
+issue controls, ``ldw_*``,      in     722 ps          389 ps
 ``rst_n``, ``tcm_ld_ready``
-``perm_res``                     in    722 ps          389 ps
-``perm_vs1``, ``perm_vs2``       out   722 ps          389 ps
-``tcm_ld_data``                  in    545 ps          533 ps
-``tcm_ld_valid``                 in    645 ps          433 ps
-``tcm_st_data``                  out   545 ps          533 ps
-``tcm_st_ready``                 in    755 ps          323 ps, to the FIFO pop
+``perm_res``                    in     722 ps          389 ps
+``perm_vs1``, ``perm_vs2``      out    722 ps          389 ps
+``tcm_ld_data``                 in     545 ps          566 ps
+``tcm_ld_valid``                in     645 ps          466 ps
+``tcm_st_data``                 out    545 ps          566 ps
+``tcm_st_ready``                in     755 ps          356 ps, to the FIFO pop
+``scan_en``                     in     555 ps          556 ps
 ==============================  =====  ==============  ====================
 
-Every port of the permute unit is registered and gets 722 ps. Setup
-uncertainty (33 ps) is taken from the inside share. In ``shift`` every
+Every port of the permute unit but ``scan_en`` is registered and gets
+722 ps. The 33 ps of setup uncertainty comes out of the inside share.
+``scan_en`` is not registered and gets half the period, as at the top. In ``shift`` every
 partition port gets half of the 10 ns period.
 
 Scan and test
@@ -406,14 +408,14 @@ one level. Each level declares its scan ports in RTL (``scan_en``,
 ``scan_in``, ``scan_out``), with the outputs tied low until the chains are
 stitched. The top joins partition chains to its own scan ports.
 
-=============  ======  ==========================================
-Level          Chains  Ports
-=============  ======  ==========================================
-``vpu_lane``   8       ``scan_in[7:0]``, ``scan_out[7:0]``
-``vpu_permute`` 3      ``scan_in[2:0]``, ``scan_out[2:0]``
-``vpu_top``    38      3 of its own (2 ``clk``, 1 ``aclk``), then
-                       lanes 0 to 3 and the permute unit
-=============  ======  ==========================================
+===============  ======  ==========================================
+Level            Chains  Ports
+===============  ======  ==========================================
+``vpu_lane``     8       ``scan_in[7:0]``, ``scan_out[7:0]``
+``vpu_permute``  3       ``scan_in[2:0]``, ``scan_out[2:0]``
+``vpu_top``      38      3 of its own (2 ``clk``, 1 ``aclk``), then
+                         lanes 0 to 3 and the permute unit
+===============  ======  ==========================================
 
 Targets
 -------

@@ -35,3 +35,7 @@ register, with 72 ps to spare, so repair changed nothing.
 Not run: hold repair (the fast corner reads -5.0 ps with ideal clocks), scan,
 the clock tree and routing. ``scripts/check_floorplan.py`` passes on this
 database.
+
+A trial global route of this database on M2 to M6 (``make trial-route-vpu_lane``)
+ended with no overflow after four extra iterations, at 24.7% (M3 40.2%) of the derated
+resources and 232,765 um of wire.

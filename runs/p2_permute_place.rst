@@ -43,3 +43,7 @@ The final -0.9 ps is within the -56 ps target for this stage, but it leans on
 386 SLVT swaps, so the add tree is the first path to shorten if routing takes
 more. Not run: hold repair (-5.0 ps at the fast corner with ideal clocks), scan,
 clock tree, routing.
+
+A trial global route of this database on M2 to M6 (``make trial-route-vpu_permute``)
+ended with no overflow after four extra iterations, at 47.3% (M3 63.4%) of the derated
+resources and 348,771 um of wire.

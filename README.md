@@ -44,7 +44,7 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 | Scan chains | at most 600 flops | scan ports declared; chains not stitched yet | open |
 | Spares | 3% of cell area, groups 15 um apart | not placed yet | open |
 | Coverage | 90% lines and branches | top 99.6% lines, 99.2% branches | B1 |
-| Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20; lane passes; permute FILL | B1 |
+| Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20; lane 30/30 and 19/20; permute 30/30 and 6/6 with its own bench | B1 |
 
 ## What is closed and what is open
 
@@ -63,9 +63,20 @@ Closed in this pass:
 Open, each listed in `signoff/pending` once a full sign-off run shows it:
 
 - Scan stitching, clock trees, routing, GDS, and every layout, timing and deck
-  check of `signoff run`.
+  check of `signoff run`. No full `signoff run` has been made yet, so
+  `signoff/pending` is still empty.
 - Spare cells, IR drop, and the B0 metal-only stepping.
-- FILL
+- Cell counts: the lane is 23% and the permute unit 68% over the estimates with
+  the sizing parameter set, and the top 43% under (run S1). No function was
+  padded or cut.
+- Placed timing leans on thin margins: the permute unit's cycle-7 add tree
+  meets only after 386 SLVT swaps (-0.9 ps), and hold is not repaired yet
+  (-5 ps at the fast corner in both partitions, ideal clocks).
+- The partitions' timing views come from placement, with 0 fF on their input
+  pins, so the top's figures are estimates.
+- At a release, extra benches do not count, and the top-level bench alone
+  catches 4 of 6 of the permute unit's control mutants (run B1).
+- One lane control mutant survives (run B1).
 
 ## Using the repository
 
@@ -84,7 +95,8 @@ rounding-net and floorplan checks and their deliberately bad inputs, and a check
 that the generated test cases are current), `signoff run --only
 lock,design,bench,mutants` at every level, the lane's flow through global
 placement with its constraint, macro and supply checks, and `signoff run
---early` at every level. It takes about FILL minutes on 15 cores.
+--early` at every level. A run from a clean clone took 18 minutes on this
+machine's 15 cores (before the permute unit's own bench was added).
 
 Other targets:
 
