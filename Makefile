@@ -105,3 +105,7 @@ ci:
 # Trial global route of a placed level, ahead of the clock tree
 $(addprefix trial-route-,$(LEVELS)): trial-route-%:
 	$(call script,$*,$(BUILD)/$*,global_route_trial)
+
+# Placed setup slack with every flop replaced by its scan twin (not saved)
+$(addprefix scan-timing-,$(LEVELS)): scan-timing-%:
+	$(call script,$*,$(BUILD)/$*,scan_flop_timing)

@@ -27,8 +27,8 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | placed setup WNS: lane 0 ps (worst +72), permute -0.9 ps, top 0 ps (worst +8); estimates before the clock tree | P1, P2, P3 |
-| Placed timing at this stage | WNS no worse than -56 ps | met at every level | P1, P2, P3 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | placed worst setup slack: lane +72 ps, permute -0.9 ps, top +8 ps; with scan flops +60.4, -15.3 and -3.9 ps; estimates before the clock tree | P1 to P4 |
+| Placed timing at this stage | WNS no worse than -56 ps with scan flops, clock gates, 5% OCV, 33 ps | met at every level (worst -15.3 ps, permute) | P4 |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC; 5% derates | constraints |
 | Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; `signoff --early` passes at every level | E1 |
 | Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | lane 27,007 (+23%), permute 31,959 (+68%), top 5,664 (-43%); 145,651 in all (+24%) | S1 |
@@ -41,7 +41,7 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 | Routing layers | partitions M6, top M7, M8 and M9 power | set in the flow; not routed yet | open |
 | SLVT | at most 28% of cells | lane 0%, permute 1.6%, top 0.2% | P1, P2, P3 |
 | Static IR drop | 3% per rail (1.0% + 2.0%) | not run yet | open |
-| Scan chains | at most 600 flops | scan ports declared; chains not stitched yet | open |
+| Scan chains | at most 600 flops | ports for 8, 3 and 3 own chains for 4,183, 1,233 and 751 flops; not stitched yet | P4, open |
 | Spares | 3% of cell area, groups 15 um apart | not placed yet | open |
 | Coverage | 90% lines and branches | top 99.6% lines, 99.2% branches | B1 |
 | Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20; lane 30/30 and 19/20; permute 30/30 and 6/6 with its own bench | B1 |
