@@ -10,9 +10,9 @@ before hold repair. Overflow is that of a trial global route of the placed
 database on the level's routing layers (``make trial-route-LEVEL``), before any
 clock tree. DRC counts are blank until detailed routing.
 
-===  ===========  ===================  ========  ========  =========  =========  ===  ==========  ========  =======================
+===  ===========  ===================  ========  ========  =========  =========  ===  ==========  ========  ============================
 Run  Level        Stage reached        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC  Cells       Area um2  Record
-===  ===========  ===================  ========  ========  =========  =========  ===  ==========  ========  =======================
+===  ===========  ===================  ========  ========  =========  =========  ===  ==========  ========  ============================
 S1   all          synthesis                                                           see record            s1_first_synthesis.rst
 P0a  vpu_permute  placement            -42.5     -4,452    -5.0                       23,967      3,179     p2_permute_place.rst
 P0b  vpu_permute  placement            -139.6    -33,630   -5.0                       33,545                p2_permute_place.rst
@@ -24,9 +24,10 @@ P3   vpu_top      placement            0 (+8)    0         +5.3       0 (trial) 
 P4   vpu_lane     P1, scan flops       0 (+60)   0                                                          p4_scan_flop_timing.rst
 P4   vpu_permute  P2, scan flops       -15.3     -1,017                                                     p4_scan_flop_timing.rst
 P4   vpu_top      P3, scan flops       -3.9      -3.9                                                       p4_scan_flop_timing.rst
+X1   vpu_lane     clock tree, failed   -336      -98,182   -386                                             x1_lane_stock_clock_tree.rst
 B1   all          function checks                                                                           b1_function.rst
 E1   all          early checks                                                                              e1_early.rst
-===  ===========  ===================  ========  ========  =========  =========  ===  ==========  ========  =======================
+===  ===========  ===================  ========  ========  =========  =========  ===  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
 own cells, without the partitions). The layout pictures are in ``img/``.

@@ -77,6 +77,9 @@ Open, each listed in `signoff/pending` once a full sign-off run shows it:
 - At a release, extra benches do not count, and the top-level bench alone
   catches 4 of 6 of the permute unit's control mutants (run B1).
 - One lane control mutant survives (run B1).
+- The clock-tree stage is not written yet. A trial with stock settings failed
+  on hold repair, because the port budgets must be read again after the tree
+  (run X1).
 
 ## Using the repository
 
@@ -95,8 +98,9 @@ rounding-net and floorplan checks and their deliberately bad inputs, and a check
 that the generated test cases are current), `signoff run --only
 lock,design,bench,mutants` at every level, the lane's flow through global
 placement with its constraint, macro and supply checks, and `signoff run
---early` at every level. A run from a clean clone took 18 minutes on this
-machine's 15 cores (before the permute unit's own bench was added).
+--early` at every level. Its last line counts the steps that passed and
+failed. Runs from a clean clone took 13 to 18 minutes on this machine's 15
+cores.
 
 Other targets:
 
