@@ -109,3 +109,10 @@ $(addprefix trial-route-,$(LEVELS)): trial-route-%:
 # Placed setup slack with every flop replaced by its scan twin (not saved)
 $(addprefix scan-timing-,$(LEVELS)): scan-timing-%:
 	$(call script,$*,$(BUILD)/$*,scan_flop_timing)
+
+# Every result of this stage from committed files: all three levels placed,
+# their trial global routes and their timing with scan flops
+.PHONY: results
+results: place-vpu_top
+	$(MAKE) trial-route-vpu_lane trial-route-vpu_permute trial-route-vpu_top
+	$(MAKE) scan-timing-vpu_lane scan-timing-vpu_permute scan-timing-vpu_top

@@ -106,6 +106,7 @@ Other targets:
 
 | Command | Result |
 |---|---|
+| `make results` | every result of this stage from committed files: all three levels placed, their trial global routes and their timing with scan flops (about an hour on 4 threads) |
 | `make place-vpu_lane`, `make place-vpu_permute`, `make place-vpu_top` | a placed database of that level under `build/LEVEL/` |
 | `make abstract-vpu_lane`, `make abstract-vpu_permute` | the partitions' LEF and Liberty views for the top |
 | `python3 model/gen_cases.py` | the test cases in `tests/cases/`, from the reference model |
