@@ -25,6 +25,7 @@ P4   vpu_lane     P1, scan flops       0 (+60)   0                              
 P4   vpu_permute  P2, scan flops       -15.3     -1,017                                                     p4_scan_flop_timing.rst
 P4   vpu_top      P3, scan flops       -3.9      -3.9                                                       p4_scan_flop_timing.rst
 X1   vpu_lane     clock tree, failed   -336      -98,182   -386                                             x1_lane_stock_clock_tree.rst
+C1   vpu_lane     clock tree           0 (+3.9)  0         0 (+19)                                +5.7%     c1_lane_clock_tree.rst
 B1   all          function checks                                                                           b1_function.rst
 E1   all          early checks                                                                              e1_early.rst
 ===  ===========  ===================  ========  ========  =========  =========  ===  ==========  ========  ============================

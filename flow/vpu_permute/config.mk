@@ -17,3 +17,11 @@ export OUTLINE_MARGIN = 2.16
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
+
+# Clock tree
+# Timing is repaired in POST_CTS_TCL, after the constraints are read again
+# against the built tree, because the port budgets follow its mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/prepare_clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/finish_clock_tree.tcl
+export CLOCK_TREE_SDC = $(FLOW_SDC)

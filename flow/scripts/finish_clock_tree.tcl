@@ -1,0 +1,120 @@
+# Clock tree completion and timing repair
+
+set block [ord::get_db_block]
+
+
+# Give each SRAM a clock buffer of the leaf level
+# The flops on the SRAM's clock net lie 4 to 42 um from its pins, and a leaf
+# stretched that far clocked the SRAMs 150 ps after the flops. Each SRAM
+# therefore gets its own copy of the nearest flop's leaf buffer, beside its
+# pins and on that buffer's feed. Fed one level higher, the SRAMs came 45 ps
+# early but loaded the root enough to push port flops 34 ps past the mean.
+# Only flops that shared the SRAM's clock net before the tree are candidates,
+# so an SRAM never moves behind a clock gate.
+set dbu [$block getDbUnitsPerMicron]
+set srams {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst mterm net_name
+  dict lappend srams $inst [list $mterm $net_name]
+}
+dict for {inst pins} $srams {
+  set pin_x 0
+  set pin_y 0
+  foreach pin $pins {
+    lassign [[$inst findITerm [[lindex $pin 0] getName]] getAvgXY] found x y
+    incr pin_x $x
+    incr pin_y $y
+  }
+  set pin_x [expr { $pin_x / [llength $pins] }]
+  set pin_y [expr { $pin_y / [llength $pins] }]
+
+  # Find the nearest flop on the same clock net
+  set nearest ""
+  set nearest_distance 0
+  foreach register_name [dict get $::tree_registers [lindex $pins 0 1]] {
+    set register [$block findInst $register_name]
+    lassign [$register getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $nearest eq "" || $distance < $nearest_distance } {
+      set nearest $register
+      set nearest_distance $distance
+    }
+  }
+  foreach register_pin [$nearest getITerms] {
+    if { [[$register_pin getMTerm] getSigType] == "CLOCK" } {
+      set leaf [$register_pin getNet]
+    }
+  }
+
+  # Copy the leaf buffer beside the SRAM, on the same feed
+  foreach leaf_pin [$leaf getITerms] {
+    if { [$leaf_pin isOutputSignal] } {
+      set leaf_buffer [$leaf_pin getInst]
+    }
+  }
+  foreach buffer_pin [$leaf_buffer getITerms] {
+    if { [$buffer_pin isInputSignal] } {
+      set feed [$buffer_pin getNet]
+    }
+  }
+  set base "sram_clock_[llength [$block getInsts]]"
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${base}_buffer]
+  set sram_net [odb::dbNet_create $block ${base}_net]
+  $sram_net setSigType CLOCK
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  foreach buffer_pin [$buffer getITerms] {
+    if { [$buffer_pin isInputSignal] } {
+      $buffer_pin connect $feed
+    } elseif { [$buffer_pin isOutputSignal] } {
+      $buffer_pin connect $sram_net
+    }
+  }
+  foreach pin $pins {
+    [$inst findITerm [[lindex $pin 0] getName]] connect $sram_net
+  }
+  puts [format "Clocked %s from %s on %s, beside its pins, %.1f um from %s" [$inst getName] \
+    [$buffer getName] [$feed getName] [expr { $nearest_distance / double($dbu) }] [$nearest getName]]
+}
+global_connect
+
+# Read the constraints again against the built tree
+# The port budgets count from the registers' mean clock arrival, which
+# at_mean_arrival gives as a reference pin only once the tree is built.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+puts "Read $::env(CLOCK_TREE_SDC) with propagated clocks"
+
+# Report the tree at each corner
+foreach corner {slow fast} {
+  report_clock_skew -setup -scenes $corner
+  report_clock_latency -scenes $corner
+  puts [format "Corner %s: mean clock arrival %.1f ps, worst setup %.1f ps, worst hold %.1f ps" $corner \
+    [mean_clock_arrival clk $corner] \
+    [expr { 1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max] }] \
+    [expr { 1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min] }]]
+}
+
+# Repair setup, then hold
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize the repair buffers
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the repaired timing
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "Corner %s after repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+    [expr { 1e12 * min(0, [sta::worst_slack_scene $scene max]) }] \
+    [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene max] }] \
+    [expr { 1e12 * min(0, [sta::worst_slack_scene $scene min]) }] \
+    [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene min] }]]
+}
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -digits 1

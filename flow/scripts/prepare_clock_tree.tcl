@@ -1,0 +1,36 @@
+# Clock tree preparation
+
+# Estimate clock wires on M5
+# The platform takes 51 ohm/um for clock wires, where M5, which the tree is
+# routed on, has 19.
+set_wire_rc -clock -layer M5
+
+# List the flops on each clock net
+set ::tree_registers {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if { $net != "NULL" && ![[[$iterm getInst] getMaster] isBlock] } {
+    dict lappend ::tree_registers [$net getName] [[$iterm getInst] getName]
+  }
+}
+
+# Take the SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own, clocked far
+# from the registers, and hold repair then runs out of buffers. The pins go
+# back onto the register tree's nearest leaf once the tree is built.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || ![dict exists $::tree_registers [$net getName]] } {
+      continue
+    }
+    lappend ::sram_clock_pins [list $inst [$iterm getMTerm] [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "Took [llength $::sram_clock_pins] SRAM clock pins off the clock tree"

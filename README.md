@@ -77,9 +77,10 @@ Open, each listed in `signoff/pending` once a full sign-off run shows it:
 - At a release, extra benches do not count, and the top-level bench alone
   catches 4 of 6 of the permute unit's control mutants (run B1).
 - One lane control mutant survives (run B1).
-- The clock-tree stage is not written yet. A trial with stock settings failed
-  on hold repair, because the port budgets must be read again after the tree
-  (run X1).
+- The partitions' clock-tree stage is written and closes on the lane (run C1:
+  setup and hold met after 4,500 hold buffers, 36 ps of flop skew), after a
+  stock trial had failed (run X1). It is not yet closed on the permute unit,
+  and the top's tree is not written.
 
 ## Using the repository
 
