@@ -18,8 +18,9 @@ the south edge, the top's own logic above the permute unit.*
 
 **Status: not signed off.** This is the trial netlist: the specification,
 reference model, RTL, testbench and constraints are complete, and every level
-is placed at full size. Scan insertion, clock trees, routing, GDS and the full
-`signoff run` come next.
+is placed at full size. The partitions' clock-tree stage is written and closes
+on the lane. Scan insertion, the remaining clock trees, routing, GDS and the
+full `signoff run` come next.
 
 ## Targets and results
 
