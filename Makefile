@@ -5,8 +5,8 @@ BUILD := $(CURDIR)/build
 PARTITIONS := vpu_lane vpu_permute
 LEVELS := $(PARTITIONS) vpu_top
 
-# Hold every run to 4 threads so that results repeat
-NUM_CORES := 4
+# Hold every run to 6 threads so that results repeat; two levels run side by side
+NUM_CORES := 6
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the
 # command line. DFFHQx4 has no scan twin, so flops must map to DFFHQN.
@@ -30,7 +30,7 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 script = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(3).tcl RUN_LOG_NAME_STEM=$(3) $(4))
 
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS))
-.PHONY: $(addprefix abstract-,$(PARTITIONS)) ci-flow ci-synth-vpu_permute ci-synth-vpu_top
+.PHONY: $(addprefix final-,$(LEVELS)) $(addprefix abstract-,$(PARTITIONS)) ci-flow ci-synth-vpu_permute ci-synth-vpu_top
 
 # Synthesis, then the outline sized from its area
 # ORFS copies the constraints at synthesis and notices only a newer file, and
@@ -64,11 +64,17 @@ $(addprefix place-,$(LEVELS)): place-%: floorplan-%
 	  $(call script,$*,$(BUILD)/$*,place_summary,SUMMARY_FILE=$(BUILD)/$*/placed.json); fi
 	ln -sf results/asap7/$*/base/3_place.odb $(BUILD)/$*/placed.odb
 
-# Abstract views of a placed partition, one corner a session
-$(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
+# Clock tree, routing, fill and the final report, then the GDS
+$(addprefix final-,$(LEVELS)): final-%: place-%
+	$(call orfs,$*,$(BUILD)/$*,finish)
+
+# Abstract views of a routed partition, one corner a session, from its
+# extracted parasitics
+ABSTRACT_STAGE ?= 6_final
+$(addprefix abstract-,$(PARTITIONS)): abstract-%: final-%
 	for corner in slow fast typ; do \
-	  if [ ! $(call results,$*)/$*_$$corner.lib -nt $(call results,$*)/3_place.odb ]; then \
-	    $(call script,$*,$(BUILD)/$*,write_abstract,ABSTRACT_CORNER=$$corner) || exit 1; fi; \
+	  if [ ! $(call results,$*)/$*_$$corner.lib -nt $(call results,$*)/$(ABSTRACT_STAGE).odb ]; then \
+	    $(call script,$*,$(BUILD)/$*,write_abstract,ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE)) || exit 1; fi; \
 	done
 
 # CI: the lane from a fresh build through global placement, with the
@@ -116,3 +122,27 @@ $(addprefix scan-timing-,$(LEVELS)): scan-timing-%:
 results: place-vpu_top
 	$(MAKE) trial-route-vpu_lane trial-route-vpu_permute trial-route-vpu_top
 	$(MAKE) scan-timing-vpu_lane scan-timing-vpu_permute scan-timing-vpu_top
+
+# Layout picture of a level's final database, for the run records:
+# make picture-vpu_lane PICTURE_FILE=runs/img/vpu_lane_final.png
+PICTURE_RESOLUTION ?= 0.1
+PICTURE_NAMES ?= false
+$(addprefix picture-,$(LEVELS)): picture-%:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(call results,$*)/6_final.odb \
+	  PICTURE_FILE=$(BUILD)/$*/picture.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  PICTURE_NAMES=$(PICTURE_NAMES) openroad -no_init $(CURDIR)/flow/scripts/layout_picture.tcl
+	convert $(BUILD)/$*/picture.png -colors 16 PNG8:$(PICTURE_FILE)
+
+# The project's own checks on a level's final netlists: scan shift through
+# every chain, and no unknown control output after reset (RTL and netlist)
+$(addprefix scan-check-,$(LEVELS)): scan-check-%:
+	bash tests/scan/run.sh $*
+
+$(addprefix xstate-,$(LEVELS)): xstate-%:
+	bash tests/xstate/run.sh $*
+	bash tests/xstate/run.sh $* final
+
+# The top's bump feed points for sign-off's drop analysis, from its final grid
+.PHONY: power-sources
+power-sources:
+	openroad -python scripts/power_sources.py $(call results,vpu_top)/6_final.odb signoff/vpu_top.power.toml

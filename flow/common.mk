@@ -50,6 +50,22 @@ export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supply.tcl
 
+# Scan
+# Flops become scan flops after the floorplan. Spares and chains follow
+# global placement, so that chains are stitched by location.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_and_chains.tcl
+
+# Spares
+# 3.3% of the placed cell area at global placement leaves 3% once the clock
+# tree and repair have added their cells. AO22 serves as the multiplexer,
+# since the library has none.
+export SPARE_SHARE = 3.3
+export SPARE_PITCH = 15
+export SPARE_CLOCK = clk
+export SPARE_CELLS = AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2xp5_ASAP7_75t_R \
+                     NOR2xp33_ASAP7_75t_R XNOR2xp5_ASAP7_75t_R OA21x2_ASAP7_75t_R AOI21xp5_ASAP7_75t_R
+
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -136,8 +136,11 @@ module vpu_axil (
         end
     end
 
+    // Reset the response so that it is never unknown, even with bvalid low
     always @(posedge aclk) begin
-        if (do_write)
+        if (!aresetn)
+            bresp_q <= RESP_OKAY;
+        else if (do_write)
             bresp_q <= write_resp;
     end
 
@@ -160,10 +163,15 @@ module vpu_axil (
     end
 
     always @(posedge aclk) begin
-        if (do_read) begin
+        if (do_read)
             rdata_q <= (read_resp == RESP_OKAY) ? read_value : 32'd0;
+    end
+
+    always @(posedge aclk) begin
+        if (!aresetn)
+            rresp_q <= RESP_OKAY;
+        else if (do_read)
             rresp_q <= read_resp;
-        end
     end
 
     // CTRL and SCRATCH

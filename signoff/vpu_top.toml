@@ -1,5 +1,5 @@
 # Lherzolite-VPU top level
-include = "signoff/vpu_top.limits.toml"
+include = ["signoff/vpu_top.limits.toml", "signoff/vpu_top.power.toml"]
 design = "designs/vpu_top.json"
 
 # aclk is clk divided by two outside the block, with rising edges aligned

@@ -86,6 +86,30 @@ set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 puts "Read $::env(CLOCK_TREE_SDC) with propagated clocks"
 
+# Delay an early clock to the mean arrival of another
+# CLOCK_BALANCE names the early clock, then the clock it follows. Buffers go
+# on the early clock's root net one at a time until its registers' mean
+# arrival at the slow corner is within 10 ps of the other clock's.
+if { [info exists ::env(CLOCK_BALANCE)] } {
+  lassign $::env(CLOCK_BALANCE) early reference
+  set root [[[ord::get_db_block] findBTerm $early] getNet]
+  set target [mean_clock_arrival $reference slow]
+  for { set added 0 } { $added < 40 } { incr added } {
+    set arrival [mean_clock_arrival $early slow]
+    puts [format "Clock balance: %s mean %.1f ps, %s mean %.1f ps" $early $arrival $reference $target]
+    if { $arrival > $target - 10.0 } {
+      break
+    }
+    insert_buffer -net [$root getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name clock_balance_$added -net_name clock_balance_net_$added
+    set buffer [[ord::get_db_block] findInst clock_balance_$added]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+  }
+  puts "Clock balance: $added buffers ahead of the $early tree"
+  source $::env(CLOCK_TREE_SDC)
+}
+
 # Report the tree at each corner
 foreach corner {slow fast} {
   report_clock_skew -setup -scenes $corner
@@ -97,7 +121,10 @@ foreach corner {slow fast} {
 }
 
 # Repair setup, then hold
-repair_timing_helper -setup
+# CLOCK_TREE_SETUP_REPAIR = 0 leaves setup to later stages.
+if { ![info exists ::env(CLOCK_TREE_SETUP_REPAIR)] || $::env(CLOCK_TREE_SETUP_REPAIR) } {
+  repair_timing_helper -setup
+}
 repair_timing_helper -hold
 
 # Legalize the repair buffers

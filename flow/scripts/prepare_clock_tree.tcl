@@ -19,9 +19,12 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 # The tree builder would give the SRAMs a macro tree of their own, clocked far
 # from the registers, and hold repair then runs out of buffers. The pins go
 # back onto the register tree's nearest leaf once the tree is built.
+# Hardened partitions at the top (CLOCK_TREE_KEEP_BLOCKS) stay on the tree,
+# which balances them by the clock tree path delays of their timing views.
 set ::sram_clock_pins {}
+set keep_blocks [expr { [info exists ::env(CLOCK_TREE_KEEP_BLOCKS)] && $::env(CLOCK_TREE_KEEP_BLOCKS) }]
 foreach inst [[ord::get_db_block] getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+  if { ![[$inst getMaster] isBlock] || $keep_blocks } {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -10,16 +10,23 @@ rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell { args } {}
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage $::env(ABSTRACT_STAGE)
+load_design $stage.odb $stage.sdc
 
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-estimate_parasitics -placement
+# Take the extracted parasitics of a routed stage, else estimate them
+set spef $::env(RESULTS_DIR)/$stage.spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing view of this corner and the abstract layout
 set name $::env(DESIGN_NAME)
 write_timing_model -scene $corner -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
-puts "Abstract of $name at the $corner corner: $::env(RESULTS_DIR)/${name}_$corner.lib"
+puts "Abstract of $name from $stage at the $corner corner: $::env(RESULTS_DIR)/${name}_$corner.lib"

@@ -32,6 +32,11 @@ export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 
+# Spares: the four groups at the lane centre hold the gates of the rounding
+# change, 16 NOR4, 4 AND4, 4 NAND3 and 4 AND2 in all, with one more of each
+export SPARE_CENTRE_GROUPS = 4
+export SPARE_CENTRE_CELLS = $(foreach cell,NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 AND4x1 AND4x1 NAND3xp33 NAND3xp33 AND2x2 AND2x2,$(cell)_ASAP7_75t_R)
+
 # Clock tree
 # Timing is repaired in POST_CTS_TCL, after the constraints are read again
 # against the built tree, because the port budgets follow its mean arrival.

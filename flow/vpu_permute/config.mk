@@ -18,6 +18,10 @@ export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 
+# Spares: no planned change
+export SPARE_CENTRE_GROUPS = 0
+export SPARE_CENTRE_CELLS =
+
 # Clock tree
 # Timing is repaired in POST_CTS_TCL, after the constraints are read again
 # against the built tree, because the port budgets follow its mean arrival.

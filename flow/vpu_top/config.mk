@@ -39,3 +39,25 @@ export PIN_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
+
+# Spares over the top's own logic; every group holds gates of the bank
+# conflict change (XNOR2, NAND2, OA21)
+export SPARE_REGIONS = issue control
+export SPARE_CENTRE_GROUPS = 100
+export SPARE_CENTRE_CELLS = $(foreach cell,XNOR2xp5 XNOR2xp5 NAND2xp5 OA21x2,$(cell)_ASAP7_75t_R)
+
+# Clock tree
+# The partitions stay on the tree, balanced by the clock tree path delays of
+# their timing views. Timing is repaired in POST_CTS_TCL, after the
+# constraints are read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/prepare_clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/finish_clock_tree.tcl
+export CLOCK_TREE_SDC = $(FLOW_SDC)
+export CLOCK_TREE_KEEP_BLOCKS = 1
+
+# Layout: the partitions' own GDS, and resistance for the M8 and M9 mesh
+export ADDITIONAL_GDS = $(addsuffix /6_final.gds,$(dir $(PARTITION_RESULTS)))
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/upper_metal.tcl
+# The AXI4-Lite tree is short: delay it to the core clock's mean arrival
+export CLOCK_BALANCE = aclk clk

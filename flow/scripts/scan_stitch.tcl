@@ -1,0 +1,160 @@
+# Scan chain stitching
+
+# Stitch the scan flops into one chain per scan_in bit, in placement order.
+# A chain keeps to one clock domain: flops are sorted by the clock port that
+# feeds them through any clock gate, and each domain gets chains in
+# proportion to its flops. Within a domain the flops are cut into horizontal
+# slices, one a chain, and each slice is walked in bands of alternating
+# direction. SDFH has only QN, so each stage inverts the shifted data.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_limit 600
+
+# Return the clock port behind a clock pin, through clock gates
+proc clock_port { iterm } {
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set driver [$pin getInst]
+      }
+    }
+    if { $driver eq "" } {
+      break
+    }
+    set net [[$driver findITerm CLK] getNet]
+  }
+  utl::error FLW 911 "No clock port behind [[$iterm getInst] getName]"
+}
+
+# Sort the scan flops by clock domain
+set domains {}
+foreach inst [$block getInsts] {
+  if { [regexp {^SDF} [[$inst getMaster] getName]] } {
+    dict lappend domains [clock_port [$inst findITerm CLK]] $inst
+  }
+}
+
+# Share the chains between the domains
+# Scan inputs that already feed a partition's chain are left alone
+set ports {}
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit] } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net == "NULL" || [llength [$net getITerms]] == 0 } {
+    lappend ports $bit
+  }
+}
+set ports [lsort -integer $ports]
+set flops 0
+dict for {domain members} $domains {
+  incr flops [llength $members]
+}
+set shares {}
+set given 0
+dict for {domain members} $domains {
+  set chains [expr { max(1, int(ceil(double([llength $members]) / $chain_limit))) }]
+  dict set shares $domain $chains
+  incr given $chains
+}
+# Hand the remaining ports to the domain with the longest chains
+while { $given < [llength $ports] } {
+  set longest ""
+  set longest_length 0
+  dict for {domain members} $domains {
+    set length [expr { double([llength $members]) / [dict get $shares $domain] }]
+    if { $length > $longest_length } {
+      set longest $domain
+      set longest_length $length
+    }
+  }
+  dict incr shares $longest
+  incr given
+}
+if { $given > [llength $ports] } {
+  utl::error FLW 912 "$flops scan flops need $given chains, but the level has [llength $ports] scan inputs"
+}
+
+# Return an instance's centre in database units
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Order and stitch each domain's chains
+set band [expr { round(5.0 * $dbu) }]
+set port_index 0
+dict for {domain members} $domains {
+  set chains [dict get $shares $domain]
+  set by_y {}
+  foreach inst $members {
+    lassign [centre $inst] x y
+    lappend by_y [list $y $x $inst]
+  }
+  set by_y [lsort -integer -index 0 $by_y]
+  set length [expr { int(ceil(double([llength $by_y]) / $chains)) }]
+  for { set chain 0 } { $chain < $chains } { incr chain } {
+    set slice [lrange $by_y [expr { $chain * $length }] [expr { ($chain + 1) * $length - 1 }]]
+
+    # Walk the slice in bands, west to east, then east to west
+    set ordered {}
+    set slice_low [lindex $slice 0 0]
+    foreach entry $slice {
+      lassign $entry y x inst
+      set band_index [expr { ($y - $slice_low) / $band }]
+      set key [expr { $band_index % 2 ? -$x : $x }]
+      lappend ordered [list $band_index $key $inst]
+    }
+    set ordered [lsort -integer -index 1 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
+
+    # Connect scan_in, each QN to the next SI, and the last QN to scan_out
+    set bit [lindex $ports $port_index]
+    set input [$block findBTerm "scan_in\[$bit\]"]
+    set output [$block findBTerm "scan_out\[$bit\]"]
+    set net [$input getNet]
+    if { $net == "NULL" } {
+      set net [odb::dbNet_create $block "scan_in_net_$bit"]
+      $input connect $net
+    }
+    foreach entry $ordered {
+      set inst [lindex $entry 2]
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+      if { $net == "NULL" } {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+        [$inst findITerm QN] connect $net
+      }
+    }
+
+    # Drop the tie that held scan_out low in the RTL
+    set old [$output getNet]
+    if { $old != "NULL" } {
+      $output disconnect
+      set pins [$old getITerms]
+      if { [llength [$old getBTerms]] == 0 && [llength $pins] == 1 } {
+        set tie [[lindex $pins 0] getInst]
+        if { [regexp {^TIE} [[$tie getMaster] getName]] } {
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $old
+        }
+      }
+    }
+    $output connect $net
+    puts [format "Scan: chain %d, %s domain, %d flops, scan_in\[%d\] to scan_out\[%d\]" \
+      $port_index $domain [llength $ordered] $bit $bit]
+    incr port_index
+  }
+}
+
+# Tie the unused scan outputs low
+for { } { $port_index < [llength $ports] } { incr port_index } {
+  puts "Scan: scan_out\[[lindex $ports $port_index]\] has no chain and stays tied low"
+}
+puts "Scan: $flops flops in $given chains"
