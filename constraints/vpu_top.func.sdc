@@ -10,6 +10,16 @@ create_clock -name aclk -period $aclk_period [get_ports aclk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Crossings between clk and aclk
+# The two clocks reach their pins through separate branches of the core's
+# clock network, which may skew them by up to 30 ps either way. Paths between
+# them carry that skew on top of the uncertainty, in both directions.
+set pin_skew 30
+foreach {launch capture} {clk aclk aclk clk} {
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {33 + $pin_skew}]
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {8 + $pin_skew}]
+}
+
 # Variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

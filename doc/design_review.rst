@@ -135,3 +135,18 @@ under ``runs/``.
      - The top's own logic is one compact region above the permute unit.
      - Top placement picture (run P3 in ``runs/``); the spare check comes
        with the spare cells, which are not placed yet
+   * - R13
+     - serious
+     - ``clk`` and ``aclk`` reach their pins through separate branches of the
+       core's clock network, yet the plan took their edges as coincident
+       there. With ``aclk`` 25 ps late at the fast corner, a ``clk`` to
+       ``aclk`` counter path signed off at 0 ps of hold slack misses by
+       17 ps, and an early ``aclk`` does the same to ``aclk`` to ``clk``
+       paths such as CTRL.HOLD. Block sign-off starts both clocks at time
+       zero and cannot see it.
+     - The core keeps the pin skew within 30 ps either way (plan, section
+       Clocks). The top's functional constraints add it to the setup and
+       hold uncertainty of the crossing paths in both directions.
+     - Sign-off timing of the top with those constraints; on the placed top
+       the worst fast-corner hold slack from ``aclk`` to ``clk`` fell from
+       21.7 to -8.3 ps, left to hold repair after the clock tree

@@ -62,9 +62,10 @@ Port                   Dir   Width   Edge    Description
 ``scan_out``           out   38      north   scan chain outputs
 =====================  ====  ======  ======  ==========================================================
 
-The ``s_axil_`` ports belong to ``aclk``. ``tcm_ld_ready`` and
-``tcm_st_valid`` sit at the centre of the south edge, and the data bits lie in
-lane order from west to east.
+The ``s_axil_`` ports belong to ``aclk``. The core must keep the skew
+between the ``clk`` and ``aclk`` pins within the plan's budget (section
+Clocks). ``tcm_ld_ready`` and ``tcm_st_valid`` sit at the centre of the south
+edge, and the data bits lie in lane order from west to east.
 
 Bundle handshake
 ~~~~~~~~~~~~~~~~
@@ -176,7 +177,7 @@ Port               Dir   Width  Description
 ``tcm_ld_data``    in    128    this lane's slice of the load beat
 ``tcm_st_ready``   in    1      the top-level ``tcm_st_ready``, unregistered
 ``tcm_st_data``    out   128    this lane's store FIFO head
-``perm_vs1``       out   128    vs1 slice of a permute or reduction, registered at edge 5
+``perm_vs1``       out   128    vs1 slice after the bypass, registered at edge 5
 ``perm_vs2``       out   48     bits 11:0 of each vs2 word, word ``e`` in ``12e+11:12e``
 ``perm_res``       in    128    permute result, registered by the lane at edge 8
 ``scan_en``        in    1      scan enable
@@ -239,6 +240,9 @@ A store source is the bundle's own vd        The store sends the value before th
 or ``ld_vd``
 A source is written by an older load         The bundle is held until the load is written.
 that has not been written
+A PERM, REDADD or REDMAX source is written   The source takes the bypass at the same
+by an older ALU, DOT or NARROW operation     distances as an ALU operation's (plan, section
+still in flight                              Bypass), else the bundle is held.
 A load beat while the load buffers are full  ``tcm_ld_ready`` is 0; the beat waits.
 A store while all 8 credits are used         The bundle is held in issue.
 Two writes to one bank at one edge           Never: the second is held in issue (write port)
@@ -249,8 +253,10 @@ register at one edge                         both act at the same ``aclk`` edge,
 CTRL.CLEAR and a counted event at one edge   The counter is cleared; the event is lost.
 A handshake at an edge that samples          The handshake is discarded: the bundle or beat
 ``rst_n`` low                                has no effect.
-``rst_n`` low in mid-traffic                 All in-flight ``clk`` work is dropped. A register
-                                             with a write in flight is undefined afterwards.
+``rst_n`` low in mid-traffic                 All in-flight ``clk`` work is dropped. Writes at
+                                             edge R and earlier take place. A register with a
+                                             write due after edge R is undefined until it is
+                                             written again.
 ``aresetn`` low in mid-traffic               The AXI4-Lite transfer in progress is dropped;
                                              the ``clk`` domain keeps running.
 An AXI4-Lite access to a ``clk``-domain      SLVERR with no effect, read data 0.

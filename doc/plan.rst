@@ -113,8 +113,9 @@ Cycle  Work
 2      the controls cross to the partitions and are registered at their inputs
 3      each lane drives its bank read addresses, which the SRAMs latch at edge 3
 4      SRAM data is steered into the operand holds (vs1, vs2, vs3) and the store hold
-5      five-source bypass feeds the ALU or the multipliers; store data is pushed into
-       the lane's store FIFO; permute operands are registered at the lane outputs
+5      five-source bypass feeds the ALU, the multipliers and the permute port, which
+       registers the permute operands at the lane outputs; store data is pushed into
+       the lane's store FIFO
 6      ALU result written at edge 6; products summed; permute unit registers operands
 7      accumulate adder (DOT adds vs3, NARROW adds 0x8000 and narrows); permute
        unit computes and registers its result
@@ -150,11 +151,16 @@ Select  Source                           Serves a producer issued ``d``
                                          (3, or 4 with 8 multipliers)
 ======  ===============================  ===================================
 
-A slot that takes a bypass source does not read its bank. Permute results,
-load data and store sources are never bypassed. So a DOT that reads an
-accumulator written by a DOT 1, 2, 4 or 5 bundles earlier is held with 16
-multipliers, and one written 1, 2, 3, 5 or 6 bundles earlier with 8. A
-register-blocked kernel therefore keeps at least two accumulators per thread.
+The bypass serves the operand slots of every operation. A PERM, REDADD or
+REDMAX takes vs1 and vs2 through the same selects as an ALU operation, and
+the permute port registers the selected values at edge 5, so a permute reads
+an ALU or MAC result at the same distances as an ALU operation does. A slot
+that takes a bypass source does not read its bank. The store slot never takes
+a bypass source, and permute results and load data are never bypass sources.
+So a DOT that reads an accumulator written by a DOT 1, 2, 4 or 5 bundles
+earlier is held with 16 multipliers, and one written 1, 2, 3, 5 or 6 bundles
+earlier with 8. A register-blocked kernel therefore keeps at least two
+accumulators per thread.
 
 Register file
 -------------
@@ -266,9 +272,12 @@ their own clock. Edge R is the first edge that samples ``rst_n`` low.
 * The top registers ``rst_n`` at edge R and resets its own ``clk`` logic at
   edge R+1. The partitions register that stage and reset at edge R+2. All
   in-flight work of the ``clk`` domain is dropped, including the load queue,
-  the load buffers and the store FIFOs. The register file is not reset. A
-  register whose operation or load was in flight at edge R holds an undefined
-  value afterwards, and every other register keeps its contents.
+  the load buffers and the store FIFOs.
+* The register file is not reset. Every register write at edge R or earlier
+  takes place. A register that an operation or load of a bundle accepted
+  before edge R was due to write after edge R holds an undefined value until
+  it is written again, and every other register keeps its contents. The lanes
+  stop writing only from edge R+2, so a write due at edge R+1 can still land.
 * Edge E is the first edge that samples ``rst_n`` high again. The readies can
   rise from the cycle after edge E+2, when every partition has released.
 * From the cycle after edge R until the cycle after edge E+2, an AXI4-Lite
@@ -295,6 +304,18 @@ registers are balanced to the partitions' internal insertion delay. The
 the crossing registers. SRAM clock pins hang on the register tree. Clock gates
 are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with ``scan_en``
 on the test enable.
+
+The two clocks reach their pins through separate branches of the core's clock
+network, which the block's trees cannot balance. The core must deliver every
+rising edge of ``aclk`` to its pin within 30 ps of the coinciding ``clk`` edge
+at the ``clk`` pin, early or late, at every corner. The top's functional
+constraints add these 30 ps to the uncertainty of every path between the two
+clocks, in both directions, so crossings are timed with 63 ps for setup and
+38 ps for hold. Without this budget, an ``aclk`` edge that arrives 25 ps late
+takes 25 ps from the hold slack of every ``clk`` to ``aclk`` path, and one
+that arrives early takes it from the ``aclk`` to ``clk`` paths (CTRL.HOLD into
+the skid buffer, CLEAR into the counters), while block sign-off, which starts
+both clocks at time zero, cannot see it.
 
 Floorplan
 ---------

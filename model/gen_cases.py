@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from vpu_model import (ADD, AND, DOT, MASK32, MASK512, MAX, MIN, MULTS_PER_LANE, NARROW, NOP, OR,
                        PERM, REDADD, REDMAX, SEL, SLL, SOURCE_SLOTS, SRA, SRL, SUB, UNDEFINED_CODES,
                        XOR, Architecture, Bundle, IssueConfig, IssueModel, join, op_class,
-                       read_steps, writes)
+                       read_steps, undefined_after_reset, writes)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -20,6 +20,7 @@ INIT_BUNDLES = 256
 BUNDLE_LIMIT = 4096
 LOAD_LIMIT = 1024
 STORE_LIMIT = 1024
+UNDEFINED_STORE_LIMIT = 64
 
 # segment modes, as the testbench reads them
 FRONT = {"always": 0, "random": 1}
@@ -54,8 +55,15 @@ def random_vector(rng):
 
 class Segment:
     def __init__(self, name, front="always", load="once", store="ready", parameter=0,
-                 interrupted=False, robust=False, exact=False, timed=False):
+                 interrupted=False, robust=False, exact=False, timed=False, reset_edge=None,
+                 undefined_stores=False):
         self.name = name
+        # edge that first samples rst_n low, counted from the first acceptance (the bench
+        # reads it as the parameter)
+        self.reset_edge = reset_edge
+        if reset_edge is not None:
+            parameter = reset_edge
+        self.undefined_stores = undefined_stores
         self.robust = robust
         self.exact = exact
         self.timed = timed
@@ -430,6 +438,57 @@ def case_hazard(rng):
             number += 1
     store_all(segment, stored)
 
+    # permute and reduction sources from the bypass, one or both operands, at every ALU age
+    segment = new_segment("permute sources from the bypass")
+    stored = []
+    number = 0
+    producer_ops = (ADD, SUB, XOR, SLL)
+    for distance in (1, 2, 3, 4):
+        for consumer_op, slots in ((PERM, (0,)), (PERM, (1,)), (PERM, (1, 0)), (REDADD, (0,)), (REDMAX, (0,))):
+            thread = number % 4
+            sources = [register(2, 2), register(3, 2), register(0, 2)]
+            for position, slot in enumerate(slots):
+                produced = register(slot, 8 + number % 8)
+                segment.add(fill_unused(Bundle(thread=thread, op=producer_ops[(number + position) % 4],
+                                               imm=number % 3 | (number % 5) << 2, vd=produced,
+                                               vs1=register(2, 1 + position), vs2=register(3, 1)), rng))
+                sources[slot] = produced
+            segment.nops(distance - 1, thread=(thread + 1) % 4)
+            result = register(3, 12 + number % 4)
+            segment.add(fill_unused(Bundle(thread=thread, op=consumer_op, vd=result, vs1=sources[0],
+                                           vs2=sources[1], vs3=sources[2]), rng))
+            segment.nops(9, thread=thread)
+            stored.append((thread, result))
+            if len(stored) == 4:
+                store_all(segment, stored, spacing=1)
+                stored = []
+            number += 1
+
+    # from the MAC result register, around the distance that it serves
+    for producer in (DOT, NARROW):
+        served = OFFSET(producer) - 4
+        for consumer_op, slot, distances in ((PERM, 0, range(1, OFFSET(producer))), (PERM, 1, (served,)),
+                                             (REDADD, 0, (served - 1, served, served + 1)),
+                                             (REDMAX, 0, (served,))):
+            for distance in distances:
+                thread = number % 4
+                produced = register(slot, 8 + number % 8)
+                segment.add(fill_unused(Bundle(thread=thread, op=producer, vd=produced, vs1=register(1, 1),
+                                               vs2=register(2, 1), vs3=register(3, 1)), rng))
+                segment.nops(distance - 1, thread=(thread + 1) % 4)
+                sources = [register(2, 2), register(3, 2), register(0, 2)]
+                sources[slot] = produced
+                result = register(3, 12 + number % 4)
+                segment.add(fill_unused(Bundle(thread=thread, op=consumer_op, vd=result, vs1=sources[0],
+                                               vs2=sources[1], vs3=sources[2]), rng))
+                segment.nops(9, thread=thread)
+                stored.append((thread, result))
+                if len(stored) == 4:
+                    store_all(segment, stored, spacing=1)
+                    stored = []
+                number += 1
+    store_all(segment, stored)
+
     # permute results are never bypassed
     segment = new_segment("permute result ages")
     stored = []
@@ -746,6 +805,37 @@ def case_permute(rng):
         stream.operation(number % 4, REDMAX, 0, sources[source])
         number += 1
     stream.flush(spacing=9)
+
+    # Maxima decided by one bit, at every word position and bit position: the largest word
+    # has that bit set and zeros below it, the fifteen others clear it and set every bit below.
+    vectors = []
+    for position in range(16):
+        for bit in range(32):
+            high = rng.getrandbits(32) & ~((2 << bit) - 1) & MASK32
+            winner = (high | 1 << bit) ^ 0x80000000
+            others = (high | ((1 << bit) - 1)) ^ 0x80000000
+            vectors.append(vector_of_words([winner if word == position else others for word in range(16)]))
+
+    # Each bundle loads the next group's vector, reduces this group's and stores the last
+    # group's result, for four threads in turn.
+    segment = case.segment("maxima decided by one bit")
+    groups = len(vectors) // 4
+    for group in range(-1, groups + 1):
+        for thread in range(4):
+            bundle = Bundle(thread=thread)
+            data = None
+            if group + 1 < groups:
+                bundle.ld_en = True
+                bundle.ld_vd = register((group + 1) % 2, 12)
+                data = vectors[4 * (group + 1) + thread]
+            if 0 <= group < groups:
+                bundle.op = REDMAX
+                bundle.vs1 = register(group % 2, 12)
+                bundle.vd = register(2 + group % 2, 12)
+            if 0 <= group - 1 < groups:
+                bundle.st_en = True
+                bundle.st_vs = register(2 + (group - 1) % 2, 12)
+            segment.add(fill_unused(bundle, rng), data)
     return case
 
 
@@ -964,6 +1054,40 @@ def clean_program(case, rng, name, count):
     stream.flush(spacing=4)
 
 
+def in_flight_segments(case, rng, name, ops, reset_edge, loads, rewrite):
+    """Writes due on either side of a reset edge, then stores of every register they name."""
+    traffic = case.segment("writes in flight at reset, " + name, reset_edge=reset_edge)
+    targets = []
+    for index, op in enumerate(ops):
+        thread = index % 4
+
+        # sources in three other banks than the destination and the store, so nothing is held
+        bundle = Bundle(thread=thread, op=op, imm=rng.randrange(128), vd=register(index % 4, 4 + index // 4),
+                        vs1=register((index + 1) % 4, 1), vs2=register((index + 2) % 4, 2),
+                        vs3=register((index + 3) % 4, 3))
+        data = None
+        if index in loads:
+            bundle.ld_en = True
+            bundle.ld_vd = register(index % 4, 7)
+            targets.append((thread, bundle.ld_vd))
+            data = random_vector(rng)
+        if index % 4 == 0:
+            bundle.st_en = True
+            bundle.st_vs = register(index % 4, 0)
+        targets.append((thread, bundle.vd))
+        traffic.add(fill_unused(bundle, rng), data)
+
+    # write some undefined registers again, then store everything
+    after = case.segment("stores after reset, " + name, undefined_stores=True)
+    for index in rewrite:
+        after.add(fill_unused(Bundle(thread=index % 4, op=XOR, vd=register(index % 4, 4 + index // 4),
+                                     vs1=register((index + 2) % 4, 3), vs2=register((index + 3) % 4, 1)), rng))
+    after.nops(4)
+    untouched = [(thread, register((thread + index) % 4, index)) for thread in range(4) for index in range(4)]
+    for thread, value in targets + untouched:
+        after.add(fill_unused(Bundle(thread=thread, st_en=True, st_vs=value), rng))
+
+
 def case_reset_clk(rng):
     case = Case("reset_clk", rng)
     scratch_traffic(case, rng, "traffic before first reset", 64)
@@ -979,6 +1103,12 @@ def case_reset_clk(rng):
     segment.nops(4)
     for index in range(12):
         segment.add(fill_unused(Bundle(thread=index % 4, st_en=True, st_vs=register(index % 4, 12 + index // 4)), rng))
+
+    # writes in flight at a reset edge a fixed number of edges after the first acceptance
+    in_flight_segments(case, rng, "alu", [ADD, SUB, XOR, SLL, MAX, AND, SEL, OR, MIN, SRA, SRL, ADD], 8,
+                       loads=(1, 6), rewrite=(3, 5))
+    in_flight_segments(case, rng, "dot and permute", [DOT, PERM, ADD, NARROW, REDADD, XOR, DOT, REDMAX, SUB, PERM,
+                                                      NARROW, ADD], 10, loads=(2,), rewrite=(4, 6))
     return case
 
 
@@ -1180,16 +1310,19 @@ def emit(case, init, report):
         if number > 0:
             loads = iter(segment.loads)
             written = set()
-            for bundle in segment.bundles:
+            accepted = segment.bundles if segment.reset_edge is None else segment.bundles[:segment.reset_edge]
+            for bundle in accepted:
                 data = next(loads) if bundle.ld_en else None
-                value = architecture.execute(bundle, data)
-                if value is not None:
+                value = architecture.execute(bundle, data, segment.undefined_stores)
+                if bundle.st_en:
                     stores.append(value)
                 if writes(bundle.op):
                     written.add((bundle.thread, bundle.vd))
                 if bundle.ld_en:
                     written.add((bundle.thread, bundle.ld_vd))
-            if segment.interrupted:
+            if segment.reset_edge is not None:
+                written = undefined_after_reset(segment.bundles, segment.reset_edge)
+            if segment.interrupted or segment.reset_edge is not None:
                 for thread, value in written:
                     architecture.forget(thread, value)
         counters, mask, ambiguous = expected_counters(segment, case.rng)
@@ -1201,7 +1334,7 @@ def emit(case, init, report):
             bundle_lines.append("// segment %d: %s" % (number, segment.name))
             bundle_lines.extend(lines)
             load_lines.extend(hex_word(data, 512) for data in segment.loads)
-            store_lines.extend(hex_word(value, 512) for value in stores)
+            store_lines.extend(hex_word(0 if value is None else value, 512) for value in stores)
             bundle_base += len(lines)
             load_base += len(segment.loads)
         modes = FRONT[segment.front] | LOAD[segment.load] << 2 | STORE[segment.store] << 5
@@ -1211,7 +1344,14 @@ def emit(case, init, report):
         word |= MULTS_PER_LANE << 120
         for index, value in enumerate(counters):
             word |= (value & MASK32) << (128 + 32 * index)
-        segment_lines.append(hex_word(word, 288))
+
+        # stores of undefined registers, which the bench does not compare
+        for index, value in enumerate(stores):
+            if value is None:
+                if index >= UNDEFINED_STORE_LIMIT:
+                    raise ValueError("%s: undefined store %d is past the bench's mask" % (segment.name, index))
+                word |= 1 << (288 + index)
+        segment_lines.append(hex_word(word, 288 + UNDEFINED_STORE_LIMIT))
         store_base += len(stores)
         held = "hazard and write port together in %d cycles" % len(ambiguous) if ambiguous else ""
         report.append("%-10s %2d %-34s bundles %4d loads %3d stores %3d counters %s mask %02x %s" % (

@@ -286,14 +286,15 @@ class Architecture:
         self.half_even = half_even
         self.registers = [[None] * REGISTERS for _ in range(THREADS)]
 
-    def execute(self, bundle, load_value=None):
+    def execute(self, bundle, load_value=None, undefined_stores=False):
+        """Returns the store value, which is None for no store or, with undefined_stores, an unknown one."""
         registers = self.registers[bundle.thread]
 
         # read everything before the bundle's own writes
         store_value = None
         if bundle.st_en:
             store_value = registers[bundle.st_vs]
-            if store_value is None:
+            if store_value is None and not undefined_stores:
                 raise ModelError("store of unknown register v%d, thread %d" % (bundle.st_vs, bundle.thread))
         result = None
         if writes(bundle.op):
@@ -632,6 +633,30 @@ class IssueModel:
             now += 1
 
         return result
+
+
+def undefined_after_reset(bundles, reset_edge, config=None):
+    """Registers that a clk-domain reset leaves undefined.
+
+    The front end offers a bundle at every edge from edge 0, and edge reset_edge is the first
+    to sample rst_n low, so bundles 0 to reset_edge - 1 are accepted, at edges 0 to
+    reset_edge - 1. A write at the reset edge or earlier takes place, and a register with a
+    write due after it is undefined. A load counts as due after it, since its write waits for
+    the TCM, whose timing the bench sets.
+    """
+    config = config or IssueConfig()
+    accepted = bundles[:reset_edge]
+    result = IssueModel(config).run(accepted)
+    if result.issue_cycles != list(range(1, len(accepted) + 1)):
+        raise ModelError("a bundle ahead of the reset edge is held, so its acceptance edge is not fixed")
+    undefined = set()
+    for bundle, issue in zip(accepted, result.issue_cycles):
+        offset = config.write_offset(bundle.op)
+        if offset is not None and issue + offset > reset_edge:
+            undefined.add((bundle.thread, bundle.vd))
+        if bundle.ld_en:
+            undefined.add((bundle.thread, bundle.ld_vd))
+    return undefined
 
 
 def counter_names():

@@ -136,7 +136,7 @@ module vpu_tb;
   logic [63:0] bundle_memory [0:BUNDLE_DEPTH-1];
   logic [511:0] load_memory [0:LOAD_DEPTH-1];
   logic [511:0] store_memory [0:STORE_DEPTH-1];
-  logic [287:0] segment_memory [0:SEGMENT_DEPTH-1];
+  logic [351:0] segment_memory [0:SEGMENT_DEPTH-1];
 
   string test_name = "workload";
   int seed = 1;
@@ -154,6 +154,7 @@ module vpu_tb;
   int load_count = 0;
   int store_first = 0;
   int store_count = 0;
+  logic [63:0] store_undefined = '0;
   int front_mode = 0;
   int load_mode = 0;
   int store_mode = 0;
@@ -292,7 +293,8 @@ module vpu_tb;
       if (store_beats >= store_count) begin
         fail($sformatf("store beat %0d of segment %0d was not expected", store_beats, segment_number));
       end else begin
-        if (tcm_st_data !== store_memory[store_first + store_beats]) begin
+        if (tcm_st_data !== store_memory[store_first + store_beats] &&
+            !(store_beats < 64 && store_undefined[store_beats % 64])) begin
           fail($sformatf("segment %0d store %0d (bundle %0d) data %0128h, expected %0128h", segment_number,
                          store_beats, store_bundle[store_beats] - bundle_first, tcm_st_data,
                          store_memory[store_first + store_beats]));
@@ -614,7 +616,7 @@ module vpu_tb;
   endfunction
 
   task automatic start_segment(input int number);
-    logic [287:0] word;
+    logic [351:0] word;
     word = segment_memory[number];
     segment_number = number;
     bundle_first = word[15:0];
@@ -628,6 +630,7 @@ module vpu_tb;
     load_mode = word[108:106];
     store_mode = word[111:109];
     mode_parameter = word[119:112];
+    store_undefined = word[351:288];
     loads_accepted = 0;
     beats_taken = 0;
     stores_accepted = 0;
@@ -1232,12 +1235,60 @@ module vpu_tb;
     run_segment(resumed);
   endtask
 
+  // rst_n first sampled low a fixed number of edges after the first bundle is accepted, with a
+  // bundle offered at every edge, so that the cases know which writes are due after edge R
+  task automatic reset_in_flight(input int traffic, input int resumed, input int length);
+    logic [31:0] zero [5];
+    logic [31:0] closing [5];
+    int first_accept;
+    int reset_at;
+
+    $display("PHASE %s: rst_n low %0d edges after the first bundle of segment %0d", test_name,
+             segment_memory[traffic][119:112], traffic);
+    check_start();
+    start_segment(traffic);
+    while (bundle_next == bundle_first) cycles(1);
+    first_accept = accept_edge[bundle_first];
+    reset_at = first_accept + mode_parameter;
+    while (edge_count + 1 < reset_at) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+    reset_request = 1'b1;
+    cycles(length);
+    reset_request = 1'b0;
+
+    // check the acceptances that the cases assume
+    if (reset_edge != reset_at) fail($sformatf("reset reached edge %0d, planned %0d", reset_edge, reset_at));
+    if (!valid_at_reset) fail("bnd_valid was 0 at the reset edge");
+    if (bundle_next - bundle_first != mode_parameter) begin
+      fail($sformatf("%0d bundles accepted before edge R, expected %0d", bundle_next - bundle_first, mode_parameter));
+    end
+    for (int i = bundle_first + 1; i < bundle_next; i++) begin
+      if (accept_edge[i] != accept_edge[i - 1] + 1) fail($sformatf("bundle %0d held before the reset", i - bundle_first));
+    end
+
+    // stores of every register named, from the first cycle after the reset
+    start_segment(resumed);
+    wait_segment(5000);
+    $display("  first bundle accepted at edge %0d, edge R = %0d, edge E = %0d, first bundle after it at E+%0d",
+             first_accept, reset_edge, release_edge, accept_edge[bundle_first] - release_edge);
+    if (accept_edge[bundle_first] < release_edge + 3) fail("bundle accepted before the cycle after edge E+2");
+    if (accept_edge[bundle_first] > release_edge + 12) fail("first bundle after reset waited more than 12 cycles");
+    wait_idle();
+    for (int i = 0; i < 5; i++) zero[i] = 0;
+    read_counters(closing);
+    check_counters(resumed, zero, closing);
+  endtask
+
   task automatic test_reset_clk();
     run_segment(0);
     write_check(SCRATCH, 32'h1234_5678, 4'hF, OKAY);
     reset_episode(1, 2, 1, 1);
     reset_episode(3, 4, 0, 0);
     reset_on_handshakes(5, 6);
+    reset_in_flight(7, 8, 1);
+    reset_in_flight(9, 10, 4);
     read_check(SCRATCH, 32'h1234_5678, OKAY);
   endtask
 

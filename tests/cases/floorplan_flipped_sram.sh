@@ -4,6 +4,9 @@ set -euo pipefail
 
 placed=${1:-build/vpu_lane/placed.odb}
 work=build/floorplan_check
+
+# No pending row may hide a miss here
+export TARGETS_PENDING=/dev/null
 mkdir -p "$work"
 
 # Make the bad copy
