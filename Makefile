@@ -146,3 +146,11 @@ $(addprefix xstate-,$(LEVELS)): xstate-%:
 .PHONY: power-sources
 power-sources:
 	openroad -python scripts/power_sources.py $(call results,vpu_top)/6_final.odb signoff/vpu_top.power.toml
+
+# Every level from this checkout to GDS, then sign-off at each level,
+# partitions first, and the project's own checks (scripts/signoff.sh)
+.PHONY: signoff
+signoff: abstract-vpu_lane abstract-vpu_permute
+	$(MAKE) final-vpu_top
+	$(MAKE) power-sources
+	bash scripts/signoff.sh

@@ -1,6 +1,5 @@
 # Floorplan and scan check
 
-import math
 import os
 import re
 import subprocess
@@ -34,16 +33,46 @@ KEEP_OUT_LAYERS = ["M1", "M2", "M3", "M4"]
 EDGE_TOLERANCE_UM = 0.5
 CENTRE_TOLERANCE = 0.10
 ROW_ORDER = ["u_lane0", "u_lane1", "u_permute", "u_lane2", "u_lane3"]
+FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
+SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
+SCAN_OUT = re.compile(r"^scan_out\[(\d+)\]$")
 BANK_NAME = re.compile(r"banks\\?\[(\d+)\\?\]\.u_sram_(low|high)")
 MIRRORED = {"MY", "R180"}
 UNMIRRORED = {"R0", "MX"}
 
 results = []
+open_items = []
+# Bad-input tests set TARGETS_PENDING to /dev/null, so that no row hides a miss
+PENDING = os.environ.get("TARGETS_PENDING",
+                         os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending"))
 
 
+# Return the project's own pending keys (those without a colon)
+def pending_keys():
+    keys = set()
+    if os.path.isfile(PENDING):
+        with open(PENDING, encoding="utf-8") as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+                    keys.add(fields[0])
+    return keys
+
+
+# Print one item; a miss listed in signoff/pending as targets-LEVEL-ITEM is
+# open, not failed, and a listed item that passes is reported as stale
 def report(item, passed, detail):
-    results.append(passed)
-    print(f"{'PASS' if passed else 'FAIL'} {item}: {detail}", flush=True)
+    key = f"targets-{level}-{item}"
+    listed = key in pending_keys()
+    if passed and listed:
+        print(f"FAIL {item}: {detail}; passes, so its row {key} must leave signoff/pending", flush=True)
+        results.append(False)
+    elif not passed and listed:
+        print(f"OPEN {item}: {detail} (signoff/pending: {key})", flush=True)
+        open_items.append(item)
+    else:
+        print(f"{'PASS' if passed else 'FAIL'} {item}: {detail}", flush=True)
+        results.append(passed)
 
 
 def microns(value):
@@ -76,23 +105,32 @@ def check(item, function):
     try:
         function()
     except Exception as error:
-        report(item, False, f"not evaluated: {error}")
+        results.append(False)
+        print(f"FAIL {item}: not evaluated: {error}", flush=True)
 
 
-# Compare the core's utilization by standard cells and macros with the target
+# Compare the area of cells and macros over the core with the target, as the
+# plan sizes the outline
 def utilization():
     target = TARGETS[level]["utilization_pct"]
-    core = block.getCoreArea()
-    core_area = microns(core.dx()) * microns(core.dy())
-    used = 0.0
+    core = box_um(block.getCoreArea())
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = 0.0
+    macro_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getType() == "CORE_SPACER":
-            continue
-        used += microns(master.getWidth()) * microns(master.getHeight())
-    percent = 100.0 * used / core_area
-    report("utilization", abs(percent - target) <= UTILIZATION_TOLERANCE,
-           f"{percent:.1f}% of {core_area:.0f} um2 (target {target:.0f} +/- {UTILIZATION_TOLERANCE:.0f})")
+        if master.isBlock():
+            box = box_um(inst.getBBox())
+            width = min(box[2], core[2]) - max(box[0], core[0])
+            height = min(box[3], core[3]) - max(box[1], core[1])
+            macro_area += max(width, 0.0) * max(height, 0.0)
+        elif master.getType() != "CORE_SPACER":
+            cell_area += microns(master.getWidth()) * microns(master.getHeight())
+    percent = 100.0 * (cell_area + macro_area) / core_area
+    detail = (f"{percent:.1f}% ({cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros over "
+              f"{core_area:.0f} um2 of core), target {target:.0f} +/- {UTILIZATION_TOLERANCE:.0f}; "
+              f"cells over the core less macros {100.0 * cell_area / (core_area - macro_area):.1f}%")
+    report("utilization", abs(percent - target) <= UTILIZATION_TOLERANCE, detail)
 
 
 # Compare the die's aspect ratio with the target
@@ -263,7 +301,7 @@ def top_macros():
            "u_lane2 and u_lane3 mirrored, u_lane0, u_lane1 and u_permute unmirrored" + ("" if not faults else ": " + "; ".join(faults)))
 
 
-# Check the top's keep-out for cells, obstructions and supply shapes
+# Check the top's keep-out for cells, rows, obstructions and wires
 def keep_out():
     width = microns(die.dx())
     height = microns(die.dy())
@@ -307,6 +345,22 @@ def keep_out():
                         supplies.setdefault(net.getName(), set()).add(layer)
     for net, layers in sorted(supplies.items()):
         faults.append(f"{net} has shapes in it on " + ", ".join(sorted(layers)))
+
+    # Find rows and routed signal wires in it
+    rows = [row.getName() for row in block.getRows() if overlaps(box_um(row.getBBox()), region)]
+    if rows:
+        faults.append(f"{len(rows)} rows cross it ({', '.join(rows[:3])})")
+    wired = {}
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        for layer, shape in wire_shapes(net.getWire()):
+            if layer in KEEP_OUT_LAYERS and overlaps(shape, region):
+                wired.setdefault(net.getName(), set()).add(layer)
+    if wired:
+        names = sorted(wired)
+        faults.append(f"{len(names)} signal nets are routed in it ({', '.join(names[:3])} on "
+                      + ", ".join(sorted(wired[names[0]])) + ")")
     detail = f"{KEEP_OUT_UM:.0f} x {KEEP_OUT_UM:.0f} um at {region[0]:.2f} {region[1]:.2f}, halo {KEEP_OUT_HALO_UM:.0f} um"
     report("keep_out", not faults, detail + ("" if not faults else ": " + "; ".join(faults[:6])))
 
@@ -315,6 +369,26 @@ def keep_out():
 def via_layers(box):
     via = box.getTechVia() or box.getBlockVia()
     return [(layer.getName(), box_um(box)) for layer in (via.getBottomLayer(), via.getTopLayer())]
+
+
+# List the layers and boxes of a routed wire
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            box = (microns(shape.xMin()), microns(shape.yMin()), microns(shape.xMax()), microns(shape.yMax()))
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                layers = [via.getBottomLayer(), via.getTopLayer()] if via else []
+            else:
+                layers = [shape.getTechLayer()]
+            for layer in layers:
+                if layer is not None:
+                    yield layer.getName(), box
 
 
 # Cut a rectangle out of a list of rectangles
@@ -362,33 +436,186 @@ def channels():
     report("channels", not faults, detail + ("" if not faults else ": " + "; ".join(faults)))
 
 
-# Count the bits of a port
-def port_width(names, prefix):
-    return sum(1 for name in names if re.match(rf"^{prefix}(\[\d+\])?$", name))
+# Tell buffers and inverters by their single input and output
+single_input_cache = {}
 
 
-# Compare the chains that the flops need with the scan ports
+def single_input(master):
+    name = master.getName()
+    if name not in single_input_cache:
+        inputs = [mterm for mterm in master.getMTerms()
+                  if mterm.getSigType() not in ("POWER", "GROUND") and mterm.getIoType() == "INPUT"]
+        outputs = [mterm for mterm in master.getMTerms()
+                   if mterm.getSigType() not in ("POWER", "GROUND") and mterm.getIoType() == "OUTPUT"]
+        single_input_cache[name] = (not master.isBlock() and not FLOP.match(name)
+                                    and len(inputs) == 1 and len(outputs) == 1)
+    return single_input_cache[name]
+
+
+def output_iterm(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+# Find the clock port behind a clock pin, through buffers and clock gates
+clock_cache = {}
+
+
+def clock_port(iterm):
+    net = iterm.getNet() if iterm is not None else None
+    path = []
+    found = None
+    while net is not None and len(path) < 200:
+        key = net.getId()
+        if key in clock_cache:
+            found = clock_cache[key]
+            break
+        path.append(key)
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            found = ports[0]
+            break
+        drivers = [pin for pin in net.getITerms() if pin.isOutputSignal()]
+        if len(drivers) != 1:
+            break
+        driver = drivers[0].getInst()
+        gate_clock = driver.findITerm("CLK")
+        if gate_clock is not None and not FLOP.match(driver.getMaster().getName()):
+            net = gate_clock.getNet()
+        elif single_input(driver.getMaster()):
+            net = [pin for pin in driver.getITerms() if pin.isInputSignal()][0].getNet()
+        else:
+            break
+    for key in path:
+        clock_cache[key] = found
+    return found
+
+
+# Find the scan stages that a net reaches through buffers and inverters
+def next_stages(net):
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for bterm in net.getBTerms():
+            if SCAN_OUT.match(bterm.getName()):
+                found.append(("port", bterm.getName(), None))
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            pin = iterm.getMTerm().getName()
+            if FLOP.match(master.getName()) and pin == "SI":
+                found.append(("flop", inst.getName(), inst))
+            elif master.isBlock() and SCAN_IN.match(pin):
+                found.append(("partition", f"{inst.getName()}/{pin}", inst))
+            elif single_input(master):
+                output = output_iterm(inst)
+                if output is not None:
+                    pending.append(output.getNet())
+    return found
+
+
+# Trace every chain from scan_in[i] to scan_out[i]
+chain_cache = {}
+
+
+def trace_chains():
+    if chain_cache:
+        return chain_cache
+    flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())]
+    owner = {}
+    chains = []
+    ports = sorted((int(SCAN_IN.match(bterm.getName()).group(1)), bterm) for bterm in block.getBTerms()
+                   if SCAN_IN.match(bterm.getName()))
+    for bit, bterm in ports:
+        chain = {"bit": bit, "flops": [], "partitions": [], "faults": [], "domains": set(), "used": True}
+        chains.append(chain)
+        net = bterm.getNet()
+        while True:
+            stages = next_stages(net) if net is not None else []
+            if not stages:
+                if not chain["flops"] and not chain["partitions"]:
+                    chain["used"] = False
+                else:
+                    chain["faults"].append(f"scan_in[{bit}] stops at net {net.getName() if net else 'none'}")
+                break
+            if len(stages) > 1:
+                names = ", ".join(name for kind, name, inst in stages[:3])
+                chain["faults"].append(f"scan_in[{bit}] branches to {len(stages)} scan inputs ({names})")
+                break
+            kind, name, inst = stages[0]
+            if kind == "port":
+                if name != f"scan_out[{bit}]":
+                    chain["faults"].append(f"scan_in[{bit}] ends at {name}")
+                break
+            if kind == "flop":
+                if name in owner:
+                    chain["faults"].append(f"scan_in[{bit}] reaches {name} of the chain from scan_in[{owner[name]}] again")
+                    break
+                owner[name] = bit
+                chain["flops"].append(inst)
+                chain["domains"].add(clock_port(inst.findITerm("CLK")))
+                output = output_iterm(inst)
+                net = output.getNet() if output is not None else None
+                continue
+            chain["partitions"].append(name)
+            chain["domains"].add(clock_port(inst.findITerm("clk")))
+            pin = name.split("/")[-1].replace("scan_in", "scan_out")
+            output = inst.findITerm(pin)
+            net = output.getNet() if output is not None else None
+    chain_cache.update({"chains": chains, "owner": owner, "flops": flops})
+    return chain_cache
+
+
+# Hold the chains to their length, clock domain and cover of the flops
 def scan_chains():
-    names = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
-    scan_in = port_width(names, "scan_in")
-    scan_out = port_width(names, "scan_out")
-    flops = 0
-    partition_chains = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock():
-            partition_chains += port_width([mterm.getName() for mterm in master.getMTerms()], "scan_in")
-        elif re.match(r"^(DFF|SDF)", master.getName()):
-            flops += 1
-    own = scan_in - partition_chains
-    needed = math.ceil(flops / CHAIN_FLOPS)
-    detail = f"{flops} flops need {needed} chains of at most {CHAIN_FLOPS}, {own} scan_in ports of its own"
-    if partition_chains:
-        detail += f" ({partition_chains} more for the partitions)"
-    passed = scan_in > 0 and scan_out == scan_in and needed <= own
-    if scan_out != scan_in:
-        detail += f", but scan_out has {scan_out}"
-    report("scan_chains", passed, detail)
+    traced = trace_chains()
+    chains = [chain for chain in traced["chains"] if chain["used"]]
+    faults = []
+    for chain in chains:
+        faults += chain["faults"]
+        bit = chain["bit"]
+        if len(chain["flops"]) > CHAIN_FLOPS:
+            faults.append(f"scan_in[{bit}] holds {len(chain['flops'])} flops")
+        if None in chain["domains"]:
+            faults.append(f"scan_in[{bit}] has a flop that no clock port reaches")
+        if len(chain["domains"] - {None}) > 1:
+            faults.append(f"scan_in[{bit}] mixes clocks " + ", ".join(sorted(chain["domains"] - {None})))
+        # A partition's chain is held to the length at its own level
+        if chain["partitions"] and (chain["flops"] or len(chain["partitions"]) > 1):
+            faults.append(f"scan_in[{bit}] joins {', '.join(chain['partitions'])} to "
+                          f"{len(chain['flops'])} flops, so its length is not known here")
+    loose = [inst.getName() for inst in traced["flops"] if inst.getName() not in traced["owner"]]
+    if loose:
+        faults.append(f"flops in no chain: {len(loose)} ({', '.join(loose[:3])})")
+    if not chains:
+        faults.append("no chain is stitched")
+    own = [chain for chain in chains if not chain["partitions"]]
+    longest = max((len(chain["flops"]) for chain in own), default=0)
+    domains = {}
+    for chain in own:
+        for domain in chain["domains"] - {None}:
+            domains[domain] = domains.get(domain, 0) + 1
+    detail = (f"{len(traced['owner'])} of {len(traced['flops'])} flops in {len(own)} chains, longest {longest} "
+              f"(at most {CHAIN_FLOPS})")
+    if domains:
+        detail += ", " + ", ".join(f"{count} on {domain}" for domain, count in sorted(domains.items()))
+    through = len(chains) - len(own)
+    if through:
+        detail += f", {through} partition chains passed through"
+    unused = len(traced["chains"]) - len(chains)
+    if unused:
+        detail += f", {unused} scan ports unused"
+    report("scan_chains", not faults,
+           detail + ("" if not faults else f"; {len(faults)} faults: " + "; ".join(faults[:6])))
 
 
 # Read the top routing layer from the flow settings
@@ -398,43 +625,53 @@ def routing_layer():
     report("routing_layer", setting == wanted, f"MAX_ROUTING_LAYER is '{setting}' in flow/{level}/config.mk (target {wanted})")
 
 
-# Read the database
-if len(sys.argv) != 2:
-    print("usage: openroad -python scripts/check_floorplan.py PLACED.odb")
-    sys.exit(2)
-path = sys.argv[1]
-print(f"Reading {path}", flush=True)
-if not os.path.isfile(path):
-    print(f"FAIL database: {path} does not exist")
-    sys.exit(1)
-database = odb.dbDatabase.create()
-odb.read_db(database, path)
-chip = database.getChip()
-block = chip.getBlock() if chip else None
-if block is None or block.getName() not in TARGETS:
-    print(f"FAIL database: {path} holds no level of this design")
-    sys.exit(1)
-level = block.getName()
-dbu = block.getDbUnitsPerMicron()
-die = block.getDieArea()
-die_um = box_um(die)
-print(f"Checking {level}, die {die_um[2] - die_um[0]:.2f} x {die_um[3] - die_um[1]:.2f} um", flush=True)
+# Open a database and set the level's globals
+def load(path):
+    global database, block, level, dbu, die, die_um
+    print(f"Reading {path}", flush=True)
+    if not os.path.isfile(path):
+        print(f"FAIL database: {path} does not exist")
+        sys.exit(1)
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    chip = database.getChip()
+    block = chip.getBlock() if chip else None
+    if block is None or block.getName() not in TARGETS:
+        print(f"FAIL database: {path} holds no level of this design")
+        sys.exit(1)
+    level = block.getName()
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    die_um = box_um(die)
+    print(f"Checking {level}, die {die_um[2] - die_um[0]:.2f} x {die_um[3] - die_um[1]:.2f} um", flush=True)
 
-# Run the items of this level
-if "utilization_pct" in TARGETS[level]:
-    check("utilization", utilization)
-if "aspect" in TARGETS[level]:
-    check("aspect", aspect)
-if level == "vpu_top":
-    check("keep_out", keep_out)
-    check("channels", channels)
-    check("macro_orientation", top_macros)
-if level == "vpu_lane":
-    check("macro_orientation", lane_macros)
-check("pin_sides", pin_sides)
-check("scan_chains", scan_chains)
-check("routing_layer", routing_layer)
 
-failed = results.count(False)
-print(f"floorplan {level}: {results.count(True)} passed, {failed} failed", flush=True)
-sys.exit(1 if failed else 0)
+def main():
+    if len(sys.argv) != 2:
+        print("usage: openroad -python scripts/check_floorplan.py PLACED.odb")
+        sys.exit(2)
+    load(sys.argv[1])
+
+    # Run the items of this level
+    if "utilization_pct" in TARGETS[level]:
+        check("utilization", utilization)
+    if "aspect" in TARGETS[level]:
+        check("aspect", aspect)
+    if level == "vpu_top":
+        check("keep_out", keep_out)
+        check("channels", channels)
+        check("macro_orientation", top_macros)
+    if level == "vpu_lane":
+        check("macro_orientation", lane_macros)
+    check("pin_sides", pin_sides)
+    check("scan_chains", scan_chains)
+    check("routing_layer", routing_layer)
+
+    failed = results.count(False)
+    print(f"floorplan {level}: {results.count(True)} passed, {len(open_items)} open, {failed} failed", flush=True)
+    sys.exit(1 if failed else 0)
+
+
+# The target check imports the items above
+if __name__ == "__main__":
+    main()

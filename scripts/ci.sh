@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Continuous integration checks
 #
-# Runs the project's own tests, sign-off's function checks at every level, the
-# lane's flow through global placement with its constraint, macro and supply
-# checks, the floorplan check on that placement, and signoff --early at every
-# level. Independent steps run side by side; each step's log is under
+# Runs the project's own tests, sign-off's function checks and coverage at
+# every level, the four-state reset check, the lane's flow through global
+# placement with its constraint, macro and supply checks, the floorplan and
+# scan shift checks on that placement, and signoff --early at every level. Independent steps run side by side; each step's log is under
 # build/ci/logs. The last line counts the steps that passed and failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -83,6 +83,12 @@ for level in vpu_top vpu_lane vpu_permute; do
         "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/signoff_$level" -j 2
 done
 
+# Coverage of the benches at every level, one core each
+for level in vpu_top vpu_lane vpu_permute; do
+    start "coverage_$level" signoff_step "build/ci/logs/coverage_$level.txt" \
+        "signoff/$level.toml" --only coverage --out "build/ci/coverage_$level" -j 1
+done
+
 # Short own tests while those run
 step read_sched bash tests/read_sched/run.sh
 step read_sched_bad bash tests/read_sched/run_bad.sh
@@ -90,6 +96,10 @@ step round_nets_bad bash tests/round_nets/run_bad.sh
 step cases_current cases_current
 step synth_permute make ci-synth-vpu_permute
 step synth_top make ci-synth-vpu_top
+for level in vpu_top vpu_lane vpu_permute; do
+    step "xstate_$level" bash tests/xstate/run.sh "$level"
+done
+step xstate_bad bash tests/xstate/run_bad.sh
 
 wait_steps flow_lane
 
@@ -98,6 +108,9 @@ lane=build/ci/vpu_lane/results/asap7/vpu_lane/base
 step round_nets python3 scripts/check_round_nets.py "$lane/1_2_yosys.v"
 step floorplan_lane openroad -exit -no_splash -python scripts/check_floorplan.py "$lane/3_3_place_gp.odb"
 step floorplan_bad bash tests/cases/floorplan_flipped_sram.sh "$lane/3_3_place_gp.odb"
+step scan_lane bash tests/scan/run.sh vpu_lane "$lane/3_3_place_gp.odb"
+step scan_bad bash tests/scan/run_bad.sh vpu_lane "$lane/3_3_place_gp.odb"
+step xstate_lane_netlist bash tests/xstate/run.sh vpu_lane "$lane/1_2_yosys.v"
 
 # Constraints and taps at every level
 start early_vpu_lane signoff_step build/ci/logs/early_vpu_lane.txt \
@@ -109,6 +122,7 @@ start early_vpu_top signoff_step build/ci/logs/early_vpu_top.txt \
 wait_steps early_vpu_lane early_vpu_permute early_vpu_top
 
 wait_steps function_vpu_top function_vpu_lane function_vpu_permute
+wait_steps coverage_vpu_top coverage_vpu_lane coverage_vpu_permute
 
 if [ "$failed" -ne 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

@@ -86,6 +86,84 @@ set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 puts "Read $::env(CLOCK_TREE_SDC) with propagated clocks"
 
+# Mark the net behind the buffer just inserted on a clock net as a clock net
+proc mark_clock_buffer { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      foreach pin [[$iterm getInst] getITerms] {
+        if { [$pin isOutputSignal] } {
+          [$pin getNet] setSigType CLOCK
+        }
+      }
+    }
+  }
+}
+
+# Delay an early gated branch to the mean arrival of another
+# The tree builder balances the branches behind clock gates only coarsely.
+# CLOCK_BRANCH_EARLY names the registers of the early branch, and
+# CLOCK_BRANCH_FOLLOW those whose mean arrival it must reach, as instance
+# name patterns. Buffers go on the early branch's clock gate output one at a
+# time until its mean arrival at the slow corner is within 10 ps, or, with
+# CLOCK_BRANCH_OFFSET, until it is that many ps later (useful skew).
+proc branch_arrival { patterns } {
+  set total 0.0
+  set count 0
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set name [sta::get_full_name [$pin instance]]
+      foreach pattern $patterns {
+        if { [string match $pattern $name] && [dict exists $corners slow] } {
+          set total [expr { $total + [dict get $corners slow] }]
+          incr count
+          break
+        }
+      }
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 921 "No registers match $patterns"
+  }
+  return [expr { 1e12 * $total / $count }]
+}
+
+if { [info exists ::env(CLOCK_BRANCH_EARLY)] } {
+  set block [ord::get_db_block]
+  set sample [lindex [get_cells $::env(CLOCK_BRANCH_EARLY)] 0]
+  set net [[[sta::sta_to_db_inst $sample] findITerm CLK] getNet]
+  while { 1 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || [regexp {^ICG} [[$driver getMaster] getName]] } {
+      break
+    }
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  set offset [expr { [info exists ::env(CLOCK_BRANCH_OFFSET)] ? $::env(CLOCK_BRANCH_OFFSET) : 0 }]
+  set target [expr { [branch_arrival $::env(CLOCK_BRANCH_FOLLOW)] + $offset }]
+  for { set added 0 } { $added < 20 } { incr added } {
+    set arrival [branch_arrival $::env(CLOCK_BRANCH_EARLY)]
+    puts [format "Branch balance: %s mean %.1f ps, target %.1f ps" $::env(CLOCK_BRANCH_EARLY) $arrival $target]
+    if { $arrival > $target - 10.0 } {
+      break
+    }
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name branch_balance_$added -net_name branch_balance_net_$added
+    mark_clock_buffer $net
+    estimate_parasitics -placement
+  }
+  puts "Branch balance: $added buffers on [$net getName]"
+  source $::env(CLOCK_TREE_SDC)
+}
+
 # Delay an early clock to the mean arrival of another
 # CLOCK_BALANCE names the early clock, then the clock it follows. Buffers go
 # on the early clock's root net one at a time until its registers' mean
@@ -102,8 +180,7 @@ if { [info exists ::env(CLOCK_BALANCE)] } {
     }
     insert_buffer -net [$root getName] -buffer_cell BUFx4_ASAP7_75t_L \
       -buffer_name clock_balance_$added -net_name clock_balance_net_$added
-    set buffer [[ord::get_db_block] findInst clock_balance_$added]
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    mark_clock_buffer $root
     estimate_parasitics -placement
   }
   puts "Clock balance: $added buffers ahead of the $early tree"

@@ -52,21 +52,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Narrow the area to the span between the macros along x
-# The lane's SRAM columns stand along its west and east edges.
-foreach box $macro_boxes {
-  lassign $box box_x_low box_y_low box_x_high box_y_high
-  if { $box_y_high <= $y_low || $box_y_low >= $y_high || $box_x_high <= $x_low || $box_x_low >= $x_high } {
-    continue
-  }
-  if { $box_x_low <= $x_low + $halo && $box_x_high > $x_low } {
-    set x_low [expr { max($x_low, $box_x_high) }]
-  }
-  if { $box_x_high >= $x_high - $halo && $box_x_low < $x_high } {
-    set x_high [expr { min($x_high, $box_x_low) }]
-  }
-}
-
 # Lay the grid
 set pitch [expr { $::env(SPARE_PITCH) * $dbu }]
 set columns [expr { int(ceil(($x_high - $x_low) / double($pitch))) }]

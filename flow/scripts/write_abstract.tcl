@@ -21,6 +21,7 @@ set spef $::env(RESULTS_DIR)/$stage.spef
 if { [file exists $spef] } {
   read_spef $spef
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
