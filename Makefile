@@ -30,7 +30,7 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 script = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(3).tcl RUN_LOG_NAME_STEM=$(3) $(4))
 
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS))
-.PHONY: $(addprefix final-,$(LEVELS)) $(addprefix abstract-,$(PARTITIONS)) ci-flow ci-synth-vpu_permute ci-synth-vpu_top
+.PHONY: $(addprefix final-,$(LEVELS)) $(addprefix abstract-,$(LEVELS)) ci-flow ci-synth-vpu_permute ci-synth-vpu_top
 
 # Synthesis, then the outline sized from its area
 # ORFS copies the constraints at synthesis and notices only a newer file, and
@@ -68,10 +68,10 @@ $(addprefix place-,$(LEVELS)): place-%: floorplan-%
 $(addprefix final-,$(LEVELS)): final-%: place-%
 	$(call orfs,$*,$(BUILD)/$*,finish)
 
-# Abstract views of a routed partition, one corner a session, from its
-# extracted parasitics
+# Abstract views of a routed level, one corner a session, from its extracted
+# parasitics: the partitions' for the top, the top's for core integration
 ABSTRACT_STAGE ?= 6_final
-$(addprefix abstract-,$(PARTITIONS)): abstract-%: final-%
+$(addprefix abstract-,$(LEVELS)): abstract-%: final-%
 	for corner in slow fast typ; do \
 	  if [ ! $(call results,$*)/$*_$$corner.lib -nt $(call results,$*)/$(ABSTRACT_STAGE).odb ]; then \
 	    $(call script,$*,$(BUILD)/$*,write_abstract,ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE)) || exit 1; fi; \
@@ -151,6 +151,6 @@ power-sources:
 # partitions first, and the project's own checks (scripts/signoff.sh)
 .PHONY: signoff
 signoff: abstract-vpu_lane abstract-vpu_permute
-	$(MAKE) final-vpu_top
+	$(MAKE) abstract-vpu_top
 	$(MAKE) power-sources
 	bash scripts/signoff.sh

@@ -25,54 +25,18 @@
     "sync": true
   },
   "bench": {
-    "top": "vpu_tb",
+    "top": "permute_tb",
     "files": [
-      "rtl/vpu_top.v",
-      "rtl/vpu_reset.v",
-      "rtl/vpu_skid.v",
-      "rtl/vpu_issue.v",
-      "rtl/vpu_load_queue.v",
-      "rtl/vpu_store_ctrl.v",
-      "rtl/vpu_counters.v",
-      "rtl/vpu_axil.v",
-      "rtl/vpu_lane.v",
-      "rtl/vpu_pair_conflict.v",
-      "rtl/vpu_read_sched.v",
-      "rtl/lane_control.v",
-      "rtl/lane_regfile.v",
-      "rtl/lane_bypass.v",
-      "rtl/lane_alu.v",
-      "rtl/lane_dot.v",
-      "rtl/lane_permute_port.v",
-      "rtl/lane_load_buffer.v",
-      "rtl/lane_store_fifo.v",
-      "rtl/rf_sram.v",
-      "rtl/lane_multiplier.v",
-      "rtl/lane_carry_save.v",
-      "rtl/lane_narrow.v",
-      "rtl/lane_round.v",
-      "tb/vpu_tb.sv"
+      "tb/permute_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=bank",
-      "+test=hazard",
-      "+test=alu",
-      "+test=mac",
-      "+test=permute",
-      "+test=loadstore",
-      "+test=axil",
-      "+test=reset_clk",
-      "+test=reset_aclk",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
-    ],
-    "instance": "dut.u_permute"
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=reset +seed=1"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/vpu_model.py",

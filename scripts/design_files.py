@@ -3,8 +3,8 @@
 #
 # Each file in rtl/ holds one module of its own name. This script follows the
 # instances from each level's top module and writes the file list into
-# designs/LEVEL.json, and the bench's list of the other levels' files for the
-# partitions, which the top's bench tests where they stand. Run it after
+# designs/LEVEL.json, and the bench's list of the other levels' files for a
+# partition that the top's bench tests where it stands. Run it after
 # adding or removing an RTL module; --check only compares.
 
 import json
@@ -56,7 +56,7 @@ def main():
         design = json.load(open(path))
         wanted = dict(design)
         wanted["files"] = files[level]
-        if level != "vpu_top" and design.get("bench"):
+        if level != "vpu_top" and design.get("bench", {}).get("top") == "vpu_tb":
             bench = dict(design["bench"])
             bench["files"] = [f for f in files["vpu_top"] if f not in files[level]] + [BENCH]
             wanted["bench"] = bench

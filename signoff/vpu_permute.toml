@@ -18,57 +18,3 @@ sdc = ["constraints/func_mode.sdc", "constraints/vpu_permute.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/vpu_permute.shift.sdc"]
-
-# The bench tests the unit where it stands, with the lanes' SRAMs around it.
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/macros/fakeregfile_64x64.v"]
-
-# The unit testbench sees perm_res at every edge, which the top's ports hide.
-[[extra_bench]]
-top = "permute_tb"
-files = [
-    "rtl/vpu_permute.v",
-    "rtl/clock_gate.v",
-    "rtl/permute_crossbar.v",
-    "rtl/permute_add_tree.v",
-    "rtl/permute_max_tree.v",
-    "rtl/permute_compressor.v",
-    "rtl/permute_prefix_adder.v",
-    "tb/permute_tb.sv",
-]
-plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=reset +seed=1"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added by the layout flow, and the RTL ties scan_out low until then"
-
-# Port budgets as outside delay, 1,111 ps period. Every port but scan_en is
-# registered and has 722 ps outside (65%), which leaves 389 ps inside.
-
-# scan enable, unregistered, with half the period as at the top
-[[timing.port]]
-name = ["scan_en"]
-modes = ["func"]
-input_pct = [0.0, 50.0]
-
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 0.722]
-output_ns = [0.0, 0.722]
-
-# every port in scan shift, half the shift period
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
-
-# drive and load at every port
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
