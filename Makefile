@@ -131,7 +131,7 @@ $(addprefix picture-,$(LEVELS)): picture-%:
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(call results,$*)/6_final.odb \
 	  PICTURE_FILE=$(BUILD)/$*/picture.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  PICTURE_NAMES=$(PICTURE_NAMES) openroad -no_init $(CURDIR)/flow/scripts/layout_picture.tcl
-	convert $(BUILD)/$*/picture.png -colors 16 PNG8:$(PICTURE_FILE)
+	convert $(BUILD)/$*/picture.png -resize 50% -colors 16 PNG8:$(PICTURE_FILE)
 
 # The project's own checks on a level's final netlists: scan shift through
 # every chain, and no unknown control output after reset (RTL and netlist)

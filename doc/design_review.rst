@@ -118,7 +118,9 @@ under ``runs/``.
        unknown data.
      - A slot that takes a bypass source does not read its bank.
      - The project's SRAM model reports a read of an address written at the
-       same edge as an error, in every bench run
+       same edge as an error, in every bench run and gate-level simulation,
+       from the first edge at which both its ports are idle (before the
+       lane's reset arrives its enables come from flops of any start value)
    * - R11
      - minor
      - Narrowing moves elements 2 and 3 across bit 64, against the claim that

@@ -57,10 +57,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_and_chains.tcl
 
 # Spares
-# 3.3% of the placed cell area at global placement leaves 3% once the clock
-# tree and repair have added their cells. AO22 serves as the multiplexer,
-# since the library has none.
-export SPARE_SHARE = 3.3
+# The share is of the cell area at global placement. The lane's cell area grew
+# by 29% from there to the routed database (run F1, mostly hold buffers), so
+# 4% leaves 3% of the final area. AO22 serves as the multiplexer, since the
+# library has none.
+export SPARE_SHARE = 4.0
 export SPARE_PITCH = 15
 export SPARE_CLOCK = clk
 export SPARE_CELLS = AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2xp5_ASAP7_75t_R \

@@ -10,25 +10,38 @@ before hold repair. Overflow is that of a trial global route of the placed
 database on the level's routing layers (``make trial-route-LEVEL``), before any
 clock tree. DRC counts are blank until detailed routing.
 
-===  ===========  ===================  ========  ========  =========  =========  ===  ==========  ========  ============================
-Run  Level        Stage reached        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC  Cells       Area um2  Record
-===  ===========  ===================  ========  ========  =========  =========  ===  ==========  ========  ============================
-S1   all          synthesis                                                           see record            s1_first_synthesis.rst
-P0a  vpu_permute  placement            -42.5     -4,452    -5.0                       23,967      3,179     p2_permute_place.rst
-P0b  vpu_permute  placement            -139.6    -33,630   -5.0                       33,545                p2_permute_place.rst
-P0c  vpu_lane     placement, 16 mults  -23.9     -52                                  30,469                p1_lane_place.rst
-P0d  vpu_top      placement            -214.4    -53,190                              6,667                 p3_top_place.rst
-P1   vpu_lane     placement            0 (+72)   0         -5.0       0 (trial)       26,896      3,525     p1_lane_place.rst
-P2   vpu_permute  placement            -0.9      -2.4      -5.0       0 (trial)       32,310      3,812     p2_permute_place.rst
-P3   vpu_top      placement            0 (+8)    0         +5.3       0 (trial)       6,533       792       p3_top_place.rst
-P4   vpu_lane     P1, scan flops       0 (+60)   0                                                          p4_scan_flop_timing.rst
-P4   vpu_permute  P2, scan flops       -15.3     -1,017                                                     p4_scan_flop_timing.rst
-P4   vpu_top      P3, scan flops       -3.9      -3.9                                                       p4_scan_flop_timing.rst
-X1   vpu_lane     clock tree, failed   -336      -98,182   -386                                             x1_lane_stock_clock_tree.rst
-C1   vpu_lane     clock tree           0 (+3.9)  0         0 (+19)                                +5.7%     c1_lane_clock_tree.rst
-B1   all          function checks                                                                           b1_function.rst
-E1   all          early checks                                                                              e1_early.rst
-===  ===========  ===================  ========  ========  =========  =========  ===  ==========  ========  ============================
+===  ===========  ===================  ========  ========  =========  =========  =====  ==========  ========  ============================
+Run  Level        Stage reached        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC    Cells       Area um2  Record
+===  ===========  ===================  ========  ========  =========  =========  =====  ==========  ========  ============================
+S1   all          synthesis                                                             see record            s1_first_synthesis.rst
+P0a  vpu_permute  placement            -42.5     -4,452    -5.0                         23,967      3,179     p2_permute_place.rst
+P0b  vpu_permute  placement            -139.6    -33,630   -5.0                         33,545                p2_permute_place.rst
+P0c  vpu_lane     placement, 16 mults  -23.9     -52                                    30,469                p1_lane_place.rst
+P0d  vpu_top      placement            -214.4    -53,190                                6,667                 p3_top_place.rst
+P1   vpu_lane     placement            0 (+72)   0         -5.0       0 (trial)         26,896      3,525     p1_lane_place.rst
+P2   vpu_permute  placement            -0.9      -2.4      -5.0       0 (trial)         32,310      3,812     p2_permute_place.rst
+P3   vpu_top      placement            0 (+8)    0         +5.3       0 (trial)         6,533       792       p3_top_place.rst
+P4   vpu_lane     P1, scan flops       0 (+60)   0                                                            p4_scan_flop_timing.rst
+P4   vpu_permute  P2, scan flops       -15.3     -1,017                                                       p4_scan_flop_timing.rst
+P4   vpu_top      P3, scan flops       -3.9      -3.9                                                         p4_scan_flop_timing.rst
+X1   vpu_lane     clock tree, failed   -336      -98,182   -386                                               x1_lane_stock_clock_tree.rst
+C1   vpu_lane     clock tree           0 (+3.9)  0         0 (+19)                                  +5.7%     c1_lane_clock_tree.rst
+B1   all          function checks                                                                             b1_function.rst
+E1   all          early checks                                                                                e1_early.rst
+T1   vpu_permute  clock tree, trial    -23.8     -1,267    -70.3                                              t1_permute_clock_skew.rst
+F1   vpu_lane     GDS, sign-off        -13.4     -95       +13.8      0          0      39,707      5,053     f1_lane_route.rst
+F2   vpu_permute  detailed route,      -58.6     -12,000   -0.4       0          6,147                        f2_permute_route.rst
+                  stopped
+F3   vpu_top      detailed route,                          0          0          86                           f3_top_route.rst
+                  stopped
+===  ===========  ===================  ========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
 own cells, without the partitions). The layout pictures are in ``img/``.
+
+From run F1 on, figures come from the routed layout: F1's are sign-off's,
+with extracted parasitics, at the slow corner for setup and the fast corner
+for hold; DRC counts the router's markers. F2's and F3's timing is that of
+their clock-tree stage, with placement parasitics, before any detailed route
+was finished, and their DRC column is the router's count when they were
+stopped. T1's figures are before repair.

@@ -80,3 +80,10 @@ output_pct = [0.0, 50.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Bit 7 of the immediate is reserved in every operation. The lane's port
+# carries the whole byte, as the top forwards it unchanged.
+[[allow]]
+what = "unread_input"
+names = ["iss_imm[7]"]
+reason = "bit 7 of the immediate is reserved in every operation; the port carries the byte as the top forwards it"

@@ -51,7 +51,11 @@ if { [info exists ::env(OUTLINE_PARTITIONS)] } {
   }
   set height [expr { ceil($::env(OUTLINE_ASPECT) * $width / 2.16) * 2.16 }]
 } else {
-  set core_area [expr { ($cell_area + $macro_area) / ($::env(OUTLINE_UTILIZATION) / 100.0) }]
+  # OUTLINE_GROWTH is the cell area, in percent, that scan flops, spares, taps,
+  # the clock tree and repair add to the synthesized cells by the final layout
+  set growth [expr { [info exists ::env(OUTLINE_GROWTH)] ? $::env(OUTLINE_GROWTH) : 0 }]
+  set final_cells [expr { $cell_area * (1.0 + $growth / 100.0) }]
+  set core_area [expr { ($final_cells + $macro_area) / ($::env(OUTLINE_UTILIZATION) / 100.0) }]
   set height [core_height $core_area]
   set width [expr { $core_area / $height }]
 }

@@ -146,7 +146,16 @@ dict for {domain members} $domains {
         }
       }
     }
-    $output connect $net
+    # Buffer the chain's end before the port, so that no port shares a
+    # net with the last flop's logic
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$bit"]
+    set last [lindex $ordered end 2]
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "scan_out_net_$bit"]
+    [$buffer findITerm Y] connect $port_net
+    $output connect $port_net
     puts [format "Scan: chain %d, %s domain, %d flops, scan_in\[%d\] to scan_out\[%d\]" \
       $port_index $domain [llength $ordered] $bit $bit]
     incr port_index
@@ -157,4 +166,5 @@ dict for {domain members} $domains {
 for { } { $port_index < [llength $ports] } { incr port_index } {
   puts "Scan: scan_out\[[lindex $ports $port_index]\] has no chain and stays tied low"
 }
+global_connect
 puts "Scan: $flops flops in $given chains"

@@ -13,7 +13,17 @@ module fakeregfile_64x64 (
 );
 
     reg [63:0] memory [0:63];
+    reg        armed = 1'b0;
     integer    index;
+
+    // Arm the same-edge check at the first idle edge
+    // Before the lane's reset arrives, its enables come from flops of any
+    // start value, so a collision then is not an issue-rule fault. The first
+    // edge with neither port enabled shows that the controls are reset.
+    always @(posedge rclk) begin
+        if (ren_in === 1'b0 && wen_in === 1'b0)
+            armed <= 1'b1;
+    end
 
     // Write under mask
     // An unknown enable or address loses the whole array. It is only a
@@ -35,7 +45,8 @@ module fakeregfile_64x64 (
     always @(posedge rclk) begin
         if (ren_in === 1'b1 && ^raddr_in !== 1'bx) begin
             if (wen_in !== 1'b0 && waddr_in === raddr_in) begin
-                $error("%m: read of address %0d written at the same edge", raddr_in);
+                if (armed)
+                    $error("%m: read of address %0d written at the same edge", raddr_in);
                 rdata_out <= {64{1'bx}};
             end else begin
                 rdata_out <= memory[raddr_in];

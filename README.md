@@ -16,11 +16,12 @@ registers.
 *`vpu_top` after placement (run P3): lanes 0 to 3 and the permute unit along
 the south edge, the top's own logic above the permute unit.*
 
-**Status: not signed off.** This is the trial netlist: the specification,
-reference model, RTL, testbench and constraints are complete, and every level
-is placed at full size. The partitions' clock-tree stage is written and closes
-on the lane. Scan insertion, the remaining clock trees, routing, GDS and the
-full `signoff run` come next.
+**Status: not signed off.** Every level has scan, spares, a clock tree and
+global routing. The lane is routed to GDS and its full `signoff run` fails on
+15 setup endpoints (-13.4 ps) and one unbuffered scan output (run F1). The
+permute unit's and the top's detailed routing did not converge in this pass
+and were stopped (runs F2 and F3), so they have no GDS and no full sign-off
+report yet. The RTL is not frozen.
 
 ## Targets and results
 
@@ -28,60 +29,64 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | placed worst setup slack: lane +72 ps, permute -0.9 ps, top +8 ps; with scan flops +60.4, -15.3 and -3.9 ps; estimates before the clock tree | P1 to P4 |
-| Placed timing at this stage | WNS no worse than -56 ps with scan flops, clock gates, 5% OCV, 33 ps | met at every level (worst -15.3 ps, permute) | P4 |
-| Uncertainty | setup 33 ps, hold 8 ps | in every SDC; 5% derates | constraints |
-| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; `signoff --early` passes at every level | E1 |
-| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | lane 27,007 (+23%), permute 31,959 (+68%), top 5,664 (-43%); 145,651 in all (+24%) | S1 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | lane routed: setup -13.4 ps (15 endpoints), hold +13.8 ps; permute after its tree -58.6 ps (no repair); top after its tree: met but for `scan_en`, which sign-off holds at 0 | F1, F2, F3 |
+| Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps) | constraints |
+| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; lane port-register skew 26.9 ps (at most 30) | E1, F1 |
+| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 27,007 (+23%), permute 31,959 (+68%), top 5,664 (-43%); routed lane 39,707 placed cells with scan, spares, tree and hold buffers | S1, F1 |
 | MULTS_PER_LANE | 8 or 16, nearest the lane estimate | 8: lane 24,927 cells, against 27,143 with 16 | S1 |
 | Sustained INT8 MACs per cycle | at least 30.4 (locked goal) | 31.43 | bench `+test=workload` |
 | MAC utilization | at least 95% | 98.21% | bench `+test=workload` |
-| Utilization | lanes 48%, permute 50% | lane 48.0%, permute 51.2% | P1, P2 |
-| Channels between partitions | at most 12 um | 12 um; trial global route with no overflow | P3 |
+| Utilization | lanes 48%, permute 50% | missed: lane 61.5% routed (52.1% placed), permute 56% after its tree; the outlines were sized before scan, spares and hold buffers | F1, F2 |
+| Channels between partitions | at most 12 um | 11.7 um; global route with no overflow | P3, F3 |
 | Aspect | top about 2:1, lanes 1:1.3 portrait | top 503.1 x 254.9 um (1.97:1), lane 96.3 x 127.4 um (1:1.32) | P1, P3 |
-| Routing layers | partitions M6, top M7, M8 and M9 power | set in the flow; not routed yet | open |
-| SLVT | at most 28% of cells | lane 0%, permute 1.6%, top 0.2% | P1, P2, P3 |
-| Static IR drop | 3% per rail (1.0% + 2.0%) | not run yet | open |
-| Scan chains | at most 600 flops | ports for 8, 3 and 3 own chains for 4,183, 1,233 and 751 flops; not stitched yet | P4, open |
-| Spares | 3% of cell area, groups 15 um apart | not placed yet | open |
-| Coverage | 90% lines and branches | top 99.6% lines, 99.2% branches | B1 |
-| Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20; lane 30/30 and 19/20; permute 30/30 and 6/6 with its own bench | B1 |
+| Routing layers | partitions M6, top M7, M8 and M9 power | lane routed on M2 to M6; top routed globally on M2 to M7 | F1, F3 |
+| SLVT | at most 28% of cells | lane 0.3% routed; permute 3.0%, top 0.4% placed | F1 |
+| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%; top not run | F1 |
+| Scan chains | at most 600 flops | lane 8 chains of 529 and 525, shift simulation passes on the routed netlist; permute 3 (longest 426); top 3 own (323, 322, 134 on `aclk`) | F1, F2, F3 |
+| Spares | 3% of cell area, groups 15 um apart | lane 2.56% of the routed cell area, 48 groups at most 14.0 um apart (missed; now sized at 4% of the placed area); top 3.8% placed | F1, F3 |
+| DRC, LVS | no error | lane: router 0, DRC and LVS pass | F1 |
+| Coverage | 90% lines and branches | top 99.6% / 99.2%, lane 100% / 100%, permute 100% / 100% | B1, CI |
+| Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20; lane 30/30 and 19/20; permute 30/30 and 6/6 with its own bench, now the level's bench | B1 |
 
 ## What is closed and what is open
 
-Closed in this pass:
+Closed:
 
 - The specification ([doc/plan.rst](doc/plan.rst)), the interface
-  ([doc/interface.rst](doc/interface.rst)) and the review table
+  ([doc/interface.rst](doc/interface.rst)), the integration notes
+  ([doc/integration.rst](doc/integration.rst)) and the review table
   ([doc/design_review.rst](doc/design_review.rst)), with a test or run for every
-  serious finding.
+  serious finding, including a second review's three cases (R13: the clk to
+  aclk pin skew budget).
 - The reference model (`model/`), the RTL of all three levels (`rtl/`), and the
-  self-checking testbench (`tb/vpu_tb.sv`), whose twelve runs pass at every
-  level under `signoff run --only lock,design,bench`.
-- Constraints by level and mode (`constraints/`), the flow through placement
-  (`flow/`), and placement of all three levels at full size.
+  self-checking testbench (`tb/vpu_tb.sv`), which passes at every level.
+- Scan replacement and stitching, spare groups, the clock-tree stage, routing
+  and GDS in the flow (`flow/`), and `make signoff` with the project's own
+  checks (`scripts/signoff.sh`).
+- The lane through GDS and a full sign-off run (F1): DRC, LVS, routing, IR
+  drop, power, clocks, equivalence, crossings and 18 more checks pass.
 
-Open, each listed in `signoff/pending` once a full sign-off run shows it:
+Open (listed in `signoff/pending`, or here where no sign-off run exists):
 
-- Scan stitching, clock trees, routing, GDS, and every layout, timing and deck
-  check of `signoff run`. No full `signoff run` has been made yet, so
-  `signoff/pending` is still empty.
-- Spare cells, IR drop, and the B0 metal-only stepping.
+- Lane: setup misses by 13.4 ps on 15 endpoints; `scan_out[6]` meets logic
+  without a buffer (the stitcher now adds one); utilization 61.5% and spares
+  2.56%, because the outline and the spare share did not allow for the cell
+  area that scan, the tree and hold repair add (29% from global placement).
+- Permute unit: its cycle-7 reduction misses by 58.6 ps after the tree, from
+  69 ps of skew between its two gated clock trees (run T1), and its detailed
+  routing did not converge at 56% utilization (F2). No GDS or sign-off report.
+- Top: detailed routing stopped at 86 violations at the mirrored lanes'
+  permute-port pins (F3). No GDS or sign-off report. Its views of the
+  partitions came from their clock-tree databases.
+- Flat timing, the target check and the four-state and scan checks of the
+  permute unit and the top wait for their routed netlists. On the lane, the
+  scan shift and four-state checks pass on the routed netlist.
 - Cell counts: the lane is 23% and the permute unit 68% over the estimates with
   the sizing parameter set, and the top 43% under (run S1). No function was
   padded or cut.
-- Placed timing leans on thin margins: the permute unit's cycle-7 add tree
-  meets only after 386 SLVT swaps (-0.9 ps), and hold is not repaired yet
-  (-5 ps at the fast corner in both partitions, ideal clocks).
-- The partitions' timing views come from placement, with 0 fF on their input
-  pins, so the top's figures are estimates.
-- At a release, extra benches do not count, and the top-level bench alone
-  catches 4 of 6 of the permute unit's control mutants (run B1).
-- One lane control mutant survives (run B1).
-- The partitions' clock-tree stage is written and closes on the lane (run C1:
-  setup and hold met after 4,500 hold buffers, 36 ps of flop skew), after a
-  stock trial had failed (run X1). It is not yet closed on the permute unit,
-  and the top's tree is not written.
+- One lane control mutant survives (`lane_dot.v:81`): no legal input sequence
+  reaches it, since the top never issues that order of operations.
+- The B0 metal-only stepping and RTL freeze.
 
 ## Using the repository
 
@@ -96,31 +101,35 @@ The test command, which CI runs, is:
     make ci
 
 It runs the project's own tests (the exhaustive read-scheduler test, the
-rounding-net and floorplan checks and their deliberately bad inputs, and a check
-that the generated test cases are current), `signoff run --only
-lock,design,bench,mutants` at every level, the lane's flow through global
-placement with its constraint, macro and supply checks, and `signoff run
---early` at every level. Its last line counts the steps that passed and
-failed. Runs from a clean clone took 13 to 18 minutes on this machine's 15
-cores.
+rounding-net, floorplan, scan shift and four-state reset checks with their
+deliberately bad inputs, and a check that the generated test cases are
+current), `signoff run --only lock,design,bench,mutants` and `--only coverage`
+at every level, the lane's flow through global placement with its
+constraint, macro and supply checks, and `signoff run --early` at every level.
+Its last line counts the steps that passed and failed. A miss of the
+project's own checks that stands in `signoff/pending` (keys without a colon)
+is reported as open.
 
 Other targets:
 
 | Command | Result |
 |---|---|
-| `make results` | every result of this stage from committed files: all three levels placed, their trial global routes and their timing with scan flops (about an hour on 4 threads) |
-| `make place-vpu_lane`, `make place-vpu_permute`, `make place-vpu_top` | a placed database of that level under `build/LEVEL/` |
-| `make abstract-vpu_lane`, `make abstract-vpu_permute` | the partitions' LEF and Liberty views for the top |
+| `make signoff` | every level from this checkout to GDS, sign-off at each level (partitions first) and the project's own checks; hours |
+| `make final-LEVEL` | clock tree, routing and GDS of one level under `build/LEVEL/` |
+| `make abstract-LEVEL` | LEF and slow, fast and typical Liberty views of a routed level |
+| `make place-LEVEL` | a placed database of that level |
+| `make scan-check-LEVEL`, `make xstate-LEVEL` | scan shift and four-state reset checks on the final netlists |
+| `make picture-LEVEL PICTURE_FILE=...` | a picture of the final layout |
 | `python3 model/gen_cases.py` | the test cases in `tests/cases/`, from the reference model |
-| `signoff run signoff/vpu_top.toml --only lock,design,bench` | the testbench's twelve runs |
+| `signoff run signoff/vpu_top.toml --only lock,design,bench` | the testbench's runs |
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | Verilog, one module per file; `rtl/macros/` holds the SRAM model |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench and the permute unit's own bench |
 | `model/` | the reference model and the test-case generator |
 | `tests/` | the project's own tests; `tests/cases/` holds generated cases and bad inputs |
 | `constraints/` | SDC by level and mode |
