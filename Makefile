@@ -30,7 +30,7 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 script = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(3).tcl RUN_LOG_NAME_STEM=$(3) $(4))
 
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS))
-.PHONY: $(addprefix final-,$(LEVELS)) $(addprefix abstract-,$(LEVELS)) ci-flow ci-synth-vpu_permute ci-synth-vpu_top
+.PHONY: $(addprefix final-,$(LEVELS)) $(addprefix eco-,$(LEVELS)) $(addprefix abstract-,$(LEVELS)) ci-flow ci-synth-vpu_permute ci-synth-vpu_top
 
 # Synthesis, then the outline sized from its area
 # ORFS copies the constraints at synthesis and notices only a newer file, and
@@ -68,10 +68,11 @@ $(addprefix place-,$(LEVELS)): place-%: floorplan-%
 $(addprefix final-,$(LEVELS)): final-%: place-%
 	$(call orfs,$*,$(BUILD)/$*,finish)
 
-# Abstract views of a routed level, one corner a session, from its extracted
-# parasitics: the partitions' for the top, the top's for core integration
-ABSTRACT_STAGE ?= 6_final
-$(addprefix abstract-,$(LEVELS)): abstract-%: final-%
+# Abstract views of a routed level after its setup repair, one corner a
+# session, from its extracted parasitics: the partitions' for the top, the
+# top's for core integration
+ABSTRACT_STAGE ?= 6_eco
+$(addprefix abstract-,$(LEVELS)): abstract-%: eco-%
 	for corner in slow fast typ; do \
 	  if [ ! $(call results,$*)/$*_$$corner.lib -nt $(call results,$*)/$(ABSTRACT_STAGE).odb ]; then \
 	    $(call script,$*,$(BUILD)/$*,write_abstract,ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE)) || exit 1; fi; \
@@ -128,7 +129,7 @@ results: place-vpu_top
 PICTURE_RESOLUTION ?= 0.1
 PICTURE_NAMES ?= false
 $(addprefix picture-,$(LEVELS)): picture-%:
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(call results,$*)/6_final.odb \
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(call results,$*)/6_eco.odb \
 	  PICTURE_FILE=$(BUILD)/$*/picture.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  PICTURE_NAMES=$(PICTURE_NAMES) openroad -no_init $(CURDIR)/flow/scripts/layout_picture.tcl
 	convert $(BUILD)/$*/picture.png -resize 50% -colors 16 PNG8:$(PICTURE_FILE)
@@ -145,7 +146,7 @@ $(addprefix xstate-,$(LEVELS)): xstate-%:
 # The top's bump feed points for sign-off's drop analysis, from its final grid
 .PHONY: power-sources
 power-sources:
-	openroad -python scripts/power_sources.py $(call results,vpu_top)/6_final.odb signoff/vpu_top.power.toml
+	openroad -python scripts/power_sources.py $(call results,vpu_top)/6_eco.odb signoff/vpu_top.power.toml
 
 # Every level from this checkout to GDS, then sign-off at each level,
 # partitions first, and the project's own checks (scripts/signoff.sh)
@@ -154,3 +155,15 @@ signoff: abstract-vpu_lane abstract-vpu_permute
 	$(MAKE) abstract-vpu_top
 	$(MAKE) power-sources
 	bash scripts/signoff.sh
+
+# Setup repair of a routed level by threshold swaps on its failing paths
+# (flow/scripts/eco_setup.tcl), written beside the final layout as 6_eco with
+# its own GDS; the routing is unchanged
+$(addprefix eco-,$(LEVELS)): eco-%: final-%
+	$(call script,$*,$(BUILD)/$*,eco_setup)
+	GDS_ALLOW_EMPTY='fake.*' KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=$* \
+	  -rd in_def=$(call results,$*)/6_eco.def \
+	  -rd in_files="$$($(call orfs,$*,$(BUILD)/$*,print-GDSOAS_FILES) | sed -n 's/^GDSOAS_FILES: //p')" \
+	  -rd seal_file="" -rd out_file=$(call results,$*)/6_eco.gds \
+	  -rd tech_file=$(BUILD)/$*/objects/asap7/$*/base/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py

@@ -27,10 +27,10 @@ the files of a level to ``build/LEVEL/results/asap7/LEVEL/base/``.
 ==================  ================================  ====================  ================
 View                File                              Target                Levels
 ==================  ================================  ====================  ================
-GDS                 ``6_final.gds``                   ``final-LEVEL``       all three
-netlist             ``6_final.v``                     ``final-LEVEL``       all three
-SPEF                ``6_final.spef``                  ``final-LEVEL``       all three
-DEF                 ``6_final.def``                   ``final-LEVEL``       all three
+GDS                 ``6_eco.gds``                     ``eco-LEVEL``         all three
+netlist             ``6_eco.v``                       ``eco-LEVEL``         all three
+SPEF                ``6_eco.spef``                    ``eco-LEVEL``         all three
+DEF                 ``6_eco.def``                     ``eco-LEVEL``         all three
 LEF abstract        ``LEVEL.lef``                     ``abstract-LEVEL``    all three
 Liberty             ``LEVEL_slow.lib``,               ``abstract-LEVEL``    all three
                     ``LEVEL_fast.lib``,

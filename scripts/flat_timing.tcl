@@ -50,8 +50,8 @@ puts "Flat timing: mode $mode, $corner corner, $stage netlists"
 foreach level $levels {
   if { $stage eq "final" } {
     set folder [file join $build $level results asap7 $level base]
-    dict set netlists $level [need_file [file join $folder 6_final.v]]
-    dict set parasitics $level [need_file [file join $folder 6_final.spef]]
+    dict set netlists $level [need_file [file join $folder 6_eco.v]]
+    dict set parasitics $level [need_file [file join $folder 6_eco.spef]]
   } else {
     dict set netlists $level [need_file [file join [setting FLAT_NETLISTS] $level.v]]
   }

@@ -44,7 +44,7 @@ done
 # Targets that sign-off does not measure, on the final databases
 for level in vpu_lane vpu_permute vpu_top; do
     step "targets_$level" openroad -exit -no_splash -python scripts/check_targets.py \
-        "$(results "$level")/6_final.odb" --reports build/signoff
+        "$(results "$level")/6_eco.odb" --reports build/signoff
 done
 step targets_bad bash tests/targets/run_bad.sh
 

@@ -7,8 +7,8 @@ results = "build/vpu_permute/results/asap7/vpu_permute/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$results/6_eco.odb"
+gds = "$results/6_eco.gds"
 
 # Sign-off holds scan_en at 0 here. The flow reads the functional file alone.
 [[mode]]

@@ -12,8 +12,8 @@ permute = "build/vpu_permute/results/asap7/vpu_permute/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$results/6_eco.odb"
+gds = "$results/6_eco.gds"
 
 # Sign-off holds scan_en at 0 here. The flow reads the functional file alone.
 [[mode]]
@@ -33,13 +33,13 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "vpu_lane"
 lef = "$lane/vpu_lane.lef"
-gds = "$lane/6_final.gds"
+gds = "$lane/6_eco.gds"
 lib = { slow = "$lane/vpu_lane_slow.lib", typical = "$lane/vpu_lane_typ.lib", fast = "$lane/vpu_lane_fast.lib" }
 
 [[macro]]
 name = "vpu_permute"
 lef = "$permute/vpu_permute.lef"
-gds = "$permute/6_final.gds"
+gds = "$permute/6_eco.gds"
 lib = { slow = "$permute/vpu_permute_slow.lib", typical = "$permute/vpu_permute_typ.lib", fast = "$permute/vpu_permute_fast.lib" }
 
 [[inserted]]

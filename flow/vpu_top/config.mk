@@ -57,7 +57,7 @@ export CLOCK_TREE_SDC = $(FLOW_SDC)
 export CLOCK_TREE_KEEP_BLOCKS = 1
 
 # Layout: the partitions' own GDS, and resistance for the M8 and M9 mesh
-export ADDITIONAL_GDS = $(addsuffix /6_final.gds,$(dir $(PARTITION_RESULTS)))
+export ADDITIONAL_GDS = $(addsuffix /6_eco.gds,$(dir $(PARTITION_RESULTS)))
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/upper_metal.tcl
 # The AXI4-Lite tree is short: delay it to the core clock's mean arrival
 export CLOCK_BALANCE = aclk clk

@@ -50,10 +50,10 @@ expect_fail no_permute_netlist "vpu_permute.v is missing" \
 for level in vpu_lane vpu_permute vpu_top; do
     folder=$work/final/$level/results/asap7/$level/base
     mkdir -p "$folder"
-    cp "$work/netlists/$level.v" "$folder/6_final.v"
-    [ "$level" = vpu_lane ] || touch "$folder/6_final.spef"
+    cp "$work/netlists/$level.v" "$folder/6_eco.v"
+    [ "$level" = vpu_lane ] || touch "$folder/6_eco.spef"
 done
-expect_fail no_lane_parasitics "vpu_lane/base/6_final.spef is missing" \
+expect_fail no_lane_parasitics "vpu_lane/base/6_eco.spef is missing" \
     FLAT_MODE=func FLAT_CORNER=slow FLAT_STAGE=final FLAT_BUILD="$work/final"
 
 # The permute unit's netlist replaced by another module

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 level=${1:?usage: run_bad.sh LEVEL [NETLIST...]}
 shift
 final() {
-    echo "build/$1/results/asap7/$1/base/6_final.v"
+    echo "build/$1/results/asap7/$1/base/6_eco.v"
 }
 if [ $# -gt 0 ]; then
     netlists=("$@")
