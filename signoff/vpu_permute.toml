@@ -18,3 +18,37 @@ sdc = ["constraints/func_mode.sdc", "constraints/vpu_permute.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/vpu_permute.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow, and the RTL ties scan_out low until then"
+
+# Port budgets as outside delay, 1,111 ps period. Every port but scan_en is
+# registered and has 722 ps outside (65%), which leaves 389 ps inside.
+
+# scan enable, unregistered, with half the period as at the top
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.722]
+output_ns = [0.0, 0.722]
+
+# every port in scan shift, half the shift period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# drive and load at every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
