@@ -30,6 +30,7 @@ B1   all          function checks                                               
 E1   all          early checks                                                                                e1_early.rst
 T1   vpu_permute  clock tree, trial    -23.8     -1,267    -70.3                                              t1_permute_clock_skew.rst
 F1   vpu_lane     GDS, sign-off        -13.4     -95       +13.8      0          0      39,707      5,053     f1_lane_route.rst
+F1e  vpu_lane     setup ECO, sign-off  +16.4     0         +6.4       0          0      39,707      5,053     f1_lane_route.rst
 F2   vpu_permute  detailed route,      -58.6     -12,000   -0.4       0          6,147                        f2_permute_route.rst
                   stopped
 F3   vpu_top      detailed route,                          0          0          86                           f3_top_route.rst

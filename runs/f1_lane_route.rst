@@ -76,9 +76,23 @@ Causes and fixes:
 - ``electrical``: the stitcher connected the last flop's ``QN`` straight to
   ``scan_out[6]``, a net that also feeds logic. The stitcher now puts a buffer
   before each ``scan_out``; this takes a new layout.
-- ``slack``: 15 endpoints miss by up to 13.4 ps on the bypass-to-ALU path
-  after extraction. Not yet repaired; an ECO stage on the routed database is
-  the planned fix.
+- ``slack``: 15 endpoints missed by up to 13.4 ps on the bypass-to-ALU path
+  after extraction. ``make eco-vpu_lane`` (``flow/scripts/eco_setup.tcl``)
+  then swapped 142 cells on the failing paths to their SLVT flavour, in two
+  rounds, with the routing untouched, and wrote the layout as ``6_eco``:
+
+  .. code-block:: text
+
+     ECO: before, slow corner, setup WNS -13.4 ps, TNS -95.3 ps, hold WNS 0.0 ps
+     ECO: round 1, 135 cells swapped, setup WNS -2.0 ps
+     ECO: round 2, 7 cells swapped, setup WNS 0.0 ps
+     ECO: after, fast corner, setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 0.0 ps
+
+  Sign-off's slack check passes on the result (run F1e): setup +16.4 ps at
+  the slow corner, hold +6.4 ps (+9.9 ps in the functional mode at the fast
+  corner), port-register skew 21.7 ps, SLVT 0.7% of the cells. The resizer's
+  own ``repair_timing`` had stopped with a segmentation fault on this
+  database.
 - The cell area grew by 29% from global placement to the routed database, so
   the spares, sized at 3.3% of the placed area, fell to 2.56%, and the
   utilization rose from 52% to 61.5% against 48%. The spare share is now 4%

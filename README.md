@@ -17,11 +17,12 @@ registers.
 the south edge, the top's own logic above the permute unit.*
 
 **Status: not signed off.** Every level has scan, spares, a clock tree and
-global routing. The lane is routed to GDS and its full `signoff run` fails on
-15 setup endpoints (-13.4 ps) and one unbuffered scan output (run F1). The
-permute unit's and the top's detailed routing did not converge in this pass
-and were stopped (runs F2 and F3), so they have no GDS and no full sign-off
-report yet. The RTL is not frozen.
+global routing. The lane is routed to GDS, its setup repaired on the routed
+layout by threshold swaps, and its full `signoff run` passes every check but
+one unbuffered scan output, which stands in `signoff/pending` (runs F1 and
+F1e). The permute unit's and the top's detailed routing did not converge in
+this pass and were stopped (runs F2 and F3), so they have no GDS and no full
+sign-off report yet. The RTL is not frozen.
 
 ## Targets and results
 
@@ -29,9 +30,9 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | lane routed: setup -13.4 ps (15 endpoints), hold +13.8 ps; permute after its tree -58.6 ps (no repair); top after its tree: met but for `scan_en`, which sign-off holds at 0 | F1, F2, F3 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | lane routed: setup -13.4 ps (15 endpoints), then +16.4 ps after 142 threshold swaps, hold +6.4 ps; permute after its tree -58.6 ps (no repair); top after its tree: met but for `scan_en`, which sign-off holds at 0 | F1, F1e, F2, F3 |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps) | constraints |
-| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; lane port-register skew 26.9 ps (at most 30) | E1, F1 |
+| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; lane port-register skew 21.7 ps (at most 30) | E1, F1e |
 | Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 27,007 (+23%), permute 31,959 (+68%), top 5,664 (-43%); routed lane 39,707 placed cells with scan, spares, tree and hold buffers | S1, F1 |
 | MULTS_PER_LANE | 8 or 16, nearest the lane estimate | 8: lane 24,927 cells, against 27,143 with 16 | S1 |
 | Sustained INT8 MACs per cycle | at least 30.4 (locked goal) | 31.43 | bench `+test=workload` |
@@ -40,7 +41,7 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 | Channels between partitions | at most 12 um | 11.7 um; global route with no overflow | P3, F3 |
 | Aspect | top about 2:1, lanes 1:1.3 portrait | top 503.1 x 254.9 um (1.97:1), lane 96.3 x 127.4 um (1:1.32) | P1, P3 |
 | Routing layers | partitions M6, top M7, M8 and M9 power | lane routed on M2 to M6; top routed globally on M2 to M7 | F1, F3 |
-| SLVT | at most 28% of cells | lane 0.3% routed; permute 3.0%, top 0.4% placed | F1 |
+| SLVT | at most 28% of cells | lane 0.7% routed (0.3% before the swaps); permute 3.0%, top 0.4% placed | F1, F1e |
 | Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%; top not run | F1 |
 | Scan chains | at most 600 flops | lane 8 chains of 529 and 525, shift simulation passes on the routed netlist; permute 3 (longest 426); top 3 own (323, 322, 134 on `aclk`) | F1, F2, F3 |
 | Spares | 3% of cell area, groups 15 um apart | lane 2.56% of the routed cell area, 48 groups at most 14.0 um apart (missed; now sized at 4% of the placed area); top 3.8% placed | F1, F3 |
@@ -63,15 +64,16 @@ Closed:
 - Scan replacement and stitching, spare groups, the clock-tree stage, routing
   and GDS in the flow (`flow/`), and `make signoff` with the project's own
   checks (`scripts/signoff.sh`).
-- The lane through GDS and a full sign-off run (F1): DRC, LVS, routing, IR
-  drop, power, clocks, equivalence, crossings and 18 more checks pass.
+- The lane through GDS, a setup ECO on the routed layout and a full sign-off
+  run (F1, F1e): timing, DRC, LVS, routing, IR drop, power, clocks,
+  equivalence, gate-level simulation, crossings and 16 more checks pass.
 
 Open (listed in `signoff/pending`, or here where no sign-off run exists):
 
-- Lane: setup misses by 13.4 ps on 15 endpoints; `scan_out[6]` meets logic
-  without a buffer (the stitcher now adds one); utilization 61.5% and spares
-  2.56%, because the outline and the spare share did not allow for the cell
-  area that scan, the tree and hold repair add (29% from global placement).
+- Lane: `scan_out[6]` meets logic without a buffer (the stitcher now adds
+  one, which takes a new layout); utilization 61.5% and spares 2.56%, because
+  the outline and the spare share did not allow for the cell area that scan,
+  the tree and hold repair add (29% from global placement).
 - Permute unit: its cycle-7 reduction misses by 58.6 ps after the tree, from
   69 ps of skew between its two gated clock trees (run T1), and its detailed
   routing did not converge at 56% utilization (F2). No GDS or sign-off report.
@@ -116,6 +118,7 @@ Other targets:
 |---|---|
 | `make signoff` | every level from this checkout to GDS, sign-off at each level (partitions first) and the project's own checks; hours |
 | `make final-LEVEL` | clock tree, routing and GDS of one level under `build/LEVEL/` |
+| `make eco-LEVEL` | setup repair of the routed level by threshold swaps, written as `6_eco` with its GDS |
 | `make abstract-LEVEL` | LEF and slow, fast and typical Liberty views of a routed level |
 | `make place-LEVEL` | a placed database of that level |
 | `make scan-check-LEVEL`, `make xstate-LEVEL` | scan shift and four-state reset checks on the final netlists |
