@@ -9,22 +9,24 @@ module permute_compressor (
     output wire [31:0] carry
 );
 
+    // Pass a carry to the next column from the first three inputs alone
+    // It is their majority, and it does not depend on the incoming column
+    // carry, so no chain forms along the row. Both carries are written as
+    // majorities, because synthesis maps the multiplexer form of the same
+    // function to much deeper logic.
+    wire [30:0] column_out = (first[30:0] & second[30:0]) | (first[30:0] & third[30:0]) | (second[30:0] & third[30:0]);
+    wire [31:0] column_in = {column_out, 1'b0};
+
     // Pair the inputs so that the sum is three XORs deep
     wire [31:0] low_pair = first ^ second;
     wire [31:0] high_pair = third ^ fourth;
-    wire [31:0] parity = low_pair ^ high_pair;
 
-    // Pass a carry to the next column from the first three inputs alone
-    // It is their majority, and it does not depend on the incoming column
-    // carry, so no chain forms along the row.
-    wire [30:0] column_out = (low_pair[30:0] & third[30:0]) | (~low_pair[30:0] & first[30:0]);
-    wire [31:0] column_in = {column_out, 1'b0};
-
-    assign sum = parity ^ column_in;
+    assign sum = low_pair ^ high_pair ^ column_in;
 
     // Form the carry of the second counter and shift it up one place
     // Carries out of bit 31 are dropped, because the sum wraps at 2^32.
-    wire [30:0] majority = (parity[30:0] & column_in[30:0]) | (~parity[30:0] & fourth[30:0]);
+    wire [30:0] partial = low_pair[30:0] ^ third[30:0];
+    wire [30:0] majority = (partial & fourth[30:0]) | (partial & column_in[30:0]) | (fourth[30:0] & column_in[30:0]);
 
     assign carry = {majority, 1'b0};
 

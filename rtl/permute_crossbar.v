@@ -3,6 +3,7 @@
 module permute_crossbar (
     input  wire [511:0] source,
     input  wire [191:0] control,
+    input  wire         enable,
     output wire [511:0] result
 );
 
@@ -14,11 +15,11 @@ module permute_crossbar (
         for (word = 0; word < 16; word = word + 1) begin : words
             wire [11:0] word_control = control[12*word +: 12];
 
-            // Decode the source word
+            // Decode the source word, or none while disabled
             wire [15:0] word_select;
 
             for (index = 0; index < 16; index = index + 1) begin : decode
-                assign word_select[index] = (word_control[3:0] == index);
+                assign word_select[index] = enable & (word_control[3:0] == index);
             end
 
             // Merge the selected word

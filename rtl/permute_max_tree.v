@@ -2,11 +2,13 @@
 
 module permute_max_tree (
     input  wire [511:0] words,
+    input  wire         enable,
     output wire [31:0]  maximum
 );
 
     genvar first;
     genvar second;
+    genvar position;
 
     // Invert the sign bits so that an unsigned compare orders signed words
     wire [511:0] biased;
@@ -19,7 +21,8 @@ module permute_max_tree (
 
     // Compare all 120 pairs at once
     // A word wins against every lower word it exceeds and every higher word
-    // it equals or exceeds, so exactly one word wins a tie.
+    // it equals or exceeds, so exactly one word wins a tie. A word's win
+    // against itself is the enable, so no word wins while it is low.
     wire [255:0] wins;
     wire [15:0]  winner;
 
@@ -31,7 +34,7 @@ module permute_max_tree (
                 end else if (first > second) begin : mirror
                     assign wins[16*first+second] = ~wins[16*second+first];
                 end else begin : self
-                    assign wins[16*first+second] = 1'b1;
+                    assign wins[16*first+second] = enable;
                 end
             end
 
@@ -39,17 +42,17 @@ module permute_max_tree (
         end
     endgenerate
 
-    // Select the winner
-    wire [32*17-1:0] merged;
-
-    assign merged[0 +: 32] = 32'd0;
-
+    // Select the winner bit by bit
     generate
-        for (first = 0; first < 16; first = first + 1) begin : select
-            assign merged[32*(first+1) +: 32] = merged[32*first +: 32] | ({32{winner[first]}} & words[32*first +: 32]);
+        for (position = 0; position < 32; position = position + 1) begin : select
+            wire [15:0] column;
+
+            for (first = 0; first < 16; first = first + 1) begin : picks
+                assign column[first] = winner[first] & words[32*first+position];
+            end
+
+            assign maximum[position] = |column;
         end
     endgenerate
-
-    assign maximum = merged[32*16 +: 32];
 
 endmodule

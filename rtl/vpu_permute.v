@@ -67,6 +67,25 @@ module vpu_permute (
         select_maximum_q <= (operation_q[7:6] == OP_REDMAX);
     end
 
+    // Register a copy of the words for the max tree at edge 6
+    // The copy takes the comparators' fanout off the operands of the
+    // crossbar and the add tree. It has a clock gate of its own, because
+    // synthesis merges registers that share their clock and data.
+    wire maximum_clock;
+
+    clock_gate u_maximum_gate (
+        .clk     (clk),
+        .en      (valid_q[3]),
+        .test_en (scan_en),
+        .gclk    (maximum_clock)
+    );
+
+    reg [511:0] maximum_source_q;
+
+    always @(posedge maximum_clock) begin
+        maximum_source_q <= perm_vs1;
+    end
+
     // Compute the three results in cycle 7
     wire [511:0] permuted;
     wire [31:0]  total;
@@ -75,6 +94,7 @@ module vpu_permute (
     permute_crossbar u_crossbar (
         .source  (source_q),
         .control (control_q),
+        .enable  (select_permute_q),
         .result  (permuted)
     );
 
@@ -84,13 +104,16 @@ module vpu_permute (
     );
 
     permute_max_tree u_max_tree (
-        .words   (source_q),
+        .words   (maximum_source_q),
+        .enable  (select_maximum_q),
         .maximum (maximum)
     );
 
-    // Pick the result
-    wire [31:0]  reduction = ({32{select_total_q}} & total) | ({32{select_maximum_q}} & maximum);
-    wire [511:0] result = ({512{select_permute_q}} & permuted) | {16{reduction}};
+    // Merge the results
+    // The crossbar and the max tree give zero unless selected, so only the
+    // total needs a gate here.
+    wire [31:0]  reduction = ({32{select_total_q}} & total) | maximum;
+    wire [511:0] result = permuted | {16{reduction}};
 
     // Register the result at edge 7
     wire result_clock;
