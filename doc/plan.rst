@@ -320,10 +320,13 @@ both clocks at time zero, cannot see it.
 Floorplan
 ---------
 
-The outlines are derived from the first synthesis (``flow/scripts/outline.tcl``
-writes them into the build). Each lane is portrait at 1:1.3 and 48%
-utilization, the permute unit takes the lanes' height at 50%, and the top
-holds the five partitions in its south row with 12 um channels.
+The outlines are derived from synthesis (``flow/scripts/outline.tcl`` writes
+them into the build). Each lane is portrait at 1:1.3 and 48% utilization, the
+permute unit takes the lanes' height at 50%, and the top holds the five
+partitions in its south row with 12 um channels. Utilization counts the
+routed cell area, so the outline allows for the area that scan flops, spares,
+taps, the clock tree and repair add after synthesis: 43% in the lane and 16%
+in the permute unit, as measured on the first routed pass (runs F1 and F2).
 
 ===============  ==================  ============  ==============================
 Level            Outline (um)        Utilization   Cells (synthesis)

@@ -109,8 +109,15 @@ def check(item, function):
         print(f"FAIL {item}: not evaluated: {error}", flush=True)
 
 
+# Tell a routed database from a placed one by its signal wires
+def is_routed():
+    return any(net.getWire() is not None for net in block.getNets() if not net.isSpecial())
+
+
 # Compare the area of cells and macros over the core with the target, as the
-# plan sizes the outline
+# plan sizes the outline. The target holds for the routed layout. A placed
+# database has yet to gain its clock tree and repair buffers, so there it must
+# only stay below the target's upper bound.
 def utilization():
     target = TARGETS[level]["utilization_pct"]
     core = box_um(block.getCoreArea())
@@ -130,7 +137,11 @@ def utilization():
     detail = (f"{percent:.1f}% ({cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros over "
               f"{core_area:.0f} um2 of core), target {target:.0f} +/- {UTILIZATION_TOLERANCE:.0f}; "
               f"cells over the core less macros {100.0 * cell_area / (core_area - macro_area):.1f}%")
-    report("utilization", abs(percent - target) <= UTILIZATION_TOLERANCE, detail)
+    if is_routed():
+        report("utilization", abs(percent - target) <= UTILIZATION_TOLERANCE, detail)
+    else:
+        detail += "; placed, so held only to the upper bound"
+        report("utilization", percent <= target + UTILIZATION_TOLERANCE, detail)
 
 
 # Compare the die's aspect ratio with the target

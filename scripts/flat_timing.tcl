@@ -140,18 +140,26 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # Stop on registers that launch nothing, such as those whose clock a
 # constant has cut
+# A spare flop drives only the next scan input, which the functional mode
+# does not time, so spare flops are counted apart there.
 sta::worst_slack_cmd max
 set silent {}
+set spares 0
 set registers [all_registers -edge_triggered -output_pins]
 foreach pin $registers {
   if { [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max] eq "NULL" } {
-    lappend silent [get_full_name $pin]
+    set instance [get_full_name [get_cells -of_objects $pin]]
+    if { $mode eq "func" && [regexp {(^|/)spare_\d+_\d+_[A-Z]} $instance] } {
+      incr spares
+    } else {
+      lappend silent [get_full_name $pin]
+    }
   }
 }
 if { [llength $silent] > 0 } {
   fail "[llength $silent] of [llength $registers] register outputs launch no path in $mode, for example [lrange $silent 0 2]"
 }
-puts "Every one of [llength $registers] register outputs launches a path"
+puts "Every one of [llength $registers] register outputs launches a path, but $spares spare flop outputs on scan inputs only"
 
 # Find the worst path through the given pin sets, in order
 # A pin set named "to" ends the path, since two hierarchical pins on one net

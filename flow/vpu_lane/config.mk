@@ -24,6 +24,9 @@ export SYNTH_KEEP_MODULES = lane_round
 export OUTLINE_UTILIZATION = 48
 export OUTLINE_ASPECT = 1.3
 export OUTLINE_MIN_HEIGHT = 112.32
+# The first routed lane grew 43% in cell area from synthesis (scan flops,
+# spares, taps, tree, hold buffers), so the outline allows for it.
+export OUTLINE_GROWTH = 43
 # The margin holds the pins and keeps the core on the site, row and M4 track grids.
 export OUTLINE_MARGIN = 2.16
 

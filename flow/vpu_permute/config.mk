@@ -10,6 +10,8 @@ export VERILOG_FILES = $(PROJECT_HOME)/rtl/vpu_permute.v \
 
 # Outline: the lanes' core height, and the width for 50% utilization
 export OUTLINE_UTILIZATION = 50
+# The first permute pass grew 16% in cell area from synthesis by global route.
+export OUTLINE_GROWTH = 16
 export OUTLINE_MATCH = $(abspath $(WORK_HOME)/../vpu_lane/outline.mk)
 # The margin holds the pins and keeps the core on the site, row and M4 track grids.
 export OUTLINE_MARGIN = 2.16

@@ -28,6 +28,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join each partition's M6 supply pins from the M7 straps above it
+# The halo keeps the top's M5 and M6 straps 1.08 um from each partition, the
+# same distance as the rows. A strap closer than that blocks the router's
+# access to the partition's edge pins (run T2).
 set partitions {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -35,5 +38,5 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend partitions [$master getName]
   }
 }
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions -halo {0 0 0 0}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -15,7 +15,7 @@ CENTRE_MIX = {
     "vpu_lane": ["NOR4xp25", "AND4x1", "NAND3xp33", "AND2x2"],
 }
 UTILIZATION_PCT = {"vpu_lane": 48.0, "vpu_permute": 50.0}
-FLOOR_CASES = ["utilization", "utilization_good", "aspect", "channels", "pin_side", "keep_out_cell", "keep_out_wire",
+FLOOR_CASES = ["utilization", "utilization_good", "utilization_high", "aspect", "channels", "pin_side", "keep_out_cell", "keep_out_wire",
                "keep_out_supply", "slvt"]
 SCAN_CASES = ["good", "long_chain", "mixed_clock", "unchained", "spare_group", "spare_gates",
               "spare_flop", "spare_share"]
@@ -284,10 +284,16 @@ if case in SCAN_CASES:
         flop.findITerm("CLK").disconnect()
         print(f"Took the clock off {flop.getName()}", flush=True)
 
-# Bring the cells to the target utilization, or 8 points below it, by
-# removing cells or adding buffers
-if case in ("utilization", "utilization_good"):
-    wanted = UTILIZATION_PCT[level] - (8.0 if case == "utilization" else 0.0)
+# Bring the cells to the target utilization, or 8 points below it (as if
+# routed, with a wire on one net) or above it (placed), by removing cells or
+# adding buffers
+if case in ("utilization", "utilization_good", "utilization_high"):
+    offset = {"utilization": -8.0, "utilization_good": 0.0, "utilization_high": 8.0}[case]
+    wanted = UTILIZATION_PCT[level] + offset
+    if case == "utilization":
+        net = next(net for net in block.getNets() if not net.isSpecial() and net.getWire() is None)
+        odb.dbWire.create(net)
+        print(f"Gave {net.getName()} a wire, so the layout counts as routed", flush=True)
     core = block.getCoreArea()
     macros = sum(inst.getBBox().getDX() * inst.getBBox().getDY() for inst in block.getInsts()
                  if inst.getMaster().isBlock())

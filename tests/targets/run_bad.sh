@@ -98,6 +98,7 @@ while read -r source case name item pattern; do
     expect_fail "$name" "$item" "$pattern"
 done <<'CASES'
 permute utilization permute_sparse utilization 42\.[0-9]% .*target 50
+permute utilization_high permute_dense utilization 58\.[0-9]% .*placed
 lane aspect lane_square aspect portrait 1:1\.000
 top channels top_wide_channel channels u_lane1 to u_permute is 17
 top pin_side top_tcm_pin_north pin_sides tcm_ld_data\[0\].*north edge
