@@ -157,10 +157,12 @@ signoff: abstract-vpu_lane abstract-vpu_permute
 	bash scripts/signoff.sh
 
 # Setup repair of a routed level by threshold swaps on its failing paths
-# (flow/scripts/eco_setup.tcl), written beside the final layout as 6_eco with
-# its own GDS; the routing is unchanged
+# (flow/scripts/eco_setup.tcl), then slew repair by resizing the drivers of
+# pins near their limit and routing their nets again (eco_slew.tcl), written
+# beside the final layout as 6_eco with its own GDS
 $(addprefix eco-,$(LEVELS)): eco-%: final-%
 	$(call script,$*,$(BUILD)/$*,eco_setup)
+	$(call script,$*,$(BUILD)/$*,eco_slew)
 	GDS_ALLOW_EMPTY='fake.*' KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=$* \
 	  -rd in_def=$(call results,$*)/6_eco.def \
 	  -rd in_files="$$($(call orfs,$*,$(BUILD)/$*,print-GDSOAS_FILES) | sed -n 's/^GDSOAS_FILES: //p')" \

@@ -43,6 +43,19 @@ for { set round 1 } { $round <= 6 } { incr round } {
       if { [regexp {^(SDF|DFF|ICG|TIE|TAP|FILL)} $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base flavour] } {
         continue
       }
+
+      # Leave the clock tree alone: a faster clock buffer moves the arrival
+      # at every register below it, and with it the port registers' skew.
+      set clock_cell 0
+      foreach iterm [$db_inst getITerms] {
+        set net [$iterm getNet]
+        if { [$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+          set clock_cell 1
+        }
+      }
+      if { $clock_cell } {
+        continue
+      }
       set faster [$db findMaster ${base}SL]
       if { $faster eq "NULL" } {
         continue

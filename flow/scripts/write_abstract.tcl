@@ -16,10 +16,14 @@ load_design $stage.odb $stage.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-# Take the extracted parasitics of a routed stage, else estimate them
+# Take the extracted parasitics of a routed stage, else estimate them from
+# the global route or the placement
 set spef $::env(RESULTS_DIR)/$stage.spef
 if { [file exists $spef] } {
   read_spef $spef
+} elseif { [grt::have_routes] } {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

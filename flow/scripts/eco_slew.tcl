@@ -1,0 +1,120 @@
+# Slew repair on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco.odb 6_eco.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_eco.spef
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find pins near their slew limit at either corner
+# Sign-off extracts the layout again and read slews up to 12% above this
+# session's on the first routed lane, so a pin counts as failing from 85% of
+# the cells' 320 ps limit.
+set share [expr { [info exists ::env(ECO_SLEW_SHARE)] ? $::env(ECO_SLEW_SHARE) : 0.85 }]
+set_max_transition [expr { $share * 320.0 }] [current_design]
+set drivers {}
+foreach corner {slow fast} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scene $corner
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew] } {
+      continue
+    }
+    if { [string first / $name] < 0 } {
+      set net [get_nets -quiet $name]
+    } else {
+      set net [get_nets -of_objects [get_pins $name]]
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if { [$driver is_top_level_port] } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if { ![dict exists $drivers [$inst getName]] } {
+        puts "ECO slew: $name at $slew ps ($corner), driven by [$inst getName]"
+      }
+      dict set drivers [$inst getName] $inst
+    }
+  }
+}
+set_max_transition 320.0 [current_design]
+
+# Size each driver two steps up within its threshold flavour
+# Only buffers and inverters are resized. Any other driver is reported.
+set ladders {
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+set resized {}
+dict for { name inst } $drivers {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^((BUF|INV)x[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size kind flavour] } {
+    puts "ECO slew: $name ($master) is not a buffer or an inverter, left as it is"
+    continue
+  }
+  set ladder [dict get $ladders $kind]
+  set index [lsearch -exact $ladder $size]
+  set bigger [lindex $ladder [expr { min($index + 2, [llength $ladder] - 1) }]]
+  if { $bigger eq $size } {
+    puts "ECO slew: $name is already $master, left as it is"
+    continue
+  }
+  lappend resized $inst
+  puts "ECO slew: $name $master -> ${bigger}_ASAP7_75t_$flavour"
+  $inst swapMaster [$db findMaster ${bigger}_ASAP7_75t_$flavour]
+}
+if { [llength $resized] == 0 } {
+  puts "ECO slew: no driver resized"
+  exit 0
+}
+
+# Legalize the resized cells, with every other cell held in place
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0 } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route the resized cells' nets again
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_slew_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Write the repaired layout and netlist, then extract it again
+set results $::env(RESULTS_DIR)
+write_db $results/6_eco.odb
+write_def $results/6_eco.def
+write_verilog $results/6_eco.v -remove_cells [find_physical_only_masters]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_eco.spef
+read_spef $results/6_eco.spef
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "ECO slew: after, %s corner, setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [expr { 1e12 * min(0, [sta::worst_slack_scene $scene max]) }] \
+    [expr { 1e12 * min(0, [sta::worst_slack_scene $scene min]) }]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators

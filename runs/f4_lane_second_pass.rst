@@ -1,0 +1,56 @@
+F4: lane, second pass to GDS and sign-off
+==========================================
+
+The lane's second pass, from synthesis at commit bdb7f8a with the outline
+grown for the cell area that run F1 had added after synthesis
+(``OUTLINE_GROWTH = 43``), the spares at 4% of the placed cell area, and a
+buffer before each ``scan_out``. Run with ``make abstract-vpu_lane`` at 6
+threads, beside the permute unit (load 10 to 14 on 15 cores).
+
+.. code-block:: text
+
+   Outline: cells 3563.0 um2, macros 1872.6 um2, core 105.030 x 138.240 um, die 109.350 x 142.560 um, aspect 1.32
+   Spares: 64 groups on a 13.1 x 13.8 um grid over 105.0 x 138.2 um
+   Spares: 1664 cells, 174.6 um2, 4.47% of 3907.4 um2 of placed cells
+   Scan: 4247 flops in 8 chains
+   [INFO RSZ-0032] Inserted 4599 hold buffers.
+   Corner slow after repair: setup WNS -1.9 ps, TNS -1.9 ps, hold WNS 0.0 ps, TNS 0.0 ps
+   Design area 6941 um^2 48% utilization.
+
+Global routing used 24% of M2 to M6 (F1: 31%), with no overflow, and its
+repair left +1.6 ps. Detailed routing took seven iterations and 1 h 40 min:
+
+=========  ==========  ==========
+Iteration  F1          F4
+=========  ==========  ==========
+0          13,582      13,779
+1          2,556       2,401
+2          2,044       2,012
+3          80          98
+4 to 6     12, 7, 7    6, 6, 0
+7          0
+=========  ==========  ==========
+
+After extraction the slow corner missed by 25.1 ps (TNS -364.6 ps).
+``flow/scripts/eco_setup.tcl`` swapped 274 cells to SLVT and met setup, but
+a first sign-off run showed two faults of the ECO stage itself:
+
+.. code-block:: text
+
+   fail slew/func/FF: 10 pins over; worst u_bypass/_6462_/A2 0.3266 ns (at most 0.32)
+   port_skew_ns 0.044228
+
+- Eight of the swapped cells were clock-tree buffers (``clkbuf_0_clk_regs``,
+  ``clkbuf_leaf_1_clk_regs``, ``delaybuf_0_clk`` and others), which lay on
+  the failing paths' launch clock. A faster clock buffer moves every
+  register below it, and the port registers' skew against the mean arrival
+  rose to 44.2 ps, against the plan's 30 ps (sign-off's own bound for ASAP7
+  with macros is wider, so ``clocks`` passed). The ECO now skips every cell
+  that drives a clock net; the second run swapped 266 cells, none on the
+  clock.
+- The slew fault is one placement buffer (``u_bypass/place4469``,
+  ``BUFx10`` SLVT) driving 64 bypass-mux inputs: 307 ps in the flow's own
+  timing at the slow corner and 327 ps in sign-off's extraction. A new stage,
+  ``flow/scripts/eco_slew.tcl``, resizes the driver of every pin above 85% of
+  the 320 ps limit two steps up, legalizes it with every other cell locked,
+  and routes only its nets again.

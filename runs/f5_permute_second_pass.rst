@@ -1,0 +1,60 @@
+F5: permute unit, second pass
+=============================
+
+The permute unit's second pass, from synthesis at commit bdb7f8a: the
+restructured RTL (majority carries in the add tree's compressors, the
+selects folded into the crossbar and the max tree, and a registered copy of
+the words for the max tree), the outline grown by the 16% of cell area that
+run F2 had added (``OUTLINE_GROWTH = 16``, 65.88 x 142.56 um), and setup
+repair after the clock tree. Run with ``make abstract-vpu_permute`` at 6
+threads beside the lane.
+
+.. code-block:: text
+
+   Spares: 50 groups on a 12.3 x 13.8 um grid over 61.6 x 138.2 um
+   Spares: 1700 cells, 174.2 um2, 4.51% of 3861.2 um2 of placed cells
+   Scan: chain 0, clk domain, 599 flops, scan_in[0] to scan_out[0]
+   Scan: 1795 flops in 3 chains
+   Corner slow: mean clock arrival 241.2 ps, worst setup -49.2 ps, worst hold -44.6 ps
+   Took 539 seconds: repair_timing ... -setup
+   [INFO RSZ-0032] Inserted 2618 hold buffers.
+   Took 4298 seconds: repair_timing ... -hold
+   Corner slow after repair: setup WNS -0.6 ps, TNS -0.6 ps, hold WNS 0.0 ps, TNS 0.0 ps
+
+The tree met setup after its repair (F2: -58.6 ps), so the restructured RTL
+did what run T1 and its evaluation had predicted. The spare flops brought the
+chains to 599 of their 600 flops, which leaves no room for another flop in
+this level.
+
+Hold repair took 72 minutes and stalled twice: for 1,117 buffers the worst
+hold slack stayed at -23.0 ps on a spare flop's ``SE`` input, and later at
+-15.7 ps on ``control_q[70]`` with a total that did not move
+(-1,343.3 ps) while buffers were added. Both points lie on inputs that the
+level holds alone (``scan_en`` and the port inputs have a minimum input delay
+of 0). The repair then met hold, but the buffers added during the stalls
+stay in the layout: the cell area rose 7.4% in the hold repair.
+
+Global routing had no overflow, 52% utilization, and M2 and M3 at 54% and
+63% of their capacity (F2: 61% and 71%). Its repair took 36 minutes and left
+-2.1 ps, most of the work on ``scan_en`` into the ``SE`` pins, where the hold
+buffers had cost setup.
+
+Detailed routing again fell slowly:
+
+=========  ==========  ==========
+Iteration  F2          F5
+=========  ==========  ==========
+0          25,624      27,253
+1          8,446       9,102
+2          8,100 (80%)  8,755 at 30%, then stopped
+=========  ==========  ==========
+
+A trial with less global-route capacity on the lower layers (adjustments of
+0.45 on M2 and M3, 0.2 on M4 and M5, 0.1 on M6, set before global routing
+from the repaired database) did not remove its overflow in 33 extra
+iterations and was stopped; the setting was not kept.
+
+So that this pass ends with a routed database, a GDS and a sign-off report,
+however dirty, the run was stopped in iteration 2 and detailed routing was
+started again from the same global route with three iterations
+(``DETAILED_ROUTE_END_ITERATION=3``).
