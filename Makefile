@@ -124,6 +124,11 @@ results: place-vpu_top
 	$(MAKE) trial-route-vpu_lane trial-route-vpu_permute trial-route-vpu_top
 	$(MAKE) scan-timing-vpu_lane scan-timing-vpu_permute scan-timing-vpu_top
 
+# Slew repair on a level's 6_eco database, rewritten in place; its GDS must
+# be streamed again afterwards
+$(addprefix eco-slew-,$(LEVELS)): eco-slew-%:
+	$(call script,$*,$(BUILD)/$*,eco_slew)
+
 # Layout picture of a level's final database, for the run records:
 # make picture-vpu_lane PICTURE_FILE=runs/img/vpu_lane_final.png
 PICTURE_RESOLUTION ?= 0.1
@@ -157,12 +162,12 @@ signoff: abstract-vpu_lane abstract-vpu_permute
 	bash scripts/signoff.sh
 
 # Setup repair of a routed level by threshold swaps on its failing paths
-# (flow/scripts/eco_setup.tcl), then slew repair by resizing the drivers of
-# pins near their limit and routing their nets again (eco_slew.tcl), written
-# beside the final layout as 6_eco with its own GDS
+# (flow/scripts/eco_setup.tcl), written beside the final layout as 6_eco with
+# its own GDS; the routing is unchanged. The slew repair by resizing
+# (make eco-slew-LEVEL, flow/scripts/eco_slew.tcl) is not part of it yet,
+# because its detailed route stopped on a pin without access (run F4).
 $(addprefix eco-,$(LEVELS)): eco-%: final-%
 	$(call script,$*,$(BUILD)/$*,eco_setup)
-	$(call script,$*,$(BUILD)/$*,eco_slew)
 	GDS_ALLOW_EMPTY='fake.*' KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=$* \
 	  -rd in_def=$(call results,$*)/6_eco.def \
 	  -rd in_files="$$($(call orfs,$*,$(BUILD)/$*,print-GDSOAS_FILES) | sed -n 's/^GDSOAS_FILES: //p')" \

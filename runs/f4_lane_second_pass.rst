@@ -54,3 +54,20 @@ a first sign-off run showed two faults of the ECO stage itself:
   ``flow/scripts/eco_slew.tcl``, resizes the driver of every pin above 85% of
   the 320 ps limit two steps up, legalizes it with every other cell locked,
   and routes only its nets again.
+
+The slew stage resized four drivers (``u_bypass/place4469`` to ``BUFx12f``,
+``place4575`` to ``BUFx12f``, ``u_bypass/place4334`` to ``BUFx8``,
+``scan_out_buffer_3`` to ``BUFx4``) and left one flop output as it was. The
+legalization moved no cell more than 2.6 um, but the detailed route over the
+whole lane, though only these nets had lost their wires, took 25 minutes an
+iteration (371 and then 196 violations) and stopped in its third:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_store_fifo/head_q\[61\]$_DFF_P_/SI does not have access point
+
+That pin's net had not been touched. The slew stage was therefore taken out
+of ``make eco-LEVEL`` (it stays as ``make eco-slew-LEVEL``), and the lane was
+signed off from the setup ECO alone, with the slew fault listed in
+``signoff/pending``. Destroying the wires of the nets that the router reports
+and routing again is the next attempt.

@@ -1,0 +1,48 @@
+F6: top, second pass to GDS
+===========================
+
+The top's second pass at commit bc56d7f, with the power grid's 1.08 um halo
+around the partitions (run T2). It was placed on the lane's views from its
+routed and repaired database (run F4) and the permute unit's views from its
+global route (``ABSTRACT_STAGE=5_1_grt``, parasitics estimated from the
+global route), because the permute unit's detailed route was still running
+(run F5). Run with ``make place-vpu_top`` and ``make orfs-vpu_top
+TARGET="do-cts do-route"`` at 6 threads.
+
+.. code-block:: text
+
+   Partition u_lane0 at 2.160 8.640 R0
+   Partition u_lane1 at 123.120 8.640 R0
+   Partition u_permute at 244.080 8.640 R0
+   Partition u_lane2 at 321.570 8.640 MY
+   Partition u_lane3 at 442.530 8.640 MY
+   Keep-out 182.462 198.600 206.462 222.600
+   Spares: 28 groups on a 12.5 x 12.9 um grid over 50.0 x 90.2 um
+   Spares: 476 cells, 53.1 um2, 4.43% of 1198.4 um2 of placed cells
+   Scan: 779 flops in 3 chains
+   Clock balance: aclk mean 513.7 ps, clk mean 517.2 ps
+   Clock balance: 17 buffers ahead of the aclk tree
+   Corner slow after repair: setup WNS -227.6 ps, TNS -1383.3 ps, hold WNS 0.0 ps, TNS 0.0 ps
+   Corner fast after repair: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -14.2 ps, TNS -14.2 ps
+
+Global routing used 3.5% of M2 to M7, with no overflow. Detailed routing
+converged in five iterations and 61 minutes:
+
+=========  ==========  ==========
+Iteration  F3          F6
+=========  ==========  ==========
+0          3,813       3,346
+1          621         588
+2          438         296
+3          123         1
+4          115         0
+5 to 12    down to 86
+=========  ==========  ==========
+
+No violation was left at a partition edge, so the halo removed F3's fault.
+
+After extraction the flow's final report gives a worst setup slack of
+-182.3 ps, all on ``scan_en``, which the flow times as a functional input so
+that shift paths get hold repair and which sign-off holds at 0 in the
+functional mode, and hold slacks of -5.8 ps (slow) and -8.3 ps (fast). The
+setup ECO swapped 58 cells on the ``scan_en`` paths and could not reach them.

@@ -16,13 +16,26 @@ registers.
 *`vpu_top` after placement (run P3): lanes 0 to 3 and the permute unit along
 the south edge, the top's own logic above the permute unit.*
 
-**Status: not signed off.** Every level has scan, spares, a clock tree and
-global routing. The lane is routed to GDS, its setup repaired on the routed
-layout by threshold swaps, and its full `signoff run` passes every check but
-one unbuffered scan output, which stands in `signoff/pending` (runs F1 and
-F1e). The permute unit's and the top's detailed routing did not converge in
-this pass and were stopped (runs F2 and F3), so they have no GDS and no full
-sign-off report yet. The RTL is not frozen.
+**Status: not signed off.** Every level has been taken through scan,
+spares, its clock tree, routing and GDS in a second pass (runs F4 to F6). The
+lane routes clean and passes every sign-off check but slew on one 64-load
+buffer net (2% over); the top routes clean; the permute unit's detailed route
+does not converge and was stopped after three iterations, so its layout and
+the top's merged GDS still carry its routing faults. Each miss stands in
+`signoff/pending` with its figure. RTL freeze is declared below.
+
+## RTL freeze
+
+The RTL is frozen at commit bdb7f8a. From here on an RTL change needs a reason
+from a report, a review or a failing test. The outlines below follow from the
+utilization targets and the growth measured between synthesis and the routed
+layout on the first pass (43% in the lane, 16% in the permute unit).
+
+| Level | Cells (synthesis) | Cell area | SRAM area | Outline (die) | From |
+|---|---|---|---|---|---|
+| `vpu_lane` | 26,999 and 8 SRAMs | 3,563.0 um2 | 1,872.6 um2 | 109.35 x 142.56 um | 48% of 143% of the cells plus the SRAMs, at 1:1.3 |
+| `vpu_permute` | 31,107 | 3,666.8 um2 | none | 65.88 x 142.56 um | 50% of 116% of the cells, at the lanes' height |
+| `vpu_top` | 5,563 of its own | 723.5 um2 | inside the lanes | 555.61 x 280.80 um | the partition row with 12 um channels, at 2:1 |
 
 ## Targets and results
 
