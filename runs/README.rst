@@ -35,6 +35,12 @@ F2   vpu_permute  detailed route,      -58.6     -12,000   -0.4       0         
                   stopped
 F3   vpu_top      detailed route,                          0          0          86                           f3_top_route.rst
                   stopped
+T2   vpu_top      detailed route,                                     0          334                          t2_top_pin_access.rst
+                  trial, 2 iterations
+F4   vpu_lane     GDS, sign-off        +6.3      0         +11.2      0          0      39,103      5,014     f4_lane_second_pass.rst
+F5   vpu_permute  detailed route,      -2.1      -2.1      0          0          8,236                        f5_permute_second_pass.rst
+                  3 iterations
+F6   vpu_top      GDS                  -182.3    -930      -8.3       0          0                            f6_top_second_pass.rst
 ===  ===========  ===================  ========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
@@ -45,4 +51,8 @@ with extracted parasitics, at the slow corner for setup and the fast corner
 for hold; DRC counts the router's markers. F2's and F3's timing is that of
 their clock-tree stage, with placement parasitics, before any detailed route
 was finished, and their DRC column is the router's count when they were
-stopped. T1's figures are before repair.
+stopped. T1's figures are before repair. F4's figures are sign-off's after
+the setup ECO. F5's timing is that of its global route and F6's that of the
+flow's final report, where the worst setup path starts at ``scan_en``, which
+sign-off holds at 0 in the functional mode; their sign-off figures are in
+their records.

@@ -71,3 +71,39 @@ of ``make eco-LEVEL`` (it stays as ``make eco-slew-LEVEL``), and the lane was
 signed off from the setup ECO alone, with the slew fault listed in
 ``signoff/pending``. Destroying the wires of the nets that the router reports
 and routing again is the next attempt.
+
+Sign-off
+--------
+
+``signoff run signoff/vpu_lane.toml`` on the routed database after the setup
+ECO without clock cells (266 swaps), with the slew row in
+``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN vpu_lane (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   fail slew/func/FF: 10 pins over; worst u_bypass/_6462_/A2 0.3266 ns (at most 0.32), u_bypass/_6457_/A2 0.3264 ns (at most 0.32)
+
+==============================  ==================  ==================
+Figure                          F1e                 F4
+==============================  ==================  ==================
+setup slack, SS func            +16.4 ps            +6.3 ps
+hold slack, FF func             +6.4 ps             +11.2 ps
+clock latency / skew            269 ps / 40 ps      273 ps / 38.6 ps
+port-register skew              21.7 ps             22.8 ps (44.2 with
+                                                    clock cells swapped)
+router violations, DRC, LVS     0, pass, pass       0, pass, pass
+static IR drop                  0.48%               0.48%
+power                           59.6 mW             59.6 mW
+cells, cell area                39,707, 5,053 um2   39,103, 5,014 um2
+utilization                     61.5%               47.8%
+SLVT                            0.7%                1.0%
+spares                          2.56%               3.20%, groups at most
+                                                    13.4 um apart
+==============================  ==================  ==================
+
+The project's own target check (``scripts/check_targets.py``) passes every
+item on this layout (utilization, aspect, pins, SLVT, chains, spares, IR
+drop), so the lane's utilization and spares rows left ``signoff/pending``.
+The scan shift simulation passes through all eight chains of the routed
+netlist.

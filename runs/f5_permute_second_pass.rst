@@ -56,5 +56,20 @@ iterations and was stopped; the setting was not kept.
 
 So that this pass ends with a routed database, a GDS and a sign-off report,
 however dirty, the run was stopped in iteration 2 and detailed routing was
-started again from the same global route with three iterations
-(``DETAILED_ROUTE_END_ITERATION=3``).
+started again from the same global route with an end after iteration 3
+(``DETAILED_ROUTE_END_ITERATION=3``). It repeated the first run's counts
+exactly and then fell sharply in iteration 3, the first with the router's
+stronger rip-up:
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          27,253
+1          9,102
+2          8,236
+3          597
+=========  ==========
+
+The database with 597 violations was finished, repaired for setup and
+streamed as this pass's permute layout, and detailed routing went on from it
+in a separate run.
