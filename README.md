@@ -11,10 +11,12 @@ bypass network, the ALU and an INT8 dot-product unit), the permute/reduce
 partition `vpu_permute`, and the top `vpu_top` with issue and the AXI4-Lite
 registers.
 
-![vpu_top after placement](runs/img/vpu_top_place.png)
+![vpu_top after routing](runs/img/vpu_top_final.png)
 
-*`vpu_top` after placement (run P3): lanes 0 to 3 and the permute unit along
-the south edge, the top's own logic above the permute unit.*
+*`vpu_top` routed (run F6): lanes 0 to 3 and the permute unit along the south
+edge, the lanes' permute ports in the channels and along the row's north
+edge, the top's own logic above the permute unit, and the keep-out west of
+it.*
 
 **Status: not signed off.** Every level has been taken through scan,
 spares, its clock tree, routing and GDS in a second pass (runs F4 to F6). The
