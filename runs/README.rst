@@ -38,8 +38,8 @@ F3   vpu_top      detailed route,                          0          0         
 T2   vpu_top      detailed route,                                     0          334                          t2_top_pin_access.rst
                   trial, 2 iterations
 F4   vpu_lane     GDS, sign-off        +6.3      0         +11.2      0          0      39,103      5,014     f4_lane_second_pass.rst
-F5   vpu_permute  detailed route,      -2.1      -2.1      0          0          8,236                        f5_permute_second_pass.rst
-                  3 iterations
+F5   vpu_permute  GDS, sign-off,       +7.7      0         +14.1      0          586    37,978      4,404     f5_permute_second_pass.rst
+                  route stopped
 F6   vpu_top      GDS                  -182.3    -930      -8.3       0          0                            f6_top_second_pass.rst
 ===  ===========  ===================  ========  ========  =========  =========  =====  ==========  ========  ============================
 
@@ -51,8 +51,9 @@ with extracted parasitics, at the slow corner for setup and the fast corner
 for hold; DRC counts the router's markers. F2's and F3's timing is that of
 their clock-tree stage, with placement parasitics, before any detailed route
 was finished, and their DRC column is the router's count when they were
-stopped. T1's figures are before repair. F4's figures are sign-off's after
-the setup ECO. F5's timing is that of its global route and F6's that of the
-flow's final report, where the worst setup path starts at ``scan_en``, which
-sign-off holds at 0 in the functional mode; their sign-off figures are in
-their records.
+stopped. T1's figures are before repair. F4's and F5's figures are
+sign-off's after the setup ECO, and F5's DRC column counts the router's
+violations left when its detailed route was stopped. F6's timing is that of
+the flow's final report, where the worst setup path starts at ``scan_en``,
+which sign-off holds at 0 in the functional mode; its sign-off figures are in
+its record.

@@ -73,3 +73,45 @@ Iteration  Violations
 The database with 597 violations was finished, repaired for setup and
 streamed as this pass's permute layout, and detailed routing went on from it
 in a separate run.
+
+A continuation from that database (``detailed_route`` with six more
+iterations) went from 224 to 553 violations within its first iteration and
+was stopped to give the sign-off runs the cores.
+
+Sign-off
+--------
+
+``make``'s finishing steps, ``flow/scripts/eco_setup.tcl`` (739 swaps, setup
+met at both corners) and the GDS stream, then ``signoff run
+signoff/vpu_permute.toml``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vpu_permute (not signed off): 21 passed; failed: routing, drc, lvs, clocks, electrical, record
+   fail shorts: 48 shorts: VDD to u_crossbar/net7431 to u_crossbar/net7521 to u_crossbar/net7663, ...
+   fail slew/func/SS: 17 pins over; worst u_crossbar/_15919_/A 0.3739 ns (at most 0.32)
+   fail slew/func/TT: 60.235 ps (at most 60), spare_05_00_SDFHx1/CLK; 1 of 1795 pins over
+
+==============================  ==================  ==================
+Figure                          F2 (tree, no repair)  F5 (sign-off)
+==============================  ==================  ==================
+setup slack, SS func            -58.6 ps            +7.7 ps
+hold slack, FF func             -0.4 ps             +14.1 ps
+clock latency / skew                                242 ps / 41.9 ps
+port-register skew                                  24.1 ps
+router violations               6,147 (stopped)     586 (stopped)
+static IR drop                                      0.21%
+power                                               15.0 mW
+cells, cell area                                    37,978, 4,404 um2
+utilization                     56%                 52.3%
+SLVT                            3.0% placed         3.3%
+spares                                              3.61%
+==============================  ==================  ==================
+
+Timing, power, IR drop, equivalence, the bench, mutants and coverage pass;
+every miss follows from the unfinished route (routing, DRC, LVS shorts) or
+from repair that the flow did not finish (slew on 17 crossbar inputs, one
+spare flop's clock slew 0.2 ps over). The project's own target check passes
+every item. The scan shift simulation passes through the three chains of
+this netlist. The crossbar's routing is the next work: a lower placement
+density or cell padding in the crossbar, before another route.

@@ -45,22 +45,22 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | lane routed: setup -13.4 ps (15 endpoints), then +16.4 ps after 142 threshold swaps, hold +6.4 ps; permute after its tree -58.6 ps (no repair); top after its tree: met but for `scan_en`, which sign-off holds at 0 | F1, F1e, F2, F3 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.3 / +11.2 ps, permute +7.7 / +14.1 ps, top: see its row below; flat timing, functional mode: +2 ps setup at SS, -8.9 ps hold at FF (an `aclk` register to `scan_out[0]`) | F4, F5, F6 |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps) | constraints |
-| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; lane port-register skew 21.7 ps (at most 30) | E1, F1e |
-| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 27,007 (+23%), permute 31,959 (+68%), top 5,664 (-43%); routed lane 39,707 placed cells with scan, spares, tree and hold buffers | S1, F1 |
+| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 22.8 ps, permute 24.1 ps (at most 30) | E1, F4, F5 |
+| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,107 (+64%), top 5,563 (-44%); routed: lane 39,103, permute 37,978 placed cells with scan, spares, tree and hold buffers | S1, F4, F5 |
 | MULTS_PER_LANE | 8 or 16, nearest the lane estimate | 8: lane 24,927 cells, against 27,143 with 16 | S1 |
 | Sustained INT8 MACs per cycle | at least 30.4 (locked goal) | 31.43 | bench `+test=workload` |
 | MAC utilization | at least 95% | 98.21% | bench `+test=workload` |
-| Utilization | lanes 48%, permute 50% | missed: lane 61.5% routed (52.1% placed), permute 56% after its tree; the outlines were sized before scan, spares and hold buffers | F1, F2 |
-| Channels between partitions | at most 12 um | 11.7 um; global route with no overflow | P3, F3 |
-| Aspect | top about 2:1, lanes 1:1.3 portrait | top 503.1 x 254.9 um (1.97:1), lane 96.3 x 127.4 um (1:1.32) | P1, P3 |
-| Routing layers | partitions M6, top M7, M8 and M9 power | lane routed on M2 to M6; top routed globally on M2 to M7 | F1, F3 |
-| SLVT | at most 28% of cells | lane 0.7% routed (0.3% before the swaps); permute 3.0%, top 0.4% placed | F1, F1e |
-| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%; top not run | F1 |
-| Scan chains | at most 600 flops | lane 8 chains of 529 and 525, shift simulation passes on the routed netlist; permute 3 (longest 426); top 3 own (323, 322, 134 on `aclk`) | F1, F2, F3 |
-| Spares | 3% of cell area, groups 15 um apart | lane 2.56% of the routed cell area, 48 groups at most 14.0 um apart (missed; now sized at 4% of the placed area); top 3.8% placed | F1, F3 |
-| DRC, LVS | no error | lane: router 0, DRC and LVS pass | F1 |
+| Utilization | lanes 48%, permute 50% | lane 47.8%, permute 52.3% routed; the outlines now allow for the growth after synthesis | F4, F5 |
+| Channels between partitions | at most 12 um | 11.6 um; global route with no overflow | F6 |
+| Aspect | top about 2:1, lanes 1:1.3 portrait | top 555.6 x 280.8 um (1.98:1), lane 109.35 x 142.56 um (1:1.30) | F4, F6 |
+| Routing layers | partitions M6, top M7, M8 and M9 power | lane and permute routed on M2 to M6, top on M2 to M7, M8 and M9 only in the grid | F4, F5, F6 |
+| SLVT | at most 28% of cells | lane 1.0%, permute 3.3% routed, after their setup ECOs | F4, F5 |
+| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%, permute 0.21% | F4, F5 |
+| Scan chains | at most 600 flops | lane 8 (longest 531), permute 3 (599), top 3 of its own (323, 322, 134 on `aclk`); the shift simulation passes through all 38 chains of the routed top and each partition | F4, F5, F6 |
+| Spares | 3% of cell area, groups 15 um apart | lane 3.20%, permute 3.61% of the routed cell area, groups at most 13.4 um apart; top 4.43% placed | F4, F5, F6 |
+| DRC, LVS | no error | lane: router 0, DRC and LVS pass; top: router 0; permute: 586 router violations, 7 DRC markers, 48 shorts (missed) | F4, F5, F6 |
 | Coverage | 90% lines and branches | top 99.6% / 99.2%, lane 100% / 100%, permute 100% / 100% | B1, CI |
 | Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20; lane 30/30 and 19/20; permute 30/30 and 6/6 with its own bench, now the level's bench | B1 |
 
@@ -72,38 +72,47 @@ Closed:
   ([doc/interface.rst](doc/interface.rst)), the integration notes
   ([doc/integration.rst](doc/integration.rst)) and the review table
   ([doc/design_review.rst](doc/design_review.rst)), with a test or run for every
-  serious finding, including a second review's three cases (R13: the clk to
-  aclk pin skew budget).
-- The reference model (`model/`), the RTL of all three levels (`rtl/`), and the
-  self-checking testbench (`tb/vpu_tb.sv`), which passes at every level.
-- Scan replacement and stitching, spare groups, the clock-tree stage, routing
-  and GDS in the flow (`flow/`), and `make signoff` with the project's own
-  checks (`scripts/signoff.sh`).
-- The lane through GDS, a setup ECO on the routed layout and a full sign-off
-  run (F1, F1e): timing, DRC, LVS, routing, IR drop, power, clocks,
-  equivalence, gate-level simulation, crossings and 16 more checks pass.
+  serious finding.
+- The reference model (`model/`), the RTL of all three levels (`rtl/`, frozen
+  at bdb7f8a), and the self-checking testbench (`tb/vpu_tb.sv`), which passes
+  at every level.
+- Every level through scan, spares, its clock tree, routing, a setup ECO on
+  the routed layout and GDS (runs F4 to F6), with a full sign-off report of
+  each.
+- The lane (F4): `SIGNOFF OPEN`, 27 checks pass (timing in both modes at
+  every corner, DRC, LVS, routing, IR drop, power, clocks, equivalence,
+  gate-level simulation, crossings, mutants, coverage); the project's own
+  target check passes every item.
+- The top's detailed route converges with the power grid's halo around the
+  partitions (T2, F6).
+- Scan shift simulation through every chain of the routed netlists (38 at the
+  top), and the four-state reset check on the RTL and the routed netlists.
 
-Open (listed in `signoff/pending`, or here where no sign-off run exists):
+Open (each in `signoff/pending` with its figure):
 
-- Lane: `scan_out[6]` meets logic without a buffer (the stitcher now adds
-  one, which takes a new layout); utilization 61.5% and spares 2.56%, because
-  the outline and the spare share did not allow for the cell area that scan,
-  the tree and hold repair add (29% from global placement).
-- Permute unit: its cycle-7 reduction misses by 58.6 ps after the tree, from
-  69 ps of skew between its two gated clock trees (run T1), and its detailed
-  routing did not converge at 56% utilization (F2). No GDS or sign-off report.
-- Top: detailed routing stopped at 86 violations at the mirrored lanes'
-  permute-port pins (F3). No GDS or sign-off report. Its views of the
-  partitions came from their clock-tree databases.
-- Flat timing, the target check and the four-state and scan checks of the
-  permute unit and the top wait for their routed netlists. On the lane, the
-  scan shift and four-state checks pass on the routed netlist.
-- Cell counts: the lane is 23% and the permute unit 68% over the estimates with
-  the sizing parameter set, and the top 43% under (run S1). No function was
+- Lane: slew of one 64-load buffer net, 326.6 ps against 320. The slew ECO
+  (`make eco-slew-LEVEL`) resizes it but its detailed route stopped on a pin
+  without access point, so it is not yet in the flow.
+- Permute unit: its detailed route does not converge in time (27,253, 9,102,
+  8,236, then 597 violations); it was stopped there to end the pass, so its
+  layout has 586 router violations, 7 DRC markers and 48 shorts, and the
+  top's merged GDS carries them. Setup (+7.7 ps) and hold (+14.1 ps) pass.
+  Its scan chains hold 599 of 600 flops, which leaves no room.
+- Top: see its sign-off row in `signoff/pending`. Its views of the permute
+  unit came from that unit's global route, and of the lane from its first
+  setup ECO, so the top's tree was balanced to latencies a few picoseconds
+  off the final views.
+- Flat timing (`scripts/flat_timing.tcl`): the functional mode meets setup at
+  the slow corner (+2 ps) and misses hold at the fast corner by 8.9 ps on one
+  `aclk` register to `scan_out[0]`. In the shift mode it fails: OpenSTA passes
+  no clock edge through a clock gate whose test enable is held at 1, so the
+  registers behind the gates launch nothing.
+- Cell counts: the lane is 23% and the permute unit 64% over the estimates
+  with the sizing parameter set, and the top 44% under. No function was
   padded or cut.
 - One lane control mutant survives (`lane_dot.v:81`): no legal input sequence
   reaches it, since the top never issues that order of operations.
-- The B0 metal-only stepping and RTL freeze.
+- The B0 metal-only stepping.
 
 ## Using the repository
 
@@ -135,6 +144,7 @@ Other targets:
 | `make signoff` | every level from this checkout to GDS, sign-off at each level (partitions first) and the project's own checks; hours |
 | `make final-LEVEL` | clock tree, routing and GDS of one level under `build/LEVEL/` |
 | `make eco-LEVEL` | setup repair of the routed level by threshold swaps, written as `6_eco` with its GDS |
+| `make eco-slew-LEVEL` | slew repair of `6_eco` by resizing drivers and routing their nets again (not yet part of the flow) |
 | `make abstract-LEVEL` | LEF and slow, fast and typical Liberty views of a routed level |
 | `make place-LEVEL` | a placed database of that level |
 | `make scan-check-LEVEL`, `make xstate-LEVEL` | scan shift and four-state reset checks on the final netlists |
