@@ -46,3 +46,37 @@ After extraction the flow's final report gives a worst setup slack of
 that shift paths get hold repair and which sign-off holds at 0 in the
 functional mode, and hold slacks of -5.8 ps (slow) and -8.3 ps (fast). The
 setup ECO swapped 58 cells on the ``scan_en`` paths and could not reach them.
+
+Sign-off
+--------
+
+The layout was finished with the permute unit's routed views and GDS of run
+F5 and the lane's of run F4, streamed with both partitions' GDS, and
+``signoff run signoff/vpu_top.toml`` was run on it with the power sources
+written from this grid (``make power-sources``, 84 feed points a rail):
+
+.. code-block:: text
+
+   fail unread_input: 10 unread inputs not listed under [[allow]] what = "unread_input": s_axil_araddr[0], ...
+   fail slew/func/SS: 23 pins over; worst u_issue/_1035_/Y 0.4173 ns (at most 0.32), place4681/Y 0.3907 ns (at most 0.32)
+   fail hold/func/FF: -0.002284 ns (at least 0), scan_in[1] to u_issue/iss_rd_reg[5]$_DFFE_PP_/SI; 1 of 3585 endpoints miss
+   fail synth/test=loadstore: fails from seed1, seed2, seed3, ones: BENCH FAIL: 24 errors
+   fail drop/VDD: 7.7904 % (at most 2), 54.5 mV at clkbuf_1_0_1_clk (196.83, 152.01)
+
+- ``unread_input``: address bits 1 and 0 and AxPROT, which the interface
+  ignores. They are now listed under ``[[allow]]``; the run was not repeated.
+- IR drop: the worst cell sits in the first row above the partitions. The
+  grid's 1.08 um halo (run T2) removed the straps' via stacks within 1.08 um
+  of every partition, and the row's rails at y = 152.0 um run above the whole
+  partition row, so they are fed only from their ends; the next rail up has
+  its vias. The halo is needed on the partitions' east and west edges, where
+  the pins are, and not on their north edges. This takes a new top layout.
+- ``gatesim``: four tests fail on both the synthesized and the final top
+  netlist (with the partitions simulated as their RTL), every seed, while the
+  same tests pass on the RTL and ``equiv`` proves the netlists equal to it.
+  The cause was not found in this pass.
+- Slew on 23 top pins and one scan-input hold miss of 2.3 ps are left to the
+  ECO stage.
+
+Functional setup passes at every corner in sign-off (``scan_en`` held at 0),
+as do crossings, clocks, power, the bench, coverage and equivalence.

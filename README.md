@@ -45,7 +45,7 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.3 / +11.2 ps, permute +7.7 / +14.1 ps, top: see its row below; flat timing, functional mode: +2 ps setup at SS, -8.9 ps hold at FF (an `aclk` register to `scan_out[0]`) | F4, F5, F6 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.3 / +11.2 ps, permute +7.7 / +14.1 ps, top setup met / -2.3 ps (one scan input); flat timing, functional mode: +2 ps setup at SS, -8.9 ps hold at FF (an `aclk` register to `scan_out[0]`) | F4, F5, F6 |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps) | constraints |
 | Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 22.8 ps, permute 24.1 ps (at most 30) | E1, F4, F5 |
 | Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,107 (+64%), top 5,563 (-44%); routed: lane 39,103, permute 37,978 placed cells with scan, spares, tree and hold buffers | S1, F4, F5 |
@@ -57,7 +57,7 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 | Aspect | top about 2:1, lanes 1:1.3 portrait | top 555.6 x 280.8 um (1.98:1), lane 109.35 x 142.56 um (1:1.30) | F4, F6 |
 | Routing layers | partitions M6, top M7, M8 and M9 power | lane and permute routed on M2 to M6, top on M2 to M7, M8 and M9 only in the grid | F4, F5, F6 |
 | SLVT | at most 28% of cells | lane 1.0%, permute 3.3% routed, after their setup ECOs | F4, F5 |
-| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%, permute 0.21% | F4, F5 |
+| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%, permute 0.21%; top 7.8% (missed: the grid's halo cut the first row's rail vias) | F4, F5, F6 |
 | Scan chains | at most 600 flops | lane 8 (longest 531), permute 3 (599), top 3 of its own (323, 322, 134 on `aclk`); the shift simulation passes through all 38 chains of the routed top and each partition | F4, F5, F6 |
 | Spares | 3% of cell area, groups 15 um apart | lane 3.20%, permute 3.61% of the routed cell area, groups at most 13.4 um apart; top 4.43% placed | F4, F5, F6 |
 | DRC, LVS | no error | lane: router 0, DRC and LVS pass; top: router 0; permute: 586 router violations, 7 DRC markers, 48 shorts (missed) | F4, F5, F6 |
@@ -98,10 +98,14 @@ Open (each in `signoff/pending` with its figure):
   layout has 586 router violations, 7 DRC markers and 48 shorts, and the
   top's merged GDS carries them. Setup (+7.7 ps) and hold (+14.1 ps) pass.
   Its scan chains hold 599 of 600 flops, which leaves no room.
-- Top: see its sign-off row in `signoff/pending`. Its views of the permute
-  unit came from that unit's global route, and of the lane from its first
-  setup ECO, so the top's tree was balanced to latencies a few picoseconds
-  off the final views.
+- Top (F6): static IR drop 7.8% against its 2% share, because the grid's
+  halo around the partitions also removed the via stacks to the first row of
+  rails above them (the halo belongs on their east and west edges only); four
+  gate-level tests fail on the top's synthesized and final netlists while
+  equivalence passes, cause not yet found; slew on 23 pins; one scan-input
+  hold miss of 2.3 ps. Its views of the permute unit came from that unit's
+  global route, and of the lane from its first setup ECO, so the top's tree
+  was balanced to latencies a few picoseconds off the final views.
 - Flat timing (`scripts/flat_timing.tcl`): the functional mode meets setup at
   the slow corner (+2 ps) and misses hold at the fast corner by 8.9 ps on one
   `aclk` register to `scan_out[0]`. In the shift mode it fails: OpenSTA passes
