@@ -57,3 +57,17 @@ violations left when its detailed route was stopped. F6's timing is that of
 the flow's final report, where the worst setup path starts at ``scan_en``,
 which sign-off holds at 0 in the functional mode; its sign-off figures are in
 its record.
+
+Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
+slow corner and hold at the fast corner, from each level's own run:
+
+===========  =====  ===============================================================  ========
+Level        Check  Path                                                             Slack
+===========  =====  ===============================================================  ========
+vpu_lane     setup  ``u_dot/sum_narrow_q`` to ``u_dot/result_q[29]``                 +6.3 ps
+vpu_lane     hold   ``scan_in[1]`` to ``u_load_buffer/data_q[8]``                    +11.2 ps
+vpu_permute  setup  ``source_q[56]`` to ``result_q[94]``                             +7.7 ps
+vpu_permute  hold   ``result_q[440]`` to ``result_q[447]``                           +14.1 ps
+vpu_top      setup  ``scan_in[0]`` to ``u_axil.hold_q``                              +222.1 ps
+vpu_top      hold   ``scan_in[1]`` to ``u_issue/iss_rd_reg[5]``                      -2.3 ps
+===========  =====  ===============================================================  ========
