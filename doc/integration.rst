@@ -81,8 +81,8 @@ Makefile has no B0 target yet.
 Physical data
 -------------
 
-The top is 503.1 x 254.9 um (plan, section Floorplan). The outline is derived
-from synthesis and is fixed at RTL freeze. Every signal pin is on M5, on the
+The top is 555.61 x 280.80 um (plan, section Floorplan). The outline is derived
+from synthesis and is fixed at RTL freeze (commit bdb7f8a). Every signal pin is on M5, on the
 north and south edges. The east and west edges have no pins.
 
 =======  ===============================================================

@@ -331,10 +331,11 @@ in the permute unit, as measured on the first routed pass (runs F1 and F2).
 ===============  ==================  ============  ==============================
 Level            Outline (um)        Utilization   Cells (synthesis)
 ===============  ==================  ============  ==============================
-``vpu_lane``     96.3 x 127.4        48.0%         27,007 with 8 SRAMs (estimate
-                                                   22,000)
-``vpu_permute``  65.4 x 127.4        51.2%         31,959 (estimate 19,000)
-``vpu_top``      503.1 x 254.9       46.8%         5,664 of its own (estimate
+``vpu_lane``     109.35 x 142.56     47.8%         26,999 and 8 SRAMs (estimate
+                                     routed        22,000)
+``vpu_permute``  65.88 x 142.56      52.3%         31,107 (estimate 19,000)
+                                     routed
+``vpu_top``      555.61 x 280.80     48%           5,563 of its own (estimate
                                                    10,000)
 ===============  ==================  ============  ==============================
 
