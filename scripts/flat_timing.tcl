@@ -133,6 +133,24 @@ if { $clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
 
+# Hold the scan flops' enables at 1 in the shift mode, not the clock gates'
+# OpenSTA passes no clock edge through a clock gate whose test enable is a
+# constant 1, which would leave every register behind a gate untimed. The
+# gates pass the clock in this mode either way, since their test enable is
+# scan_en.
+if { $mode eq "shift" } {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -hierarchical -quiet */SE -filter "direction == input"]
+  set flop_enables {}
+  foreach pin $scan_enables {
+    if { [string match SDF* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend flop_enables $pin
+    }
+  }
+  set_case_analysis 1 $flop_enables
+  puts "Shift mode: scan_en held at 1 on [llength $flop_enables] scan flops, not on the clock gates"
+}
+
 # Derate the SRAMs by 10%, as the lane's constraints do, because their
 # Liberty is typical only and the top's constraints do not name them
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]

@@ -45,7 +45,7 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.3 / +11.2 ps, permute +7.7 / +14.1 ps, top setup met / -2.3 ps (one scan input); flat timing, functional mode: +2 ps setup at SS, -8.9 ps hold at FF (an `aclk` register to `scan_out[0]`) | F4, F5, F6 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.3 / +11.2 ps, permute +7.7 / +14.1 ps, top setup met / -2.3 ps (one scan input); flat timing: shift mode passes, functional mode +2 ps setup at SS and -8.9 ps hold at FF (an `aclk` register to `scan_out[0]`) | F4, F5, F6 |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps) | constraints |
 | Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 22.8 ps, permute 24.1 ps (at most 30) | E1, F4, F5 |
 | Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,107 (+64%), top 5,563 (-44%); routed: lane 39,103, permute 37,978 placed cells with scan, spares, tree and hold buffers | S1, F4, F5 |
@@ -106,11 +106,14 @@ Open (each in `signoff/pending` with its figure):
   hold miss of 2.3 ps. Its views of the permute unit came from that unit's
   global route, and of the lane from its first setup ECO, so the top's tree
   was balanced to latencies a few picoseconds off the final views.
-- Flat timing (`scripts/flat_timing.tcl`): the functional mode meets setup at
-  the slow corner (+2 ps) and misses hold at the fast corner by 8.9 ps on one
-  `aclk` register to `scan_out[0]`. In the shift mode it fails: OpenSTA passes
-  no clock edge through a clock gate whose test enable is held at 1, so the
-  registers behind the gates launch nothing.
+- Flat timing (`scripts/flat_timing.tcl`, every level's final netlist with
+  each copy's SPEF): the shift mode passes at both corners (setup +4.2 ns,
+  hold +37 ps slow and +1 ps fast), and the functional mode meets setup and
+  hold at the slow corner (+2 ps, +37 ps) but misses hold at the fast corner
+  by 8.9 ps on one `aclk` register to `scan_out[0]`, a path that the top's
+  own sign-off does not report. The shift mode holds `scan_en` at 1 on the
+  scan flops only, because OpenSTA passes no clock edge through a clock gate
+  whose test enable is held at 1.
 - Cell counts: the lane is 23% and the permute unit 64% over the estimates
   with the sizing parameter set, and the top 44% under. No function was
   padded or cut.
