@@ -72,7 +72,8 @@ Iteration  Violations
 
 The database with 597 violations was finished, repaired for setup and
 streamed as this pass's permute layout, and detailed routing went on from it
-in a separate run.
+in a separate run. The end after iteration 3 is now in the permute unit's
+configuration, so that ``make`` rebuilds this layout.
 
 A continuation from that database (``detailed_route`` with six more
 iterations) went from 224 to 553 violations within its first iteration and

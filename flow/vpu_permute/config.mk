@@ -18,6 +18,11 @@ export OUTLINE_MARGIN = 2.16
 
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export MAX_ROUTING_LAYER = M6
+
+# Detailed routing ends after iteration 3, with the faults left then, because
+# the crossbar does not converge (27,253, 9,102, 8,236, 597 in run F5) and the
+# level must still reach GDS and sign-off; signoff/pending lists the faults.
+export DETAILED_ROUTE_END_ITERATION = 3
 export PLACE_DENSITY = 0.62
 
 # Spares: no planned change
