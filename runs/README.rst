@@ -40,7 +40,7 @@ T2   vpu_top      detailed route,                                     0         
 F4   vpu_lane     GDS, sign-off        +6.3      0         +11.2      0          0      39,103      5,014     f4_lane_second_pass.rst
 F5   vpu_permute  GDS, sign-off,       +7.7      0         +14.1      0          586    37,978      4,404     f5_permute_second_pass.rst
                   route stopped
-F6   vpu_top      GDS                  -182.3    -930      -8.3       0          0                            f6_top_second_pass.rst
+F6   vpu_top      GDS, sign-off        +21.9     0         -2.3       0          0      9,580       1,123     f6_top_second_pass.rst
 ===  ===========  ===================  ========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
@@ -53,10 +53,9 @@ their clock-tree stage, with placement parasitics, before any detailed route
 was finished, and their DRC column is the router's count when they were
 stopped. T1's figures are before repair. F4's and F5's figures are
 sign-off's after the setup ECO, and F5's DRC column counts the router's
-violations left when its detailed route was stopped. F6's timing is that of
-the flow's final report, where the worst setup path starts at ``scan_en``,
-which sign-off holds at 0 in the functional mode; its sign-off figures are in
-its record.
+violations left when its detailed route was stopped. F6's are sign-off's
+too; the flow's own final report had -182.3 ps on ``scan_en``, which sign-off
+holds at 0 in the functional mode.
 
 Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
 slow corner and hold at the fast corner, from each level's own run:
@@ -68,6 +67,6 @@ vpu_lane     setup  ``u_dot/sum_narrow_q`` to ``u_dot/result_q[29]``            
 vpu_lane     hold   ``scan_in[1]`` to ``u_load_buffer/data_q[8]``                    +11.2 ps
 vpu_permute  setup  ``source_q[56]`` to ``result_q[94]``                             +7.7 ps
 vpu_permute  hold   ``result_q[440]`` to ``result_q[447]``                           +14.1 ps
-vpu_top      setup  ``scan_in[0]`` to ``u_axil.hold_q``                              +222.1 ps
+vpu_top      setup  ``u_skid.stage_q[46]`` to ``u_counters/bank_stalls[9]``          +21.9 ps
 vpu_top      hold   ``scan_in[1]`` to ``u_issue/iss_rd_reg[5]``                      -2.3 ps
 ===========  =====  ===============================================================  ========

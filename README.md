@@ -45,7 +45,7 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.3 / +11.2 ps, permute +7.7 / +14.1 ps, top setup met / -2.3 ps (one scan input); flat timing: shift mode passes, functional mode +2 ps setup at SS and -8.9 ps hold at FF (an `aclk` register to `scan_out[0]`) | F4, F5, F6 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.3 / +11.2 ps, permute +7.7 / +14.1 ps, top +21.9 / -2.3 ps (one scan input); flat timing: shift mode passes, functional mode +2 ps setup at SS and -8.9 ps hold at FF (an `aclk` register to `scan_out[0]`) | F4, F5, F6 |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps) | constraints |
 | Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 22.8 ps, permute 24.1 ps (at most 30) | E1, F4, F5 |
 | Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,107 (+64%), top 5,563 (-44%); routed: lane 39,103, permute 37,978 placed cells with scan, spares, tree and hold buffers | S1, F4, F5 |
@@ -56,11 +56,11 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 | Channels between partitions | at most 12 um | 11.6 um; global route with no overflow | F6 |
 | Aspect | top about 2:1, lanes 1:1.3 portrait | top 555.6 x 280.8 um (1.98:1), lane 109.35 x 142.56 um (1:1.30) | F4, F6 |
 | Routing layers | partitions M6, top M7, M8 and M9 power | lane and permute routed on M2 to M6, top on M2 to M7, M8 and M9 only in the grid | F4, F5, F6 |
-| SLVT | at most 28% of cells | lane 1.0%, permute 3.3% routed, after their setup ECOs | F4, F5 |
+| SLVT | at most 28% of cells | lane 1.0%, permute 3.3%, top 1.3% routed, after their setup ECOs | F4, F5, F6 |
 | Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%, permute 0.21%; top 7.8% (missed: the grid's halo cut the first row's rail vias) | F4, F5, F6 |
 | Scan chains | at most 600 flops | lane 8 (longest 531), permute 3 (599), top 3 of its own (323, 322, 134 on `aclk`); the shift simulation passes through all 38 chains of the routed top and each partition | F4, F5, F6 |
-| Spares | 3% of cell area, groups 15 um apart | lane 3.20%, permute 3.61% of the routed cell area, groups at most 13.4 um apart; top 4.43% placed | F4, F5, F6 |
-| DRC, LVS | no error | lane: router 0, DRC and LVS pass; top: router 0; permute: 586 router violations, 7 DRC markers, 48 shorts (missed) | F4, F5, F6 |
+| Spares | 3% of cell area, groups 15 um apart | lane 3.20%, permute 3.61%, top 4.40% of the routed cell area, groups at most 13.4 um apart (the top's over its own logic area only) | F4, F5, F6 |
+| DRC, LVS | no error | lane: router 0, DRC and LVS pass; top: router 0, LVS passes, 10 DRC markers all inside the permute unit; permute: 586 router violations, 7 DRC markers, 48 shorts (missed) | F4, F5, F6 |
 | Coverage | 90% lines and branches | top 99.6% / 99.2%, lane 100% / 100%, permute 100% / 100% | B1, CI |
 | Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20; lane 30/30 and 19/20; permute 30/30 and 6/6 with its own bench, now the level's bench | B1 |
 
@@ -98,14 +98,18 @@ Open (each in `signoff/pending` with its figure):
   layout has 586 router violations, 7 DRC markers and 48 shorts, and the
   top's merged GDS carries them. Setup (+7.7 ps) and hold (+14.1 ps) pass.
   Its scan chains hold 599 of 600 flops, which leaves no room.
-- Top (F6): static IR drop 7.8% against its 2% share, because the grid's
+- Top (F6): `SIGNOFF FAIL`, 21 checks pass. Static IR drop 7.8% against its 2% share, because the grid's
   halo around the partitions also removed the via stacks to the first row of
   rails above them (the halo belongs on their east and west edges only); four
   gate-level tests fail on the top's synthesized and final netlists while
   equivalence passes, cause not yet found; slew on 23 pins; one scan-input
   hold miss of 2.3 ps. Its views of the permute unit came from that unit's
   global route, and of the lane from its first setup ECO, so the top's tree
-  was balanced to latencies a few picoseconds off the final views.
+  was balanced to latencies a few picoseconds off the final views. Its DRC
+  markers all lie inside the permute unit, and `levels` and `record` follow
+  from the partitions' and the top's runs. Its mutant step did not start in
+  the full run (`Text file busy` when the command launched a bench script),
+  a fault of the command's run, so that row reads `tool:`.
 - Flat timing (`scripts/flat_timing.tcl`, every level's final netlist with
   each copy's SPEF): the shift mode passes at both corners (setup +4.2 ns,
   hold +37 ps slow and +1 ps fast), and the functional mode meets setup and
