@@ -19,12 +19,14 @@ edge, the top's own logic above the permute unit, and the keep-out west of
 it.*
 
 **Status: not signed off.** Every level has been taken through scan,
-spares, its clock tree, routing and GDS in a second pass (runs F4 to F6). The
-lane routes clean and passes every sign-off check but slew on one 64-load
-buffer net (2% over); the top routes clean; the permute unit's detailed route
-does not converge and was stopped after three iterations, so its layout and
-the top's merged GDS still carry its routing faults. Each miss stands in
-`signoff/pending` with its figure. RTL freeze is declared below.
+spares, its clock tree, routing, GDS and a full `signoff run` in a second pass
+(runs F4 to F6). The lane is `SIGNOFF OPEN` with 27 checks passed and one open
+(slew on one 64-load buffer net, 2% over). The permute unit's detailed route
+does not converge and was ended after four iterations, so it is `SIGNOFF
+FAIL` on routing, DRC, LVS and slew, with timing met. The top routes clean
+and is `SIGNOFF FAIL`, mainly on static IR drop (a fault of its power grid)
+and four gate-level tests. Each miss stands in `signoff/pending` with its
+figure. RTL freeze is declared below.
 
 ## RTL freeze
 
