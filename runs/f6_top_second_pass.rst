@@ -92,8 +92,9 @@ The run ended after 62 minutes, most of them in the DRC windows:
 - ``levels`` fails because neither partition is signed off, and ``record``
   because no top figures are recorded yet.
 - ``mutants`` did not run: the command could not start one of its bench
-  scripts (``Text file busy``). The same step passes in CI; it was run again
-  alone (see the README).
+  scripts (``Text file busy``). The same step passes in CI, and run alone on
+  this layout (``signoff run signoff/vpu_top.toml --only mutants``) it
+  passed, 2 of 2 items.
 
 ==============================  ==================
 Figure                          F6 (sign-off)
