@@ -111,7 +111,8 @@ Open (each in `signoff/pending` with its figure):
   markers all lie inside the permute unit, and `levels` and `record` follow
   from the partitions' and the top's runs. Its mutant step did not start in
   the full run (`Text file busy` when the command launched a bench script),
-  a fault of the command's run, so that row reads `tool:`.
+  a fault of the command's run, so that row reads `tool:`; the same step run
+  alone on this layout passes, and stands in.
 - Flat timing (`scripts/flat_timing.tcl`, every level's final netlist with
   each copy's SPEF): the shift mode passes at both corners (setup +4.2 ns,
   hold +37 ps slow and +1 ps fast), and the functional mode meets setup and
