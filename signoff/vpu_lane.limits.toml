@@ -29,3 +29,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline at the frozen RTL: 48% utilization of the routed cells and the
+# eight SRAMs, portrait at 1:1.3 (109.35 x 142.56 um)
+[[goal]]
+figure = "die_area_um2"
+max = 15600

@@ -26,3 +26,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline at the frozen RTL: 50% utilization of the routed cell area
+# (4,404 um2 in the second pass) at the lanes' height of 142.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 9700

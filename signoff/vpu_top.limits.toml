@@ -92,3 +92,9 @@ min = 30.4
 [[goal]]
 figure = "bench_mac_utilization_pct"
 min = 95.0
+
+# outline at the frozen RTL: the row of four lanes and the permute unit with
+# channels of at most 12 um, at about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 157000
