@@ -11,8 +11,8 @@ module vpu_permute (
     output wire [511:0] perm_res,
 
     input  wire         scan_en,
-    input  wire [2:0]   scan_in,
-    output wire [2:0]   scan_out
+    input  wire [3:0]   scan_in,
+    output wire [3:0]   scan_out
 );
 
     localparam OP_PERM = 2'd0;
@@ -134,6 +134,6 @@ module vpu_permute (
     assign perm_res = result_q;
 
     // Tie the scan outputs until the chains are stitched
-    assign scan_out = 3'b000;
+    assign scan_out = 4'b0000;
 
 endmodule

@@ -52,8 +52,8 @@ module vpu_top (
 
     // scan
     input  wire          scan_en,
-    input  wire [37:0]   scan_in,
-    output wire [37:0]   scan_out
+    input  wire [38:0]   scan_in,
+    output wire [38:0]   scan_out
 );
 
     localparam BUNDLE_WIDTH = 53;
@@ -402,8 +402,8 @@ module vpu_top (
         .perm_vs2   (lane_perm_vs2),
         .perm_res   (lane_perm_res),
         .scan_en    (scan_en),
-        .scan_in    (scan_in[37:35]),
-        .scan_out   (scan_out[37:35])
+        .scan_in    (scan_in[38:35]),
+        .scan_out   (scan_out[38:35])
     );
 
     // the top's own chains are stitched in the flow

@@ -28,8 +28,8 @@ module permute_tb;
   logic [191:0] perm_vs2 = '0;
   wire [511:0] perm_res;
   logic scan_en = 1'b0;
-  logic [2:0] scan_in = '0;
-  wire [2:0] scan_out;
+  logic [3:0] scan_in = '0;
+  wire [3:0] scan_out;
 
   vpu_permute dut (
     .clk(clk),
