@@ -97,7 +97,46 @@ foreach inst $resized {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_slew_drc.rpt -verbose 1
+
+# Route, clearing the nets of pins that lose their access points
+# The router can stop on DRT-1231 at a pin beside a resized cell whose nets
+# were not touched (run F4). That pin's net then loses its wires and gets a
+# new global route, and routing starts again. The router names the pin only
+# in the log.
+set log_file $::env(LOG_DIR)/[expr { [info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "eco_slew" }].log
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_slew_drc.rpt -verbose 1 } message] } {
+    break
+  }
+  if { $attempt >= 5 || ![string match *DRT-1231* $message] } {
+    error $message
+  }
+  set stream [open $log_file]
+  set log_text [read $stream]
+  close $stream
+  set cleared {}
+  global_route -start_incremental
+  foreach { line pin_name } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text] {
+    set inst_name [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst eq "NULL" } {
+      error "ECO slew: no instance $inst_name behind DRT-1231"
+    }
+    set net [[$inst findITerm [file tail $pin_name]] getNet]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" && [lsearch -exact $cleared [$net getName]] < 0 } {
+      odb::dbWire_destroy [$net getWire]
+      lappend cleared [$net getName]
+    }
+  }
+  global_route -end_incremental
+  puts "ECO slew: routing attempt $attempt stopped on DRT-1231; cleared [llength $cleared] nets: $cleared"
+  if { [llength $cleared] == 0 } {
+    error $message
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

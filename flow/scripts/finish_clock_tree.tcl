@@ -202,6 +202,14 @@ foreach corner {slow fast} {
 if { ![info exists ::env(CLOCK_TREE_SETUP_REPAIR)] || $::env(CLOCK_TREE_SETUP_REPAIR) } {
   repair_timing_helper -setup
 }
+
+# Free the kit's hold-delay cells for the hold repair
+# The platform bars them with every *xp* cell, yet they give more delay for
+# their area than any buffer.
+if { [info exists ::env(HOLD_DELAY_CELLS)] } {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  puts "Hold repair may use $::env(HOLD_DELAY_CELLS)"
+}
 repair_timing_helper -hold
 
 # Legalize the repair buffers

@@ -5,8 +5,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
-# Layers and adjustments as the platform sets them for routing
-source $::env(PLATFORM_DIR)/fastroute.tcl
+# Layers and adjustments as the level sets them for routing
+source $::env(FASTROUTE_TCL)
 
 # Report overflow and where it is
 global_route -congestion_iterations 50 -verbose \

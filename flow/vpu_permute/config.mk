@@ -19,11 +19,27 @@ export OUTLINE_MARGIN = 2.16
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export MAX_ROUTING_LAYER = M6
 
-# Detailed routing ends after iteration 3, with the faults left then, because
-# the crossbar does not converge (27,253, 9,102, 8,236, 597 in run F5) and the
-# level must still reach GDS and sign-off; signoff/pending lists the faults.
-export DETAILED_ROUTE_END_ITERATION = 3
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.54
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# The second pass used 0.21% of the unit's 1.0% drop, so the M5 and M6 straps
+# stand at twice the lanes' pitch, which frees about 9% of those tracks.
+export PDN_STRAP_PITCH = 4.32 8.64
+
+# Repair
+# Extraction put 17 crossbar pins over the slew limit that repair_design had
+# met on estimated parasitics (run F5), hence the margins and the fanout cap.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export MAX_FANOUT = 32
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
+
+# The specification's 8 ps of hold uncertainty is in the constraints, and flat
+# timing read hold inside a partition 4 to 6 ps worse than alone, so 10 ps
+# covers it. The hold-delay cells give the delay in less area.
+export HOLD_SLACK_MARGIN = 10
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Spares: no planned change
 export SPARE_CENTRE_GROUPS = 0

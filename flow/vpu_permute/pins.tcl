@@ -26,7 +26,7 @@ place_pin_row [lane_port 1] west [expr { $height / 2 }] [expr { $height - $margi
 place_pin_row [lane_port 2] east [expr { $height / 2 }] [expr { $height - $margin }]
 
 # North: lane 0 west of the controls, lane 3 east of them
-set control [concat perm_valid [bus_bits perm_op 0 1] rst_n scan_en [bus_bits scan_in 0 2] [bus_bits scan_out 0 2]]
+set control [concat perm_valid [bus_bits perm_op 0 1] rst_n scan_en [bus_bits scan_in 0 3] [bus_bits scan_out 0 3]]
 place_pin_row [lane_port 0] north $margin [expr { $centre - 1.5 }]
 place_pin_row [lrange $control 0 4] north [expr { $centre - 1.5 }] [expr { $centre - 0.2 }]
 place_side_pin clk north $centre
