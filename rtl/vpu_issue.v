@@ -260,7 +260,11 @@ module vpu_issue (
         end
     end
 
-    assign load_grant = head_ready & !reserve_q[head_bank][2] & !head_late;
+    // Read the whole word first. Yosys 0.69 takes a bit select on a variable-indexed
+    // word of an array converted to registers as 0-based, so [2] became [3].
+    wire [7:1] head_reserved = reserve_q[head_bank];
+
+    assign load_grant = head_ready & !head_reserved[2] & !head_late;
 
     // step counter
     always @(posedge clk) begin
