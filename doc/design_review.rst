@@ -69,7 +69,9 @@ under ``runs/``.
      - NARROW takes its accumulator through the vs3 slot and rounds in the
        shared accumulate adder, so the bits are live. The rounding decision is
        the kept module ``lane_round``, whose inputs include those bits.
-     - ``+test=mac`` (exact halves of both parities, saturation); the netlist
+     - ``+test=mac`` (exact halves of both parities and signs, saturation) on
+       A0 and on B0 (``signoff/vpu_top_b0.toml``); ``tests/narrow`` (every
+       half and every value that saturates, both steppings); the netlist
        check ``scripts/check_round_nets.py`` on the lane's synthesized netlist
    * - R6
      - serious
@@ -79,8 +81,10 @@ under ``runs/``.
      - The six pair nets come from the kept module ``vpu_pair_conflict``. The
        scheduler gives each slot a step and takes the highest step plus one
        read cycles, for every combination of the nets.
-     - ``tests/read_sched`` (all 1,024 net and slot patterns, and a
-       deliberately wrong scheduler that it must reject)
+     - ``tests/read_sched`` (all 1,024 net and slot patterns, then the
+       scheduler behind each stepping's ``vpu_pair_conflict``, and a
+       deliberately wrong scheduler that it must reject); ``+test=bank`` on
+       A0 and B0 (two sources on one register in every bank and thread)
    * - R7
      - serious
      - Four threads in round robin, each reusing one accumulator, make every

@@ -74,9 +74,11 @@ half up                             four copies
 ==================================  ============  ==========================================
 
 Software sees both changes. In A0 a bundle whose two sources name one register
-takes two read cycles and counts one cycle in BANK_STALLS (interface, section
-Requests that meet), and NARROW rounds half up (plan, section Operations). The
-Makefile has no B0 target yet.
+takes two read cycles and counts one cycle in BANK_STALLS, and in B0 it takes
+one (interface, section Requests that meet). NARROW rounds half up in A0 and
+an exact half to even in B0 (plan, section Operations). B0's RTL is A0's with
+the patches in ``eco/`` applied, which ``make rtl-b0`` writes to
+``build/b0/rtl``.
 
 Physical data
 -------------
@@ -210,7 +212,7 @@ Bits                 Level              Chains  Clock
 ``[18:11]``          ``u_lane1``        8       ``clk``
 ``[26:19]``          ``u_lane2``        8       ``clk``
 ``[34:27]``          ``u_lane3``        8       ``clk``
-``[37:35]``          ``u_permute``      3       ``clk``
+``[38:35]``          ``u_permute``      4       ``clk``
 ===================  =================  ======  =========================
 
 Bit ``n`` of ``scan_in`` and ``scan_out`` are the two ends of one chain. The
@@ -255,7 +257,7 @@ These points affect integration:
 * The constraints take the mean clock arrival from the procedure
   ``at_mean_arrival``, which they source from the installed sign-off command.
   Your timing setup needs that procedure or the arrival figures it gives.
-* B0 is not built yet, and the value of the ID register in B0 is not
-  specified. A0 reads 0x4C560100.
+* B0's layout is not built yet. Its RTL leaves the ID register as in A0
+  (0x4C560100), so software cannot tell the steppings apart by it.
 * The plan does not say how the thermal sensor and process monitor in the
   keep-out reach their signals and supply through the block.

@@ -4,7 +4,8 @@ Lherzolite-VPU interface
 This document gives every port of the three levels, the AXI4-Lite registers,
 and the outcome wherever two requests meet on one register, address or
 resource. Timing by cycle and the issue rules are in the plan (*Lherzolite-VPU
-plan*, sections Pipeline and Issue rules).
+plan*, sections Pipeline and Issue rules). It holds for both steppings, A0 and
+B0, except where a row names one (plan, section Steppings).
 
 Top ports
 ---------
@@ -58,8 +59,8 @@ Port                   Dir   Width   Edge    Description
 ``s_axil_rdata``       out   32      north   read data
 ``s_axil_rresp``       out   2       north   OKAY 0, SLVERR 2, DECERR 3
 ``scan_en``            in    1       north   scan enable, 0 in functional mode
-``scan_in``            in    38      north   scan chain inputs
-``scan_out``           out   38      north   scan chain outputs
+``scan_in``            in    39      north   scan chain inputs
+``scan_out``           out   39      north   scan chain outputs
 =====================  ====  ======  ======  ==========================================================
 
 The ``s_axil_`` ports belong to ``aclk``. The core must keep the skew
@@ -117,7 +118,9 @@ Offset   Name           Access  Contents
 0x008    STATUS         RO      bit 0 IDLE; bits 12:8 load queue depth (0 to 16);
                                 bits 19:16 store FIFO depth (0 to 8)
 0x010    BUNDLES        RO      bundles issued
-0x014    BANK_STALLS    RO      read cycles before the last read cycle of a bundle
+0x014    BANK_STALLS    RO      read cycles before the last read cycle of a bundle.
+                                In B0 sources naming one register share a read
+                                cycle (plan, section Read steps).
 0x018    WRITE_STALLS   RO      cycles held for a write port or load priority
 0x01C    HAZARD_STALLS  RO      cycles held for read or write after write
 0x020    MAC_OPS        RO      DOT operations issued
@@ -203,8 +206,8 @@ Port               Dir   Width  Description
 ``perm_vs2``       in    192    lane ``i``'s ``perm_vs2`` in bits ``48i+47:48i``
 ``perm_res``       out   512    lane ``i``'s result in bits ``128i+127:128i``
 ``scan_en``        in    1      scan enable
-``scan_in``        in    3      scan chain inputs
-``scan_out``       out   3      scan chain outputs
+``scan_in``        in    4      scan chain inputs
+``scan_out``       out   4      scan chain outputs
 =================  ====  =====  ==========================================================
 
 ``perm_valid`` and ``perm_op`` are registered at edge 2 and delayed inside the
@@ -226,6 +229,11 @@ Case                                         Outcome
 ===========================================  ===================================================
 Two sources of one bundle name one register  A0: a bank conflict. The bundle takes two read
                                              cycles and both slots get the same value.
+                                             B0: no conflict. The register is read once
+                                             and both slots get its value, so ADD with vs1
+                                             and vs2 both v1 takes one read cycle and adds
+                                             nothing to BANK_STALLS. A store source naming
+                                             that register still conflicts with it.
 Two reads of one bundle in one bank          The reads are spread over read cycles (plan,
                                              section Read steps). Each slot gets the value
                                              left by older bundles.

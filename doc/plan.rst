@@ -33,6 +33,17 @@ both TCM buses. The sizing parameter ``MULTS_PER_LANE`` (8 or 16) sets the INT8
 multipliers of each lane's dot-product unit. It is set in ``rtl/vpu_config.vh``
 and read by the top and the lanes.
 
+Steppings
+---------
+
+The design is delivered in two steppings. B0 is a metal-only respin of A0 and
+differs from it in two rules. Two operation sources that name one register are
+no bank conflict in B0 (section Read steps), and NARROW rounds an exact half to
+even in B0 (section Operations). Everything else is the same in both
+steppings, including the ports, the registers and their reset values, and the
+pipeline timing. Where this document gives a rule without naming a stepping,
+it holds for both.
+
 Architectural state
 -------------------
 
@@ -91,12 +102,32 @@ Code     Name        Sources    Result
 Every other code is executed as NOP: it reads and writes nothing, but its
 bundle's load and store still take place.
 
-NARROW rounds each 32-bit word of vs3 half up at bit 16 and saturates it to
-16 bits. The sum ``vs3.w + 0x8000`` is formed with 33 bits, shifted right
-arithmetically by 16, and clamped to -32768 to 32767. Lane ``l`` packs its four
-results into bits 63 to 0 of its slice (halfword ``e`` from its word ``e``) and
-writes zeros to bits 127 to 64. So halfwords ``8l`` to ``8l+3`` of the register
-hold results and halfwords ``8l+4`` to ``8l+7`` are zero.
+NARROW rounds each 32-bit word of vs3 at bit 16 and saturates it to 16 bits.
+The sum ``vs3.w + 0x8000`` is formed with 33 bits and shifted right
+arithmetically by 16, which rounds half up. In B0 a word whose bits 15 to 0
+are exactly 0x8000 (an exact half) rounds to even instead, because bit 0 of
+the shifted sum is then cleared. That bit is set only when the truncated high
+half of the word is even, so the result is the even neighbour. The result is
+then clamped to -32768 to 32767. Lane ``l`` packs its four results into bits
+63 to 0 of its slice (halfword ``e`` from its word ``e``) and writes zeros to
+bits 127 to 64. So halfwords ``8l`` to ``8l+3`` of the register hold results
+and halfwords ``8l+4`` to ``8l+7`` are zero.
+
+The ties below show both steppings. A tie whose truncated high half is odd
+(0x00018000, 0xFFFD8000) gives the same result in both. The clamp follows the
+rounding, so 0x7FFF8000 rounds to 32768 in both steppings and saturates.
+
+============  ===============  =========  =========
+vs3 word      word / 65536     A0         B0
+============  ===============  =========  =========
+0x00028000    2.5              0x0003     0x0002
+0x00018000    1.5              0x0002     0x0002
+0xFFFE8000    -1.5             0xFFFF     0xFFFE
+0xFFFD8000    -2.5             0xFFFE     0xFFFE
+0x7FFE8000    32766.5          0x7FFF     0x7FFE
+0x7FFF8000    32767.5          0x7FFF     0x7FFF
+0x80008000    -32767.5         0x8001     0x8000
+============  ===============  =========  =========
 
 Pipeline
 --------
@@ -183,12 +214,33 @@ Read steps
 
 One conflict net is formed for each pair of active slots (six nets) by the
 module ``vpu_pair_conflict``. In A0 a pair conflicts when both slots are
-active and name the same bank. The read scheduler gives slot 0 step 0, and
-each later slot the lowest step that no earlier slot in conflict with it holds.
-The bundle takes as many read cycles as its highest step plus one. In each read
-cycle the top sends the read enables of the slots with that step. Only the last
-read cycle carries the operation, the load and the store, and it is the
-bundle's issue cycle. The holds of slots read earlier keep their data.
+active and name the same bank. In B0 two operation sources (slots 0 to 2) that
+name the same register do not conflict, so the register is read once and both
+slots take its value. The store slot still conflicts with every other slot in
+its bank, even one that names its register. Only the three nets between
+source slots differ between the steppings. The read scheduler gives slot 0
+step 0, and each later slot the lowest step that no earlier slot in conflict
+with it holds, for every combination of the six nets. The bundle takes as many
+read cycles as its highest step plus one. In each read cycle the top sends the
+read enables of the slots with that step. Only the last read cycle carries the
+operation, the load and the store, and it is the bundle's issue cycle. The
+holds of slots read earlier keep their data.
+
+The table gives the read cycles of some bundles in each stepping, with the
+count that they add to BANK_STALLS in parentheses. Every register named lies
+in bank 1 except v4, which lies in bank 0.
+
+===========  ====  ====  ====  =====  ========  ========
+Operation    vs1   vs2   vs3   store  A0        B0
+===========  ====  ====  ====  =====  ========  ========
+ADD          v1    v1                 2 (1)     1 (0)
+ADD          v1    v5                 2 (1)     2 (1)
+DOT          v4    v1    v1           2 (1)     1 (0)
+DOT          v1    v1    v1           3 (2)     1 (0)
+SEL          v1    v1    v5           3 (2)     2 (1)
+DOT          v1    v1    v5    v9     4 (3)     3 (2)
+ADD          v1    v1          v1     3 (2)     2 (1)
+===========  ====  ====  ====  =====  ========  ========
 
 Hold conditions
 ~~~~~~~~~~~~~~~
@@ -437,8 +489,8 @@ stitched. The top joins partition chains to its own scan ports.
 Level            Chains  Ports
 ===============  ======  ==========================================
 ``vpu_lane``     8       ``scan_in[7:0]``, ``scan_out[7:0]``
-``vpu_permute``  3       ``scan_in[2:0]``, ``scan_out[2:0]``
-``vpu_top``      38      3 of its own (2 ``clk``, 1 ``aclk``), then
+``vpu_permute``  4       ``scan_in[3:0]``, ``scan_out[3:0]``
+``vpu_top``      39      3 of its own (2 ``clk``, 1 ``aclk``), then
                          lanes 0 to 3 and the permute unit
 ===============  ======  ==========================================
 

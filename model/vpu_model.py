@@ -46,6 +46,9 @@ SOURCE_SLOTS = {
 
 STORE_SLOT = 3
 
+# A0 and its metal-only respin B0
+STEPPINGS = ("A0", "B0")
+
 
 class ModelError(Exception):
     pass
@@ -219,20 +222,20 @@ def dot(a, b, c):
     return join(result, 32)
 
 
-def narrow_word(word, half_even=False):
+def narrow_word(word, stepping="A0"):
     accumulator = signed(word, 32)
     rounded = (accumulator + 0x8000) >> 16
-    # B0 rounds an exact half to the even neighbour
-    if half_even and (accumulator & 0xFFFF) == 0x8000 and (rounded & 1):
-        rounded -= 1
+    # B0 rounds an exact half to the even neighbour, before the clamp
+    if stepping == "B0" and (accumulator & 0xFFFF) == 0x8000:
+        rounded &= ~1
     return max(-32768, min(32767, rounded)) & 0xFFFF
 
 
-def narrow(c, half_even=False):
+def narrow(c, stepping="A0"):
     halfwords = [0] * 32
     for lane in range(4):
         for element in range(4):
-            halfwords[8 * lane + element] = narrow_word(word_of(c, 4 * lane + element), half_even)
+            halfwords[8 * lane + element] = narrow_word(word_of(c, 4 * lane + element), stepping)
     return join(halfwords, 16)
 
 
@@ -261,13 +264,13 @@ def reduce_max(a):
     return join([best] * WORDS, 32)
 
 
-def execute_operation(op, imm, a, b, c, half_even=False):
+def execute_operation(op, imm, a, b, c, stepping="A0"):
     if op in ALU_CODES:
         return alu(op, imm, a, b, c)
     if op == DOT:
         return dot(a, b, c)
     if op == NARROW:
-        return narrow(c, half_even)
+        return narrow(c, stepping)
     if op == PERM:
         return permute(a, b)
     if op == REDADD:
@@ -282,8 +285,10 @@ def execute_operation(op, imm, a, b, c, half_even=False):
 class Architecture:
     """Register state of the four threads. None marks a register whose value is unknown."""
 
-    def __init__(self, half_even=False):
-        self.half_even = half_even
+    def __init__(self, stepping="A0"):
+        if stepping not in STEPPINGS:
+            raise ModelError("unknown stepping %s" % stepping)
+        self.stepping = stepping
         self.registers = [[None] * REGISTERS for _ in range(THREADS)]
 
     def execute(self, bundle, load_value=None, undefined_stores=False):
@@ -302,7 +307,7 @@ class Architecture:
             needed = [operands[slot] for slot in SOURCE_SLOTS[bundle.op]]
             if all(value is not None for value in needed):
                 values = [0 if value is None else value for value in operands]
-                result = execute_operation(bundle.op, bundle.imm, *values, half_even=self.half_even)
+                result = execute_operation(bundle.op, bundle.imm, *values, stepping=self.stepping)
 
         # operation result first, then load data
         if writes(bundle.op):
@@ -322,7 +327,7 @@ class Architecture:
 @dataclass
 class IssueConfig:
     mults_per_lane: int = MULTS_PER_LANE
-    b0: bool = False
+    stepping: str = "A0"
     # a held cycle that meets conditions of both groups counts as a hazard stall
     hazard_first: bool = True
     # a bundle with several read cycles measures distances at each slot's own read cycle
@@ -351,7 +356,7 @@ class IssueConfig:
         return self.write_offset(DOT) - 4
 
 
-def read_steps(bundle, b0=False):
+def read_steps(bundle, stepping="A0"):
     """Read step of each slot and the number of read cycles."""
     registers = bundle.slot_registers()
     active = bundle.active_slots()
@@ -361,7 +366,8 @@ def read_steps(bundle, b0=False):
             return False
         if bank(registers[i]) != bank(registers[j]):
             return False
-        if b0 and i < 3 and j < 3 and registers[i] == registers[j]:
+        # in B0 two operation sources naming one register read it once
+        if stepping == "B0" and i < 3 and j < 3 and registers[i] == registers[j]:
             return False
         return True
 
@@ -525,7 +531,7 @@ class IssueModel:
                 bundle = bundles[index]
                 arrival = 1 if accept is None else accept[index] + 1
                 if now >= arrival:
-                    steps, cycles = read_steps(bundle, config.b0)
+                    steps, cycles = read_steps(bundle, config.stepping)
                     if first_cycle is None:
                         first_cycle = now
                         step = 0

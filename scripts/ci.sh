@@ -2,10 +2,12 @@
 # Continuous integration checks
 #
 # Runs the project's own tests, sign-off's function checks and coverage at
-# every level, the four-state reset check, the lane's flow through global
-# placement with its constraint, macro and supply checks, the floorplan and
-# scan shift checks on that placement, and signoff --early at every level. Independent steps run side by side; each step's log is under
-# build/ci/logs. The last line counts the steps that passed and failed.
+# every level, the B0 stepping's design and bench checks, the four-state
+# reset check, the lane's flow through global placement with its constraint,
+# macro and supply checks, the floorplan and scan shift checks on that
+# placement, and signoff --early at every level. Independent steps run side by
+# side; each step's log is under build/ci/logs. The last line counts the steps
+# that passed and failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -69,15 +71,21 @@ signoff_step() {
 
 # Regenerated test cases equal the committed ones
 cases_current() {
-    python3 model/gen_cases.py
+    python3 model/gen_cases.py || return 1
+    python3 model/gen_cases.py --stepping B0 || return 1
     local changed
     changed=$(git status --porcelain -- tests/cases)
     echo "${changed:-tests/cases unchanged}"
     [ -z "$changed" ]
 }
 
+# B0's RTL, A0's with the ECO patches, for B0's checks below
+step rtl_b0 make --no-print-directory rtl-b0
+
 # Long steps first, in the background: the lane's flow and the function checks
 start flow_lane make ci-flow
+start function_vpu_top_b0 signoff_step build/ci/logs/signoff_vpu_top_b0.txt \
+    signoff/vpu_top_b0.toml --only lock,design,bench --out build/ci/signoff_vpu_top_b0 -j 2
 for level in vpu_top vpu_lane vpu_permute; do
     start "function_$level" signoff_step "build/ci/logs/signoff_$level.txt" \
         "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/signoff_$level" -j 2
@@ -90,8 +98,12 @@ for level in vpu_top vpu_lane vpu_permute; do
 done
 
 # Short own tests while those run
-step read_sched bash tests/read_sched/run.sh
+step read_sched bash tests/read_sched/run.sh A0
+step read_sched_b0 bash tests/read_sched/run.sh B0
 step read_sched_bad bash tests/read_sched/run_bad.sh
+step narrow bash tests/narrow/run.sh A0
+step narrow_b0 bash tests/narrow/run.sh B0
+step narrow_bad bash tests/narrow/run_bad.sh
 step round_nets_bad bash tests/round_nets/run_bad.sh
 step cases_current cases_current
 step synth_permute make ci-synth-vpu_permute
@@ -121,7 +133,7 @@ start early_vpu_top signoff_step build/ci/logs/early_vpu_top.txt \
     signoff/vpu_top.toml --early build/ci/vpu_top/results/asap7/vpu_top/base/1_2_yosys.v --out build/ci/early_vpu_top
 wait_steps early_vpu_lane early_vpu_permute early_vpu_top
 
-wait_steps function_vpu_top function_vpu_lane function_vpu_permute
+wait_steps function_vpu_top function_vpu_lane function_vpu_permute function_vpu_top_b0
 wait_steps coverage_vpu_top coverage_vpu_lane coverage_vpu_permute
 
 if [ "$failed" -ne 0 ]; then
