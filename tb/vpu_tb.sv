@@ -81,8 +81,8 @@ module vpu_tb;
   wire [31:0] s_axil_rdata;
   wire [1:0] s_axil_rresp;
   logic scan_en = 1'b0;
-  logic [37:0] scan_in = '0;
-  wire [37:0] scan_out;
+  logic [38:0] scan_in = '0;
+  wire [38:0] scan_out;
 
   vpu_top dut (
     .clk(clk),
@@ -139,6 +139,7 @@ module vpu_tb;
   logic [351:0] segment_memory [0:SEGMENT_DEPTH-1];
 
   string test_name = "workload";
+  string stepping = "A0";
   int seed = 1;
   int errors = 0;
   int edge_count = 0;
@@ -714,8 +715,27 @@ module vpu_tb;
     end
   endtask
 
+  // The cases hold bundles only for bank conflicts, and the front end offers a bundle at
+  // every edge, so each cycle held in issue shows as an edge without an acceptance.
+  task automatic run_bank_segments();
+    int count;
+    int held;
+    count = 0;
+    while (count < SEGMENT_DEPTH && segment_memory[count][31:16] != 0) count++;
+    run_segment(0);
+    for (int number = 1; number < count; number++) begin
+      run_segment(number);
+      held = accept_edge[bundle_end - 1] - accept_edge[bundle_first] - int'(segment_counter(number, 0)) + 1;
+      if (held != int'(segment_counter(number, 1))) begin
+        fail($sformatf("segment %0d held %0d cycles in issue, expected %0d", number, held, segment_counter(number, 1)));
+      end
+      $display("  segment %0d held %0d cycles in issue", number, held);
+    end
+  endtask
+
   task automatic load_case(input string name);
     string path;
+    string expected;
     for (int i = 0; i < SEGMENT_DEPTH; i++) segment_memory[i] = '0;
     $readmemh("tests/cases/init_bundles.hex", bundle_memory, 0);
     $readmemh("tests/cases/init_loads.hex", load_memory, 0);
@@ -723,13 +743,23 @@ module vpu_tb;
     $readmemh(path, bundle_memory, INIT_COUNT);
     path = {"tests/cases/", name, "_loads.hex"};
     $readmemh(path, load_memory, INIT_COUNT);
-    path = {"tests/cases/", name, "_stores.hex"};
+
+    // both steppings run the same bundles and loads, and B0's stores and counters carry a prefix
+    expected = stepping == "B0" ? {"tests/cases/b0_", name} : {"tests/cases/", name};
+    path = {expected, "_stores.hex"};
     $readmemh(path, store_memory, 0);
-    path = {"tests/cases/", name, "_segments.hex"};
+    path = {expected, "_segments.hex"};
     $readmemh(path, segment_memory, 0);
     if (int'(segment_memory[0][127:120]) != MULTS_PER_LANE) begin
       fail($sformatf("%s cases were generated for %0d multipliers a lane, the RTL has %0d", name,
                      segment_memory[0][127:120], MULTS_PER_LANE));
+    end
+
+    // the initial registers' segment carries the stepping, 0 for A0 and 1 for B0
+    if (stepping != "A0" && stepping != "B0") fail({"unknown stepping ", stepping});
+    if (segment_memory[0][119:112] != (stepping == "B0" ? 8'd1 : 8'd0)) begin
+      fail($sformatf("%s cases expect stepping %0d, the bench was given %s", name, segment_memory[0][119:112],
+                     stepping));
     end
   endtask
 
@@ -1391,6 +1421,7 @@ module vpu_tb;
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("stepping=%s", stepping)) stepping = "A0";
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       high_ns = $rtoi(period_ns * 500.0) / 1000.0;
       low_ns = period_ns - high_ns;
@@ -1401,7 +1432,8 @@ module vpu_tb;
     end else begin
       load_case(test_name);
     end
-    $display("PHASE %s: clk %0.3f ns, aclk %0.3f ns, seed %0d", test_name, period_ns, 2.0 * period_ns, seed);
+    $display("PHASE %s: clk %0.3f ns, aclk %0.3f ns, seed %0d, stepping %s", test_name, period_ns, 2.0 * period_ns,
+             seed, stepping);
     axi_idle_drive();
     clock_enable = 1'b1;
 
@@ -1421,7 +1453,17 @@ module vpu_tb;
       "reset_clk": test_reset_clk();
       "reset_aclk": test_reset_aclk();
       "random": test_random();
-      "bank", "hazard", "alu", "mac", "permute": run_all_segments();
+      "bank": begin
+        run_all_segments();
+        load_case("pairs");
+        run_bank_segments();
+      end
+      "mac": begin
+        run_all_segments();
+        load_case("halves");
+        run_all_segments();
+      end
+      "hazard", "alu", "permute": run_all_segments();
       default: fail({"unknown test ", test_name});
     endcase
 
