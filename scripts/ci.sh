@@ -85,7 +85,10 @@ step rtl_b0 make --no-print-directory rtl-b0
 # Long steps first, in the background: the lane's flow and the function checks
 start flow_lane make ci-flow
 start function_vpu_top_b0 signoff_step build/ci/logs/signoff_vpu_top_b0.txt \
-    signoff/vpu_top_b0.toml --only lock,design,bench --out build/ci/signoff_vpu_top_b0 -j 2
+    signoff/vpu_top_b0.toml --only lock,design,bench,mutants --out build/ci/signoff_vpu_top_b0 -j 2
+start coverage_vpu_top_b0 signoff_step build/ci/logs/coverage_vpu_top_b0.txt \
+    signoff/vpu_top_b0.toml --only coverage --out build/ci/coverage_vpu_top_b0 -j 1
+start dot_pass bash tests/dot_pass/run.sh
 for level in vpu_top vpu_lane vpu_permute; do
     start "function_$level" signoff_step "build/ci/logs/signoff_$level.txt" \
         "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/signoff_$level" -j 2
@@ -134,7 +137,7 @@ start early_vpu_top signoff_step build/ci/logs/early_vpu_top.txt \
 wait_steps early_vpu_lane early_vpu_permute early_vpu_top
 
 wait_steps function_vpu_top function_vpu_lane function_vpu_permute function_vpu_top_b0
-wait_steps coverage_vpu_top coverage_vpu_lane coverage_vpu_permute
+wait_steps coverage_vpu_top coverage_vpu_lane coverage_vpu_permute coverage_vpu_top_b0 dot_pass
 
 if [ "$failed" -ne 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
