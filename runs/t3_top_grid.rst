@@ -54,7 +54,9 @@ Three causes stood in series:
 
 With v3, the lanes' own drop of 0.48% (run F4) adds to at most 1.05% at their
 pins, 1.5% in all against the 3% budget; the top's own cells reach 0.32%
-against 2.0%. The ``VSS`` rail of v3 was solved the same way (see below). The
+against 2.0%. The ``VSS`` rail of v3, solved the same way with the
+sign-off's ``VSS`` script, reached 1.12% (its worst point also at a lane's
+pins). The
 permute unit carried no power in F6's sign-off, whose views came from the
 unit's global route, so its pins show no drop here; run G1's views carry its
 power.

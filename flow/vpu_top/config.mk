@@ -46,6 +46,20 @@ export SPARE_REGIONS = issue control
 export SPARE_CENTRE_GROUPS = 100
 export SPARE_CENTRE_CELLS = $(foreach cell,XNOR2xp5 XNOR2xp5 NAND2xp5 OA21x2,$(cell)_ASAP7_75t_R)
 
+# Repair
+# Extraction put 23 pins over the slew limit that repair_design had met on
+# estimated parasitics (run F6), hence the margins and the fanout cap.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export MAX_FANOUT = 32
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
+
+# The specification's 8 ps of hold uncertainty is in the constraints, so the
+# repair keeps only 10 ps more. The hold-delay cells give the delay in less area.
+export HOLD_SLACK_MARGIN = 10
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 # Clock tree
 # The partitions stay on the tree, balanced by the clock tree path delays of
 # their timing views. Timing is repaired in POST_CTS_TCL, after the
