@@ -36,11 +36,11 @@ the upper layers spread the cells best (run B), but the trial route then
 overflowed. Run A lowers the peak density by 9 points and the 95th
 percentile by 6, leaves a site free beside every cell for pin access, and
 returns about 9% of the M5 and M6 tracks. Its settings went into the unit's
-configuration and its placement became the start of run G1.
+configuration and its placement became the start of run F7.
 
 The grid at twice the pitch is expected to stay inside the unit's 1.0%
 share, since the drop along a rail grows with the square of the strap pitch
-(0.21% x 4 = 0.84% at most). Run G1's sign-off measures it.
+(0.21% x 4 = 0.84% at most). Run F7's sign-off measures it.
 
 The spare flop whose clock pin was at 60.2 ps in run F5 (``spare_05_00``)
 hangs 43.0 um from the buffer that drives it. The tree builder clusters
@@ -49,5 +49,5 @@ cluster with, so it went straight onto a third-level buffer
 (``clkbuf_3_6__f_clk_regs``, a BUFx24 with 10 loads). The five flops farthest
 from their clock drivers in F5 are all spare flops on such buffers (43.0,
 41.5, 41.4, 37.8 and 34.6 um); the farthest functional flop is 32.6 um away,
-and 28 of 1,795 flops are more than 20 um away. Run G1, whose placement
+and 28 of 1,795 flops are more than 20 um away. Run F7, whose placement
 leaves fewer bins empty, is checked for the spare flops' clock slew again.
