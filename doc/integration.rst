@@ -11,81 +11,172 @@ Ports and registers are specified in the interface document
 (*Lherzolite-VPU interface*), and the architecture, floorplan and clocking in
 the plan (*Lherzolite-VPU plan*).
 
-Deliverables
-------------
+Steppings
+---------
 
-Two steppings are delivered. A0 is the stepping being built now. B0 is a
-metal-only respin of A0 and is delivered later with the same set of views.
+The block is delivered in two steppings, each with a full set of views. A0
+is the frozen design. B0 is a metal-only respin that reuses A0's base masks.
+Its two changes are wired from spare gates that A0 already contains, at most
+30 gates for each change, and no cell is added, moved or resized. The outline,
+pins, power grid, cell placement and scan chains of B0 are therefore those of
+A0, and nothing in M1 or below differs.
 
-Views
-~~~~~
+===========================  ==========  ==========================  ==========================
+Rule                         Level       A0                          B0
+===========================  ==========  ==========================  ==========================
+two operation sources that   top         bank conflict, two read     no conflict, one read
+name one register                        cycles, 1 in BANK_STALLS    cycle
+NARROW of an exact half      lane, all   rounds half up              rounds half to even
+(bits 15 to 0 are 0x8000)    four
+===========================  ==========  ==========================  ==========================
 
-``make signoff`` builds every level from a clean checkout to GDS and runs
-sign-off at each level. The single targets below build one level. Make writes
-the files of a level to ``build/LEVEL/results/asap7/LEVEL/base/``.
+The first change waits on the compiler team's validation and the second on a
+customer's approval. The store source is not affected by the first. It
+conflicts with every other read in its bank in both steppings, even one that
+names its register. So ADD with vs1 and vs2 both ``v1`` takes two read cycles
+in A0 and one in B0, and a store of ``v1`` in the same bundle adds one read
+cycle in either stepping. The read cycles of each combination are tabulated in
+the plan (section Read steps), and the outcome at the ports in the interface
+document (section Requests that meet).
 
-==================  ================================  ====================  ================
-View                File                              Target                Levels
-==================  ================================  ====================  ================
-GDS                 ``6_eco.gds``                     ``eco-LEVEL``         all three
-netlist             ``6_eco.v``                       ``eco-LEVEL``         all three
-SPEF                ``6_eco.spef``                    ``eco-LEVEL``         all three
-DEF                 ``6_eco.def``                     ``eco-LEVEL``         all three
-LEF abstract        ``LEVEL.lef``                     ``abstract-LEVEL``    all three
-Liberty             ``LEVEL_slow.lib``,               ``abstract-LEVEL``    all three
-                    ``LEVEL_fast.lib``,
-                    ``LEVEL_typ.lib``
-bump feed points    ``signoff/vpu_top.power.toml``    ``power-sources``     top only
-==================  ================================  ====================  ================
+NARROW rounds each 32-bit word at bit 16 and saturates it to 16 bits. For a
+word of 0x00028000 (2.5) A0 gives 0x0003 and B0 gives 0x0002, while for
+0x00018000 (1.5) both give 0x0002. The full table of ties is in the plan
+(section Operations).
 
-The LEF and Liberty views come from each level's routed database and
-extracted parasitics, one corner a session. The partitions' views stand in for
-them at the top, and the top's views are the ones you integrate. The top's GDS
-contains the partitions' GDS. Its netlist instantiates ``vpu_lane`` and
-``vpu_permute``, whose own netlists and SPEF are in their levels' folders. Each
-SPEF is extracted with the kit's extraction rules.
+Everything else is the same in both steppings, including the ports, the
+registers and their reset values, and the pipeline timing. The ID register
+reads 0x4C560100 in both, so software cannot tell the steppings apart by it.
+The core must record which stepping it carries.
 
-The constraints are kept by level and mode in ``constraints/`` and are not
-written by make. The functional mode reads ``func_mode.sdc``, which holds
-``scan_en`` at 0, and then ``LEVEL.func.sdc``. Scan shift reads
-``LEVEL.shift.sdc``. Use these in place of the flow's ``6_final.sdc``, which is
-a copy of the functional file alone.
+Hand-off views
+--------------
 
-Sign-off times every level at the slow corner (SS, 0.63 V, 100 C) and the fast
-corner (FF, 0.77 V, 0 C). The typical corner (TT, 0.70 V, 25 C) serves only
-the partitions' typical views.
+Running the hand-off
+~~~~~~~~~~~~~~~~~~~~
 
-B0 stepping
+``make handoff`` collects the views of both steppings and writes them to
+``build/handoff/STEPPING/LEVEL/``, where STEPPING is ``a0`` or ``b0``. Each of
+the six folders holds the files below.
+
+===================================  ======================================================
+File                                 View
+===================================  ======================================================
+``LEVEL.gds``                        layout
+``LEVEL.lef``                        abstract (outline, pins and obstructions)
+``LEVEL_slow.lib``                   timing model at the slow corner (SS, 0.63 V, 100 C)
+``LEVEL_typ.lib``                    timing model at the typical corner (TT, 0.70 V, 25 C)
+``LEVEL_fast.lib``                   timing model at the fast corner (FF, 0.77 V, 0 C)
+``LEVEL.v``                          netlist
+``LEVEL.spef``                       parasitics, one extraction for all three corners
+``LEVEL.func.sdc``                   constraints of the functional mode
+``LEVEL.shift.sdc``                  constraints of scan shift
+===================================  ======================================================
+
+You integrate ``vpu_top``. Its GDS contains the partitions' GDS of the same
+stepping, and its netlist instantiates ``vpu_lane`` and ``vpu_permute``, whose
+netlists and SPEF are in the folders beside it. B0 does not change the
+permute unit, so ``b0/vpu_permute`` holds A0's views.
+
+The target builds no layout. It takes each level's routed database as it
+stands, because ``make eco-LEVEL`` routes again whenever it runs. These
+targets must have run first:
+
+=========  ============================  ==========================================
+Stepping   Levels                        Make first
+=========  ============================  ==========================================
+a0         all three levels              ``make abstract-LEVEL``, which runs
+                                         ``eco-LEVEL`` and the stages before it
+b0         ``vpu_lane``, ``vpu_top``     ``make eco-b0-LEVEL``
+b0         ``vpu_permute``               as for A0
+=========  ============================  ==========================================
+
+A view that is missing, or older than its level's database, stops the target
+with the name of the make target that writes it. A level's folder is written
+only when all its inputs are present, and each step prints the file it
+writes. Two variables narrow the run, for example to A0's lane:
+
+.. code-block:: sh
+
+   make handoff HANDOFF_STEPPINGS=a0 HANDOFF_LEVELS=vpu_lane
+
+The copying is done by ``scripts/handoff.sh``. Nothing under ``build/`` is
+kept in the repository.
+
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
+
+A0's views come from each level's ``6_eco`` stage in
+``build/LEVEL/results/asap7/LEVEL/base/``. That is the routed database after
+the setup ECO by threshold swaps and the slew repair of ``make eco-LEVEL``,
+with its netlist, extraction and GDS. B0's lane and top come from the ``b0``
+flow variant in ``build/LEVEL/results/asap7/LEVEL/b0/``, which
+``make eco-b0-LEVEL`` writes by running ``flow/scripts/eco_b0_lane.tcl`` or
+``flow/scripts/eco_b0_top.tcl`` on the A0 ``6_eco`` database. That script
+extracts the changed layout again and writes its netlist, and make streams its
+GDS. The B0 top's GDS takes the B0 lane's GDS.
+
+The LEF and Liberty views are written by ``flow/scripts/write_abstract.tcl``,
+one corner in each OpenROAD session, so that a Liberty file holds the delays
+of its corner alone. ``make abstract-LEVEL`` writes A0's. ``make handoff``
+writes B0's with the same script on the ``b0`` variant
+(``make abstract-b0-LEVEL``), and writes them again only when the B0 database
+is newer. Each session reads the level's functional constraints as the flow
+wrote them (``6_eco.sdc``) and its SPEF, sets the clocks' source latency to 0
+and writes an OpenSTA timing model. The Liberty views therefore hold the arcs
+of the functional mode, counted from the clock pins. The top's views are timed
+with the partitions' views of the same stepping, so the B0 top is timed with
+the B0 lane.
+
+The LEF gives the outline and the pins, and obstructs each layer that the
+level uses over its whole outline, M1 to M9 at the top and M1 to M6 in the
+partitions. You can route nothing across the block.
+
+Each SPEF is the one extraction of the level's ``6_eco`` database, made with
+the kit's only extraction rules (``rcx_patterns.rules``), which describe a
+single corner. The same SPEF therefore serves the slow, typical and fast
+corners, and no corner has separate parasitics. The top's SPEF holds the
+top's nets, and the partitions' nets are in the partitions' SPEF.
+
+The register-file SRAM is the kit's placeholder ``fakeregfile_64x64``. It has
+a typical timing view only, and the lane's constraints derate its arcs by 10%
+at all three corners in place of slow and fast views. It has no layout, and
+the GDS holds an empty cell in each of its 32 places. The views that rest on
+its timing are estimates:
+
+===============================  =========  ========================================
+View                             Estimate   Reason
+===============================  =========  ========================================
+lane Liberty, all corners        yes        SRAM arcs from the typical view, derated
+top Liberty, all corners         yes        timed with the lanes' Liberty views
+permute unit Liberty             no         no SRAM
+GDS, LEF, netlist, SPEF, SDC     no         no SRAM timing
+===============================  =========  ========================================
+
+Constraints
 ~~~~~~~~~~~
 
-B0 reuses A0's base masks. Its changes use spare cells that A0 already
-contains, and no cell is added, moved or resized, so the outline, pins and
-cell placement stay as in A0. Nothing in M1 or below changes, and you receive
-the full set of views again. B0 carries two changes, each within 30 spare
-gates:
+The SDC files are the project's constraints of each mode, combined as
+sign-off reads them, and are the same in both steppings.
+``LEVEL.func.sdc`` is ``constraints/func_mode.sdc``, which holds ``scan_en``
+at 0, followed by ``constraints/LEVEL.func.sdc``. ``LEVEL.shift.sdc`` is
+``constraints/LEVEL.shift.sdc``, which holds ``scan_en`` at 1. Use them in
+place of the flow's ``6_eco.sdc``, which the flow writes from the functional
+file alone and which is not handed off.
 
-==================================  ============  ==========================================
-Change                              Level         Waits on
-==================================  ============  ==========================================
-two sources naming one register     top, issue    the compiler team's validation
-are no bank conflict                path
-NARROW rounds half to even, not     lane, all     the customer's approval
-half up                             four copies
-==================================  ============  ==========================================
-
-Software sees both changes. In A0 a bundle whose two sources name one register
-takes two read cycles and counts one cycle in BANK_STALLS, and in B0 it takes
-one (interface, section Requests that meet). NARROW rounds half up in A0 and
-an exact half to even in B0 (plan, section Operations). B0's RTL is A0's with
-the patches in ``eco/`` applied, which ``make rtl-b0`` writes to
-``build/b0/rtl``.
+Both files source the sign-off command's ``/opt/signoff/sdc.tcl``. Its
+procedure ``at_mean_arrival`` refers the port budgets to the register whose
+clock arrival lies nearest the mean of its clock, so the files read only where
+that command is installed. Read them with the level's netlist and SPEF and the
+clocks propagated. With ideal clocks the budgets count from the clock edge.
 
 Physical data
 -------------
 
-The top is 555.61 x 280.80 um (plan, section Floorplan). The outline is derived
-from synthesis and is fixed at RTL freeze (commit bdb7f8a). Every signal pin is on M5, on the
-north and south edges. The east and west edges have no pins.
+The top is 555.606 x 280.800 um (plan, section Floorplan). The outline is
+derived from synthesis by ``flow/scripts/outline.tcl`` and is fixed at RTL
+freeze (commit bdb7f8a). It is the same in both steppings. Every signal pin is
+on M5, on the north and south edges. The east and west edges have no pins.
 
 =======  ===============================================================
 Edge     Ports
@@ -95,15 +186,16 @@ north    ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``bnd_*``,
 south    ``tcm_ld_*``, ``tcm_st_*``
 =======  ===============================================================
 
-On the south edge each lane's 128-bit slice of both TCM buses lies under that
-lane, in lane order from west to east, so bits 127 to 0 are at the west end.
-Load and store bits of one index sit side by side. Lanes 2 and 3 are mirrored,
-so within their slices the bit index falls from west to east, while in lanes 0
-and 1 it rises. ``tcm_ld_valid``, ``tcm_ld_ready``, ``tcm_st_valid`` and
-``tcm_st_ready`` lie within 2 um of the centre of the south edge. On the north
-edge a port that reaches only the partitions lies above their pins, and the
-others lie above the top's own logic over the permute unit. You find the exact
-positions in the top's DEF.
+On the south edge each bit of both TCM buses lies straight under the lane
+pin of the same bit, so each lane's 128-bit slice lies under that lane, in
+lane order from west to east, and load and store bits of one index sit side by
+side. Lanes 2 and 3 are mirrored, so within their slices the bit index falls
+from west to east, while in lanes 0 and 1 it rises. ``tcm_ld_valid``,
+``tcm_ld_ready``, ``tcm_st_valid`` and ``tcm_st_ready`` lie within 2 um of the
+centre of the south edge. On the north edge a port that reaches only the partitions lies
+above their pins, and the others lie above the top's own logic over the
+permute unit. The pins are placed by ``flow/vpu_top/pins.tcl``, and the LEF
+gives their exact positions.
 
 The top routes signals up to M7 and the partitions up to M6. M8 and M9 carry
 power only.
@@ -113,22 +205,26 @@ Keep-out
 
 A keep-out of 20 x 20 um with a 2 um halo holds the chip's thermal sensor and
 process monitor, which the core's floorplan places there. The 24 x 24 um box is
-centred at 35% of the top's width and 75% of its height, in the north half. It
-holds no row, cell, tap or M1 to M4 shape of the block, while the block's M5
-and higher layers can cross it. For the current outline the box runs from
-(164.1, 179.2) to (188.1, 203.2) um, and the flow reports it under
-``keepouts`` in ``build/vpu_top/placed.json``.
+centred at 35% of the top's width and 75% of its height, in the north half,
+and for the current outline it runs from (182.462, 198.600) to
+(206.462, 222.600) um. It holds no row, cell, tap or M1 to M4 shape of the
+block, while M5 and the layers above can cross it. The box is drawn by
+``flow/vpu_top/macros.tcl`` and is the same in both steppings.
 
 Power
 ~~~~~
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its power pins are the M9
-straps of its mesh, 1.6 um wide, running north to south, each rail's straps
-40 um apart. The design assumes a bump pitch of 40 um per rail on M9, and the
-drop analysis feeds each rail at points 40 um apart along its straps.
-``make power-sources`` writes these points from the top's final grid.
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
+M9 straps of the top's mesh, 1.6 um wide, running north to south over the
+core, and the LEF gives their positions. The design assumes bumps on a
+40 x 40 um grid for each rail, centred on the die, with the VSS columns
+20 um east of the VDD columns. Each bump's pad is taken as 16 um across and
+joins the straps of its rail that run beneath it, and sign-off's drop analysis
+feeds each rail there. ``make power-sources`` writes those feed points from
+the top's final grid (``scripts/power_sources.py``) into
+``signoff/vpu_top.power.toml``.
 
-Static IR drop adds along the path from the bumps to a cell, so the budget of
+Static IR drop adds along the path from the bumps to a cell, so the limit of
 3% per rail is shared between the levels, with 1.5 mW taken for each of the
 32 SRAMs.
 
@@ -151,9 +247,9 @@ mean arrival of ``clk``, but it cannot balance the core's separate branches to
 its two pins. You must therefore deliver every rising edge of ``aclk`` to its
 pin within 30 ps of the coinciding ``clk`` edge at the ``clk`` pin, early or
 late, at every corner (plan, section Clocks). The functional constraints add
-these 30 ps to the uncertainty of every crossing, which gives 63 ps for setup
+these 30 ps to the uncertainty of each crossing, which gives 63 ps for setup
 and 38 ps for hold. Other paths carry 33 ps for setup and 8 ps for hold, and
-every path 5% derates. In scan shift both clocks run at 10 ns (100 MHz).
+all paths carry 5% derates. In scan shift both clocks run at 10 ns (100 MHz).
 
 ``rst_n`` (``clk``) and ``aresetn`` (``aclk``) are active low and synchronous.
 The block samples each at the rising edge of its own clock with no
@@ -176,9 +272,10 @@ Port budgets
 ~~~~~~~~~~~~
 
 A budget is the delay outside the block, counted from the mean arrival of its
-clock at the block's own registers, not at the clock pin. You must balance the
-core's interface registers to that arrival. Minimum delays are 0, inputs are
-driven by ``BUFx4_ASAP7_75t_R``, and outputs carry 10 fF.
+clock at the block's own registers, not at the clock pin. You must balance
+the core's interface registers to that arrival. Minimum delays are 0, inputs
+are driven by ``BUFx4_ASAP7_75t_R``, and outputs carry 10 fF. The budgets are
+the same in both steppings.
 
 =================================================  =========  =========
 Ports                                              Budget     Clock
@@ -198,11 +295,10 @@ unregistered, to the store FIFO pops of all four lanes.
 Scan
 ----
 
-Scan is full. Every chain holds at most 600 flops, including the spare flops,
-and keeps to one clock domain and one level. The flow stops with an error if a
-level's flops do not fit its scan ports at that length. ``scan_en`` is 1
-throughout scan shift and 0 in functional mode, and it also drives the test
-enable of every clock gate.
+Scan is full, with 39 chains in both steppings. Every chain holds at most 600
+flops, including the spare flops, and keeps to one clock domain and one level.
+``scan_en`` is 1 throughout scan shift and 0 in functional mode, and it also
+drives the test enable of each clock gate.
 
 ===================  =================  ======  =========================
 Bits                 Level              Chains  Clock
@@ -219,7 +315,7 @@ Bit ``n`` of ``scan_in`` and ``scan_out`` are the two ends of one chain. The
 library's scan flop has only an inverted output, so the shifted data is
 inverted at every stage. The flow stitches the chains by placement after
 global placement and logs each chain's domain and length in the level's
-``3_3_place_gp.log``.
+``3_3_place_gp.log``. B0 wires no spare flop, so its chains are A0's.
 
 Requirements on the core
 ------------------------
@@ -237,27 +333,22 @@ drive and load       inputs no weaker than ``BUFx4_ASAP7_75t_R``, outputs at mos
 load beats           in the order of the bundles that load
 front end and TCM    reset with ``rst_n``, or a transfer at the reset edge treated as lost
 keep-out             the sensor and monitor inside the 20 x 20 um area
-power                each rail fed on its M9 straps at points at most 40 um apart
+power                bumps on a 40 um grid for each rail over the M9 straps
+stepping             a record of the stepping, since the ID register is the same in both
 ===================  =========================================================================
 
 Open items
 ----------
 
 The design is not signed off yet. The README's table of targets gives the
-figures measured so far against each target, and the pending list of the
-sign-off configuration (``signoff/pending``) gives the misses that sign-off
-runs have shown.
-These points affect integration:
+figures measured so far against each target, and ``signoff/pending`` lists
+the misses that sign-off runs have shown. These points affect integration:
 
-* The register-file SRAM is the kit's placeholder ``fakeregfile_64x64``. It
-  has a typical timing view only, which the constraints derate by 10% for the
-  slow and fast corners, so every timing figure that includes it is an
-  estimate. It has no layout, and the GDS holds an empty cell in each of its
-  32 places.
-* The constraints take the mean clock arrival from the procedure
-  ``at_mean_arrival``, which they source from the installed sign-off command.
-  Your timing setup needs that procedure or the arrival figures it gives.
-* B0's layout is not built yet. Its RTL leaves the ID register as in A0
-  (0x4C560100), so software cannot tell the steppings apart by it.
-* The plan does not say how the thermal sensor and process monitor in the
-  keep-out reach their signals and supply through the block.
+* B0's layout is not built yet, and ``signoff/vpu_top_b0.toml`` configures
+  only its function checks. Until ``make eco-b0-vpu_lane`` and
+  ``make eco-b0-vpu_top`` have run, ``make handoff`` stops at B0's lane, and
+  ``HANDOFF_STEPPINGS=a0`` writes A0's views alone.
+* The LEF covers the keep-out like the rest of the block, with obstructions on
+  M1 to M9, so your placement and routing tools must be told that the sensor
+  and monitor may sit there. The plan does not say how they reach their
+  signals and supply through the block.

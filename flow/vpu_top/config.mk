@@ -16,6 +16,7 @@ export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_RESULTS))
 export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(PARTITION_RESULTS))
 LEVEL_SLOW_LIBS = $(addsuffix _slow.lib,$(PARTITION_RESULTS))
 LEVEL_FAST_LIBS = $(addsuffix _fast.lib,$(PARTITION_RESULTS))
+LEVEL_TYP_LIBS = $(addsuffix _typ.lib,$(PARTITION_RESULTS))
 else
 export VERILOG_FILES = $(wildcard $(PROJECT_HOME)/rtl/*.v)
 export SYNTH_BLACKBOXES = vpu_lane vpu_permute
