@@ -126,7 +126,9 @@ Open (each in `signoff/pending` with its figure):
   padded or cut.
 - One lane control mutant survives (`lane_dot.v:81`): no legal input sequence
   reaches it, since the top never issues that order of operations.
-- The B0 metal-only stepping.
+- The B0 metal-only stepping: its RTL patches, model, test cases and function
+  checks are done ([eco/README.rst](eco/README.rst)), and its layout is not
+  signed off.
 
 ## Using the repository
 
@@ -140,12 +142,14 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the project's own tests (the exhaustive read-scheduler test, the
-rounding-net, floorplan, scan shift and four-state reset checks with their
-deliberately bad inputs, and a check that the generated test cases are
-current), `signoff run --only lock,design,bench,mutants` and `--only coverage`
-at every level, the lane's flow through global placement with its
-constraint, macro and supply checks, and `signoff run --early` at every level.
+It runs the project's own tests (the exhaustive read-scheduler and narrowing
+tests for both steppings, the rounding-net, floorplan, scan shift and
+four-state reset checks with their deliberately bad inputs, and a check that
+the generated test cases of both steppings are current), `signoff run --only
+lock,design,bench,mutants` and `--only coverage` at every level, `--only
+lock,design,bench` on B0's RTL (`make rtl-b0`), the lane's flow through global
+placement with its constraint, macro and supply checks, and `signoff run
+--early` at every level.
 Its last line counts the steps that passed and failed. A miss of the
 project's own checks that stands in `signoff/pending` (keys without a colon)
 is reported as open. Runs from a clean clone took 16 to 20 minutes on this
@@ -157,8 +161,11 @@ Other targets:
 |---|---|
 | `make signoff` | every level from this checkout to GDS, sign-off at each level (partitions first) and the project's own checks; hours |
 | `make final-LEVEL` | clock tree, routing and GDS of one level under `build/LEVEL/` |
-| `make eco-LEVEL` | setup repair of the routed level by threshold swaps, written as `6_eco` with its GDS |
-| `make eco-slew-LEVEL` | slew repair of `6_eco` by resizing drivers and routing their nets again (not yet part of the flow) |
+| `make eco-LEVEL` | setup repair of the routed level by threshold swaps, then slew repair by resizing the drivers of pins near their limit and routing again, written as `6_eco` with its GDS |
+| `make rtl-b0` | B0's RTL in `build/b0/rtl`: the frozen RTL with the patches in `eco/` |
+| `make eco-slew-LEVEL` | the slew repair alone, on `6_eco` |
+| `make eco-b0-vpu_lane`, `make eco-b0-vpu_top` | B0's metal-only change as a script on the routed A0 database, written to the flow variant `b0` with its GDS |
+| `make handoff` | the views that core integration takes, for each stepping and level, under `build/handoff/` |
 | `make abstract-LEVEL` | LEF and slow, fast and typical Liberty views of a routed level |
 | `make place-LEVEL` | a placed database of that level |
 | `make scan-check-LEVEL`, `make xstate-LEVEL` | scan shift and four-state reset checks on the final netlists |
