@@ -124,8 +124,8 @@ results: place-vpu_top
 	$(MAKE) trial-route-vpu_lane trial-route-vpu_permute trial-route-vpu_top
 	$(MAKE) scan-timing-vpu_lane scan-timing-vpu_permute scan-timing-vpu_top
 
-# Slew repair on a level's 6_eco database, rewritten in place; its GDS must
-# be streamed again afterwards
+# Slew repair alone on a level's 6_eco database, rewritten in place; its GDS
+# must be streamed again afterwards
 $(addprefix eco-slew-,$(LEVELS)): eco-slew-%:
 	$(call script,$*,$(BUILD)/$*,eco_slew)
 
@@ -162,15 +162,98 @@ signoff: abstract-vpu_lane abstract-vpu_permute
 	bash scripts/signoff.sh
 
 # Setup repair of a routed level by threshold swaps on its failing paths
-# (flow/scripts/eco_setup.tcl), written beside the final layout as 6_eco with
-# its own GDS; the routing is unchanged. The slew repair by resizing
-# (make eco-slew-LEVEL, flow/scripts/eco_slew.tcl) is not part of it yet,
-# because its detailed route stopped on a pin without access (run F4).
+# (flow/scripts/eco_setup.tcl), written beside the final layout as 6_eco, then
+# slew repair by resizing the drivers of pins near their limit
+# (flow/scripts/eco_slew.tcl), which routes again, and the GDS of the result
 $(addprefix eco-,$(LEVELS)): eco-%: final-%
 	$(call script,$*,$(BUILD)/$*,eco_setup)
+	$(call script,$*,$(BUILD)/$*,eco_slew)
 	GDS_ALLOW_EMPTY='fake.*' KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=$* \
 	  -rd in_def=$(call results,$*)/6_eco.def \
 	  -rd in_files="$$($(call orfs,$*,$(BUILD)/$*,print-GDSOAS_FILES) | sed -n 's/^GDSOAS_FILES: //p')" \
 	  -rd seal_file="" -rd out_file=$(call results,$*)/6_eco.gds \
 	  -rd tech_file=$(BUILD)/$*/objects/asap7/$*/base/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py
+
+# B0 stepping: a copy of the frozen RTL with the ECO patches applied, rebuilt
+# when the RTL or a patch changes. A hunk that needs fuzz or an offset fails,
+# since either means that the frozen file has changed.
+B0 := $(BUILD)/b0
+B0_PATCHES := eco/b0_top.patch eco/b0_lane.patch
+
+.PHONY: rtl-b0
+rtl-b0: $(B0)/rtl.stamp
+
+$(B0)/rtl.stamp: $(wildcard rtl/*.v rtl/*.vh rtl/macros/*) $(B0_PATCHES)
+	rm -rf $(B0)/rtl $@
+	mkdir -p $(B0)
+	cp -r rtl $(B0)/rtl
+	for patch_file in $(B0_PATCHES); do \
+	  echo "rtl-b0: applying $$patch_file"; \
+	  output=$$(patch --batch --forward --fuzz=0 --reject-file=- -p1 -d $(B0) -i $(CURDIR)/$$patch_file 2>&1); \
+	  status=$$?; \
+	  echo "$$output"; \
+	  if [ $$status -ne 0 ] || echo "$$output" | grep -q "offset"; then \
+	    echo "rtl-b0: $$patch_file does not apply cleanly"; \
+	    exit 1; \
+	  fi; \
+	done
+	touch $@
+
+# B0 metal-only changes, each a script on its level's routed A0 database
+# (flow/scripts/eco_b0_lane.tcl, eco_b0_top.tcl), written to the flow variant
+# b0 with its own GDS. The top's GDS takes the B0 lanes.
+b0_results = $(BUILD)/$(1)/results/asap7/$(1)/b0
+B0_GDS_vpu_top := ADDITIONAL_GDS='$(call b0_results,vpu_lane)/6_eco.gds $(call results,vpu_permute)/6_eco.gds'
+
+.PHONY: eco-b0-vpu_lane eco-b0-vpu_top
+eco-b0-vpu_top: eco-b0-vpu_lane
+eco-b0-vpu_lane eco-b0-vpu_top: eco-b0-%: eco-%
+	$(call script,$*,$(BUILD)/$*,$(subst vpu_,eco_b0_,$*),FLOW_VARIANT=b0 ECO_BASE_ODB=$(call results,$*)/6_eco.odb)
+	GDS_ALLOW_EMPTY='fake.*' KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=$* \
+	  -rd in_def=$(call b0_results,$*)/6_eco.def \
+	  -rd in_files="$$($(call orfs,$*,$(BUILD)/$*,print-GDSOAS_FILES FLOW_VARIANT=b0 $(B0_GDS_$*)) | sed -n 's/^GDSOAS_FILES: //p')" \
+	  -rd seal_file="" -rd out_file=$(call b0_results,$*)/6_eco.gds \
+	  -rd tech_file=$(BUILD)/$*/objects/asap7/$*/base/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py
+
+# Hand-off views of both steppings for core integration, in
+# build/handoff/STEPPING/LEVEL/ (scripts/handoff.sh). They are taken from the
+# routed 6_eco databases as they stand, because eco-LEVEL routes again each
+# time it runs, so a missing or stale input stops the target and names the
+# target that makes it. HANDOFF_STEPPINGS and HANDOFF_LEVELS narrow it:
+# make handoff HANDOFF_STEPPINGS=a0 HANDOFF_LEVELS=vpu_lane
+HANDOFF := $(BUILD)/handoff
+HANDOFF_STEPPINGS ?= a0 b0
+HANDOFF_LEVELS ?= $(LEVELS)
+
+# B0's LEF and Liberty views from the b0 variant, one corner a session. The
+# B0 top is timed with the B0 lane's views.
+B0_ABSTRACT_vpu_top := PARTITION_RESULTS='$(call b0_results,vpu_lane)/vpu_lane $(call results,vpu_permute)/vpu_permute'
+
+.PHONY: abstract-b0-vpu_lane abstract-b0-vpu_top
+abstract-b0-vpu_top: abstract-b0-vpu_lane
+abstract-b0-vpu_lane abstract-b0-vpu_top: abstract-b0-%:
+	@if [ ! -f $(call b0_results,$*)/6_eco.odb ]; then \
+	  echo "abstract-b0-$*: FAIL, missing $(call b0_results,$*)/6_eco.odb (make eco-b0-$*)"; exit 1; fi
+	for corner in slow fast typ; do \
+	  if [ ! $(call b0_results,$*)/$*_$$corner.lib -nt $(call b0_results,$*)/6_eco.odb ]; then \
+	    echo "abstract-b0-$*: writing the $$corner view"; \
+	    $(call script,$*,$(BUILD)/$*,write_abstract,FLOW_VARIANT=b0 ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_eco \
+	      RUN_LOG_NAME_STEM=write_abstract_$$corner $(B0_ABSTRACT_$*)) || exit 1; fi; \
+	done
+
+# Results folder, layout target and abstract target of a stepping's level.
+# B0 keeps A0's permute unit.
+handoff_source = $(if $(filter b0-vpu_lane b0-vpu_top,$(1)),$(call b0_results,$(2)) eco-b0-$(2) abstract-b0-$(2),$(call results,$(2)) eco-$(2) abstract-$(2))
+HANDOFF_ALL := $(foreach stepping,a0 b0,$(addprefix handoff-$(stepping)-,$(LEVELS)))
+
+.PHONY: handoff $(HANDOFF_ALL)
+handoff: $(foreach stepping,$(HANDOFF_STEPPINGS),$(addprefix handoff-$(stepping)-,$(HANDOFF_LEVELS)))
+
+handoff-b0-vpu_lane: abstract-b0-vpu_lane
+handoff-b0-vpu_top: abstract-b0-vpu_top
+
+$(HANDOFF_ALL): handoff-%:
+	SDC_DIR=$(SDC_DIR) bash scripts/handoff.sh $(subst -, ,$*) \
+	  $(call handoff_source,$*,$(lastword $(subst -, ,$*))) $(HANDOFF)/$(subst -,/,$*)
