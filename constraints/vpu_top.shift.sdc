@@ -7,6 +7,16 @@ create_clock -name aclk -period $clk_period [get_ports aclk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Hold into the partitions
+# A partition's timing view holds its nominal delays, without the 5% early
+# derate that its own sign-off applies, which is worth about 13 ps at the
+# fast corner, and it assumes a clean clock edge at its pin, worth about 8 ps
+# more (run H2). Paths captured in a partition carry both as uncertainty.
+set partition_clock_pins [get_pins -quiet {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk u_permute/clk} -filter "is_hierarchical == 0"]
+if { [llength $partition_clock_pins] > 0 } {
+    set_clock_uncertainty -hold [expr {8 + 21}] $partition_clock_pins
+}
+
 # Scan enable
 # Hold scan_en at 1 for the whole mode, so that every flop takes its scan
 # input and every clock gate is open.

@@ -43,6 +43,7 @@ F5   vpu_permute  GDS, sign-off,       +7.7      0         +14.1      0         
 F6   vpu_top      GDS, sign-off        +21.9     0         -2.3       0          0      9,580       1,123     f6_top_second_pass.rst
 G1   vpu_top      gate-level tests                                                                            g1_top_gatesim.rst
 H1   all          hold buffers                                                                                h1_hold_breakdown.rst
+H2   vpu_top      hold, views and flat                                                                        h2_hold_views.rst
 P5   vpu_permute  placement, 4 trials                                 0 (trial)         34,814      4,054     p5_permute_floorplan.rst
 T3   vpu_top      grid trials, drop                                                                           t3_top_grid.rst
 ===  ===========  ===================  ========  ========  =========  =========  =====  ==========  ========  ============================

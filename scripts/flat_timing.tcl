@@ -123,12 +123,27 @@ if { $stage eq "final" } {
 
 # Read the mode's constraints
 # The constraints measure port budgets from the built tree's mean arrival
-# only when clock_tree_built is set.
+# only when clock_tree_built is set. Sign-off takes that mean over the top's
+# own registers, since it reads the partitions as blocks, so the partitions'
+# registers are hidden from it while the constraints are read (run H2: with
+# them the reference moved 43.5 ps later at the fast corner).
 set clock_tree_built [expr { $stage eq "final" }]
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers { args } {
+  set own {}
+  foreach found [all_registers_flat {*}$args] {
+    if { ![dict exists $::partitions [lindex [split [get_full_name $found] /] 0]] } {
+      lappend own $found
+    }
+  }
+  return $own
+}
 foreach file $sdc_files {
   puts "Reading $file"
   read_sdc $file
 }
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
 if { $clock_tree_built } {
   set_propagated_clock [all_clocks]
 }

@@ -78,6 +78,57 @@ dict for {inst pins} $srams {
 }
 global_connect
 
+# Give each partition's clock pin a buffer beside it
+# The tree builder drove the partitions' clock pins from buffers up to 100 um
+# away, so the pins saw up to 306 ps of slew, which the partitions' views do
+# not model (run H2). Each pin gets a copy of its driver beside it, on the
+# driver's feed, so the branch keeps its number of buffers.
+if { [info exists ::env(CLOCK_TREE_KEEP_BLOCKS)] && $::env(CLOCK_TREE_KEEP_BLOCKS) } {
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal] } {
+        continue
+      }
+      set driver ""
+      foreach pin [$net getITerms] {
+        if { [$pin isOutputSignal] } {
+          set driver [$pin getInst]
+        }
+      }
+      if { $driver eq "" } {
+        continue
+      }
+      foreach pin [$driver getITerms] {
+        if { [$pin isInputSignal] } {
+          set feed [$pin getNet]
+        }
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set base "block_clock_[llength [$block getInsts]]"
+      set buffer [odb::dbInst_create $block [$driver getMaster] ${base}_buffer]
+      set block_net [odb::dbNet_create $block ${base}_net]
+      $block_net setSigType CLOCK
+      $buffer setLocation $pin_x $pin_y
+      $buffer setPlacementStatus PLACED
+      foreach pin [$buffer getITerms] {
+        if { [$pin isInputSignal] } {
+          $pin connect $feed
+        } elseif { [$pin isOutputSignal] } {
+          $pin connect $block_net
+        }
+      }
+      $iterm connect $block_net
+      puts "Clocked [$inst getName]/[[$iterm getMTerm] getName] from [$buffer getName], a copy of [$driver getName] on [$feed getName]"
+    }
+  }
+  global_connect
+  detailed_placement
+}
+
 # Read the constraints again against the built tree
 # The port budgets count from the registers' mean clock arrival, which
 # at_mean_arrival gives as a reference pin only once the tree is built.
