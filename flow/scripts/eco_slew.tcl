@@ -96,12 +96,30 @@ foreach inst $resized {
     }
   }
 }
+
+# Clear the nets that the router named in an earlier run on this database
+# The router stops on the same pins each time it routes the same layout, an
+# hour in, so those nets are routed afresh from the start.
+set cleared_file $::env(RESULTS_DIR)/eco_slew_cleared_nets.txt
+if { [file exists $cleared_file] } {
+  set stream [open $cleared_file]
+  set earlier [read $stream]
+  close $stream
+  foreach name $earlier {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      puts "ECO slew: cleared $name, named by the router in an earlier run"
+    }
+  }
+}
 global_route -end_incremental
 
 # Route, clearing the nets of pins that lose their access points
-# The router can stop on DRT-1231 at a pin beside a resized cell whose nets
-# were not touched (run F4). That pin's net then loses its wires and gets a
-# new global route, and routing starts again. The router names the pin only
+# The router can stop on DRT-1231 at a pin whose net was not touched, in
+# iteration 2 of a layout that it routes again (runs F4 and B1, the same pin
+# each time). That pin's net then loses its wires and gets a new global
+# route, and routing starts again. The router names the pin only
 # in the log.
 set log_file $::env(LOG_DIR)/[expr { [info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "eco_slew" }].log
 for { set attempt 1 } { 1 } { incr attempt } {
@@ -133,6 +151,9 @@ for { set attempt 1 } { 1 } { incr attempt } {
   }
   global_route -end_incremental
   puts "ECO slew: routing attempt $attempt stopped on DRT-1231; cleared [llength $cleared] nets: $cleared"
+  set stream [open $cleared_file a]
+  puts $stream $cleared
+  close $stream
   if { [llength $cleared] == 0 } {
     error $message
   }
