@@ -31,7 +31,12 @@ figure. RTL freeze is declared below.
 ## RTL freeze
 
 The RTL is frozen at commit bdb7f8a. From here on an RTL change needs a reason
-from a report, a review or a failing test. The outlines below follow from the
+from a report, a review or a failing test. Two have been made since:
+
+| Commit | Change | Reason |
+|---|---|---|
+| afd890c | a fourth scan chain in the permute unit, joined to top scan port 38 | its three chains held 599 of 600 flops (run F5) |
+| 7d5d45c | `vpu_issue` reads the load's reservation word whole before taking its bit | Yosys took the bit select from 0, so the top's netlists granted load writes one slot early and four gate-level tests failed (run G1) | The outlines below follow from the
 utilization targets and the growth measured between synthesis and the routed
 layout on the first pass (43% in the lane, 16% in the permute unit).
 
