@@ -30,13 +30,17 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 script = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(3).tcl RUN_LOG_NAME_STEM=$(3) $(4))
 
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS))
-.PHONY: $(addprefix final-,$(LEVELS)) $(addprefix eco-,$(LEVELS)) $(addprefix abstract-,$(LEVELS)) ci-flow ci-synth-vpu_permute ci-synth-vpu_top
+.PHONY: $(addprefix final-,$(LEVELS)) $(addprefix eco-,$(LEVELS)) $(addprefix gds-eco-,$(LEVELS)) $(addprefix abstract-,$(LEVELS)) ci-flow ci-synth-vpu_permute ci-synth-vpu_top
 
 # Synthesis, then the outline sized from its area
+# A level whose inputs' content matches the record of its last complete
+# build first gets its results dated in stage order (scripts/restamp.sh),
+# since a fresh checkout dates every source file now.
 # ORFS copies the constraints at synthesis and notices only a newer file, and
 # it does not see the RTL's include files. Other constraints than the last
 # run's, or a newer include file, start the level again.
 $(addprefix synth-,$(LEVELS)): synth-%:
+	bash scripts/restamp.sh $*
 	if ! cmp -s $(SDC_DIR)/$*.func.sdc $(call results,$*)/1_2_yosys.sdc || \
 	  [ -n "$$(find $(CURDIR)/rtl -name '*.vh' -newer $(call results,$*)/1_2_yosys.v 2>/dev/null)" ]; then \
 	  rm -f $(call results,$*)/clock_period.txt; fi
@@ -77,6 +81,7 @@ $(addprefix abstract-,$(LEVELS)): abstract-%: eco-%
 	  if [ ! $(call results,$*)/$*_$$corner.lib -nt $(call results,$*)/$(ABSTRACT_STAGE).odb ]; then \
 	    $(call script,$*,$(BUILD)/$*,write_abstract,ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE)) || exit 1; fi; \
 	done
+	bash scripts/restamp.sh --record $*
 
 # CI: the lane from a fresh build through global placement, with the
 # constraint, macro and supply checks that the stages run
@@ -165,9 +170,16 @@ signoff: abstract-vpu_lane abstract-vpu_permute
 # (flow/scripts/eco_setup.tcl), written beside the final layout as 6_eco, then
 # slew repair by resizing the drivers of pins near their limit
 # (flow/scripts/eco_slew.tcl), which routes again, and the GDS of the result
+# The ECO runs again only when the final layout is newer than its GDS, since
+# the slew repair routes the whole level again.
 $(addprefix eco-,$(LEVELS)): eco-%: final-%
-	$(call script,$*,$(BUILD)/$*,eco_setup)
-	$(call script,$*,$(BUILD)/$*,eco_slew)
+	if [ ! $(call results,$*)/6_eco.gds -nt $(call results,$*)/6_final.odb ]; then \
+	  $(call script,$*,$(BUILD)/$*,eco_setup) && \
+	  $(call script,$*,$(BUILD)/$*,eco_slew) && \
+	  $(MAKE) gds-eco-$*; fi
+
+# The GDS of a level's 6_eco database
+$(addprefix gds-eco-,$(LEVELS)): gds-eco-%:
 	GDS_ALLOW_EMPTY='fake.*' KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=$* \
 	  -rd in_def=$(call results,$*)/6_eco.def \
 	  -rd in_files="$$($(call orfs,$*,$(BUILD)/$*,print-GDSOAS_FILES) | sed -n 's/^GDSOAS_FILES: //p')" \
@@ -202,58 +214,29 @@ $(B0)/rtl.stamp: $(wildcard rtl/*.v rtl/*.vh rtl/macros/*) $(B0_PATCHES)
 
 # B0 metal-only changes, each a script on its level's routed A0 database
 # (flow/scripts/eco_b0_lane.tcl, eco_b0_top.tcl), written to the flow variant
-# b0 with its own GDS. The top's GDS takes the B0 lanes.
+# b0 with its own GDS. The top's GDS takes the B0 lanes. A detailed route that
+# stops on a pin without access lists the pin, and the script runs again, up
+# to three times, with that pin's net stripped as well. The list is kept
+# until the A0 database changes.
 b0_results = $(BUILD)/$(1)/results/asap7/$(1)/b0
 B0_GDS_vpu_top := ADDITIONAL_GDS='$(call b0_results,vpu_lane)/6_eco.gds $(call results,vpu_permute)/6_eco.gds'
 
 .PHONY: eco-b0-vpu_lane eco-b0-vpu_top
 eco-b0-vpu_top: eco-b0-vpu_lane
 eco-b0-vpu_lane eco-b0-vpu_top: eco-b0-%: eco-%
-	$(call script,$*,$(BUILD)/$*,$(subst vpu_,eco_b0_,$*),FLOW_VARIANT=b0 ECO_BASE_ODB=$(call results,$*)/6_eco.odb)
+	mkdir -p $(call b0_results,$*)
+	if [ $(call results,$*)/6_eco.odb -nt $(call b0_results,$*)/eco_blocked_pins.txt ]; then \
+	  rm -f $(call b0_results,$*)/eco_blocked_pins.txt; fi
+	rm -f $(call b0_results,$*)/6_eco.odb
+	for attempt in 1 2 3; do \
+	  listed=$$(cat $(call b0_results,$*)/eco_blocked_pins.txt 2>/dev/null | wc -l); \
+	  $(call script,$*,$(BUILD)/$*,$(subst vpu_,eco_b0_,$*),FLOW_VARIANT=b0 ECO_BASE_ODB=$(call results,$*)/6_eco.odb) && break; \
+	  [ $$(cat $(call b0_results,$*)/eco_blocked_pins.txt 2>/dev/null | wc -l) -gt $$listed ] || exit 1; \
+	done
+	test -f $(call b0_results,$*)/6_eco.odb
 	GDS_ALLOW_EMPTY='fake.*' KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=$* \
 	  -rd in_def=$(call b0_results,$*)/6_eco.def \
 	  -rd in_files="$$($(call orfs,$*,$(BUILD)/$*,print-GDSOAS_FILES FLOW_VARIANT=b0 $(B0_GDS_$*)) | sed -n 's/^GDSOAS_FILES: //p')" \
 	  -rd seal_file="" -rd out_file=$(call b0_results,$*)/6_eco.gds \
 	  -rd tech_file=$(BUILD)/$*/objects/asap7/$*/base/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py
-
-# Hand-off views of both steppings for core integration, in
-# build/handoff/STEPPING/LEVEL/ (scripts/handoff.sh). They are taken from the
-# routed 6_eco databases as they stand, because eco-LEVEL routes again each
-# time it runs, so a missing or stale input stops the target and names the
-# target that makes it. HANDOFF_STEPPINGS and HANDOFF_LEVELS narrow it:
-# make handoff HANDOFF_STEPPINGS=a0 HANDOFF_LEVELS=vpu_lane
-HANDOFF := $(BUILD)/handoff
-HANDOFF_STEPPINGS ?= a0 b0
-HANDOFF_LEVELS ?= $(LEVELS)
-
-# B0's LEF and Liberty views from the b0 variant, one corner a session. The
-# B0 top is timed with the B0 lane's views.
-B0_ABSTRACT_vpu_top := PARTITION_RESULTS='$(call b0_results,vpu_lane)/vpu_lane $(call results,vpu_permute)/vpu_permute'
-
-.PHONY: abstract-b0-vpu_lane abstract-b0-vpu_top
-abstract-b0-vpu_top: abstract-b0-vpu_lane
-abstract-b0-vpu_lane abstract-b0-vpu_top: abstract-b0-%:
-	@if [ ! -f $(call b0_results,$*)/6_eco.odb ]; then \
-	  echo "abstract-b0-$*: FAIL, missing $(call b0_results,$*)/6_eco.odb (make eco-b0-$*)"; exit 1; fi
-	for corner in slow fast typ; do \
-	  if [ ! $(call b0_results,$*)/$*_$$corner.lib -nt $(call b0_results,$*)/6_eco.odb ]; then \
-	    echo "abstract-b0-$*: writing the $$corner view"; \
-	    $(call script,$*,$(BUILD)/$*,write_abstract,FLOW_VARIANT=b0 ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_eco \
-	      RUN_LOG_NAME_STEM=write_abstract_$$corner $(B0_ABSTRACT_$*)) || exit 1; fi; \
-	done
-
-# Results folder, layout target and abstract target of a stepping's level.
-# B0 keeps A0's permute unit.
-handoff_source = $(if $(filter b0-vpu_lane b0-vpu_top,$(1)),$(call b0_results,$(2)) eco-b0-$(2) abstract-b0-$(2),$(call results,$(2)) eco-$(2) abstract-$(2))
-HANDOFF_ALL := $(foreach stepping,a0 b0,$(addprefix handoff-$(stepping)-,$(LEVELS)))
-
-.PHONY: handoff $(HANDOFF_ALL)
-handoff: $(foreach stepping,$(HANDOFF_STEPPINGS),$(addprefix handoff-$(stepping)-,$(HANDOFF_LEVELS)))
-
-handoff-b0-vpu_lane: abstract-b0-vpu_lane
-handoff-b0-vpu_top: abstract-b0-vpu_top
-
-$(HANDOFF_ALL): handoff-%:
-	SDC_DIR=$(SDC_DIR) bash scripts/handoff.sh $(subst -, ,$*) \
-	  $(call handoff_source,$*,$(lastword $(subst -, ,$*))) $(HANDOFF)/$(subst -,/,$*)
