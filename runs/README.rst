@@ -41,6 +41,7 @@ F4   vpu_lane     GDS, sign-off        +6.3      0         +11.2      0         
 F5   vpu_permute  GDS, sign-off,       +7.7      0         +14.1      0          586    37,978      4,404     f5_permute_second_pass.rst
                   route stopped
 F6   vpu_top      GDS, sign-off        +21.9     0         -2.3       0          0      9,580       1,123     f6_top_second_pass.rst
+F7   vpu_permute  GDS, sign-off        +2.2      0         +6.9       0          0      34,989      4,222     f7_permute_third_pass.rst
 G1   vpu_top      gate-level tests                                                                            g1_top_gatesim.rst
 H1   all          hold buffers                                                                                h1_hold_breakdown.rst
 H2   vpu_top      hold, views and flat                                                                        h2_hold_views.rst

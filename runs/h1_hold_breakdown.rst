@@ -153,3 +153,26 @@ Only the functional mode at the fast corner was timed. The class of a buffer
 that serves several classes follows the fixed order above. The estimate of
 what the margin buys comes from the routed slacks with the buffers' delay
 subtracted, not from a repair run with a smaller margin.
+
+After run F7
+------------
+
+The permute unit was laid out again with a hold margin of 10 ps and the
+hold-delay cells free (run F7). The same script on its final database:
+
+.. code-block:: text
+
+   Level vpu_permute: 1795 flops (50 spare), 0 SRAMs, 1460 hold buffers, 136.8 um2
+   scan            422       40.6        421
+   port           1036       96.1       3018
+
+=============  =============  =============  =============
+Run            Scan-in hops   Port inputs    Total
+=============  =============  =============  =============
+F5             2,258 / 164.6  2,340 / 170.6  4,599 / 335.3
+F7             422 / 40.6     1,036 / 96.1   1,460 / 136.8
+=============  =============  =============  =============
+
+Scan-in hops across clock roots still take 250 of the 422 scan buffers; the
+chain order across clock-gating groups was not changed. The lane keeps its
+layout of run F4 and its 9,033 hold buffers.

@@ -16,3 +16,15 @@ vpu_lane,setup_slack_ns,0.006342
 vpu_lane,synth_cells,26999
 vpu_lane,timed_endpoints,18748
 vpu_lane,wire_length_um,242748
+vpu_permute,cell_area_um2,4222.05
+vpu_permute,core_area_um2,8510.05
+vpu_permute,die_area_um2,9391.85
+vpu_permute,excepted_endpoints,0
+vpu_permute,exceptions,2
+vpu_permute,hold_slack_ns,0.006858
+vpu_permute,period_ns,1.111
+vpu_permute,power_mw,13.9548
+vpu_permute,setup_slack_ns,0.0022
+vpu_permute,synth_cells,31108
+vpu_permute,timed_endpoints,8118
+vpu_permute,wire_length_um,318829
