@@ -4,18 +4,18 @@ vpu_lane,bench_kernel_end_ns,908.243
 vpu_lane,bench_kernel_start_ns,473.842
 vpu_lane,bench_mac_utilization_pct,98.21
 vpu_lane,bench_macs_per_cycle,31.43
-vpu_lane,cell_area_um2,5014.28
+vpu_lane,cell_area_um2,5014.48
 vpu_lane,core_area_um2,14519.3
 vpu_lane,die_area_um2,15588.9
 vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,2
-vpu_lane,hold_slack_ns,0.011203
+vpu_lane,hold_slack_ns,0.011018
 vpu_lane,period_ns,1.111
 vpu_lane,power_mw,59.5867
-vpu_lane,setup_slack_ns,0.006342
+vpu_lane,setup_slack_ns,0.00694
 vpu_lane,synth_cells,26999
 vpu_lane,timed_endpoints,18748
-vpu_lane,wire_length_um,242748
+vpu_lane,wire_length_um,242768
 vpu_permute,cell_area_um2,4222.05
 vpu_permute,core_area_um2,8510.05
 vpu_permute,die_area_um2,9391.85
