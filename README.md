@@ -18,15 +18,16 @@ edge, the lanes' permute ports in the channels and along the row's north
 edge, the top's own logic above the permute unit, and the keep-out west of
 it.*
 
-**Status: not signed off.** Every level has been taken through scan,
-spares, its clock tree, routing, GDS and a full `signoff run` in a second pass
-(runs F4 to F6). The lane is `SIGNOFF OPEN` with 27 checks passed and one open
-(slew on one 64-load buffer net, 2% over). The permute unit's detailed route
-does not converge and was ended after four iterations, so it is `SIGNOFF
-FAIL` on routing, DRC, LVS and slew, with timing met. The top routes clean
-and is `SIGNOFF FAIL`, mainly on static IR drop (a fault of its power grid)
-and four gate-level tests. Each miss stands in `signoff/pending` with its
-figure. RTL freeze is declared below.
+**Status: the partitions are signed off, the top is not yet.** The lane
+(run F4s, the slew ECO on run F4's layout) and the permute/reduce unit (run
+F7, laid out again with a new floorplan) give `SIGNOFF PASS`, and the
+project's own checks pass on both. The top's last signed-off attempt (run F6)
+failed on static IR drop, four gate-level tests, slew and one hold path; the
+causes are found and fixed in the grid (run T3), the RTL (run G1), the repair
+settings and the constraints (run H2), and the top is being laid out again
+on the final partition views (run F8). Every open item stands in
+`signoff/pending` with its figure. The B0 stepping has its specification,
+RTL patches, model, tests and ECO scripts; its layouts are not signed off.
 
 ## RTL freeze
 
@@ -52,22 +53,23 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.3 / +11.2 ps, permute +7.7 / +14.1 ps, top +21.9 / -2.3 ps (one scan input); flat timing: shift mode passes, functional mode +2 ps setup at SS and -8.9 ps hold at FF (an `aclk` register to `scan_out[0]`) | F4, F5, F6 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.9 / +11.0 ps, permute +2.2 / +6.9 ps; top (F6) +21.9 / -2.3 ps (one scan input); flat timing on F6: shift mode passes, functional mode +2 ps setup at SS and -8.9 ps hold at FF, a miss of the reference register, not of a path (H2) | F4s, F7, F6, H2 |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps) | constraints |
-| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 22.8 ps, permute 24.1 ps (at most 30) | E1, F4, F5 |
-| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,107 (+64%), top 5,563 (-44%); routed: lane 39,103, permute 37,978 placed cells with scan, spares, tree and hold buffers | S1, F4, F5 |
+| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 22.6 ps, permute 32.0 ps (plan: at most 30; missed) | E1, F4s, F7 |
+| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,108 (+64%), top 5,563 (-44%); routed: lane 39,103, permute 34,989 cells with scan, spares, tree and hold buffers | S1, F4s, F7 |
 | MULTS_PER_LANE | 8 or 16, nearest the lane estimate | 8: lane 24,927 cells, against 27,143 with 16 | S1 |
 | Sustained INT8 MACs per cycle | at least 30.4 (locked goal) | 31.43 | bench `+test=workload` |
 | MAC utilization | at least 95% | 98.21% | bench `+test=workload` |
-| Utilization | lanes 48%, permute 50% | lane 47.8%, permute 52.3% routed; the outlines now allow for the growth after synthesis | F4, F5 |
+| Utilization | lanes 48%, permute 50% | lane 47.8%, permute 50.1% routed | F4s, F7 |
 | Channels between partitions | at most 12 um | 11.6 um; global route with no overflow | F6 |
 | Aspect | top about 2:1, lanes 1:1.3 portrait | top 555.6 x 280.8 um (1.98:1), lane 109.35 x 142.56 um (1:1.30) | F4, F6 |
-| Routing layers | partitions M6, top M7, M8 and M9 power | lane and permute routed on M2 to M6, top on M2 to M7, M8 and M9 only in the grid | F4, F5, F6 |
-| SLVT | at most 28% of cells | lane 1.0%, permute 3.3%, top 1.3% routed, after their setup ECOs | F4, F5, F6 |
-| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%, permute 0.21%; top 7.8% (missed: the grid's halo cut the first row's rail vias) | F4, F5, F6 |
-| Scan chains | at most 600 flops | lane 8 (longest 531), permute 3 (599), top 3 of its own (323, 322, 134 on `aclk`); the shift simulation passes through all 38 chains of the routed top and each partition | F4, F5, F6 |
-| Spares | 3% of cell area, groups 15 um apart | lane 3.20%, permute 3.61%, top 4.40% of the routed cell area, groups at most 13.4 um apart (the top's over its own logic area only) | F4, F5, F6 |
-| DRC, LVS | no error | lane: router 0, DRC and LVS pass; top: router 0, LVS passes, 10 DRC markers all inside the permute unit; permute: 586 router violations, 7 DRC markers, 48 shorts (missed) | F4, F5, F6 |
+| Outline (locked goal) | lane at most 15,600, permute 9,700, top 157,000 um2 | lane 15,589, permute 9,392, top 156,015 um2 | F4s, F7, F6 |
+| Routing layers | partitions M6, top M7, M8 and M9 power | lane and permute routed on M2 to M6, top on M2 to M7, M8 and M9 only in the grid | F4s, F7, F6 |
+| SLVT | at most 28% of cells | lane 1.0%, permute 3.0%, top 1.3% routed, after their setup ECOs | F4s, F7, F6 |
+| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%, permute 0.89%; top 7.8% in F6 (missed), 0.32% at its cells and 1.05% at the lanes' pins with the new grid on F6's layout (trial) | F4s, F7, F6, T3 |
+| Scan chains | at most 600 flops | lane 8 (longest 531), permute 4 (449), top 3 of its own (323, 322, 134 on `aclk`); the shift simulation passes through every chain of each routed partition and of the F6 top | F4s, F7, F6 |
+| Spares | 3% of cell area, groups 15 um apart | lane 3.20%, permute 3.76%, top 4.40% of the routed cell area, groups at most 13.4 um apart (the top's over its own logic area only) | F4s, F7, F6 |
+| DRC, LVS | no error | lane and permute: router 0, DRC and LVS pass; top (F6): router 0, LVS passes, 10 DRC markers all inside F5's permute unit | F4s, F7, F6 |
 | Coverage | 90% lines and branches | top 99.6% / 99.2%, lane 100% / 100%, permute 100% / 100% | B1, CI |
 | Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20; lane 30/30 and 19/20; permute 30/30 and 6/6 with its own bench, now the level's bench | B1 |
 
@@ -75,65 +77,57 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 
 Closed:
 
-- The specification ([doc/plan.rst](doc/plan.rst)), the interface
-  ([doc/interface.rst](doc/interface.rst)), the integration notes
-  ([doc/integration.rst](doc/integration.rst)) and the review table
-  ([doc/design_review.rst](doc/design_review.rst)), with a test or run for every
-  serious finding.
-- The reference model (`model/`), the RTL of all three levels (`rtl/`, frozen
-  at bdb7f8a), and the self-checking testbench (`tb/vpu_tb.sv`), which passes
-  at every level.
-- Every level through scan, spares, its clock tree, routing, a setup ECO on
-  the routed layout and GDS (runs F4 to F6), with a full sign-off report of
-  each.
-- The lane (F4): `SIGNOFF OPEN`, 27 checks pass (timing in both modes at
-  every corner, DRC, LVS, routing, IR drop, power, clocks, equivalence,
-  gate-level simulation, crossings, mutants, coverage); the project's own
-  target check passes every item.
-- The top's detailed route converges with the power grid's halo around the
-  partitions (T2, F6).
-- Scan shift simulation through every chain of the routed netlists (38 at the
-  top), and the four-state reset check on the RTL and the routed netlists.
+- The specification ([doc/plan.rst](doc/plan.rst)) and the interface
+  ([doc/interface.rst](doc/interface.rst)) for both steppings, the integration
+  notes ([doc/integration.rst](doc/integration.rst)) and the review table
+  ([doc/design_review.rst](doc/design_review.rst)).
+- The reference model (`model/`, both steppings), the RTL (`rtl/`, frozen at
+  bdb7f8a with the two changes above) and the self-checking testbench
+  (`tb/vpu_tb.sv`, `+stepping=B0` for B0), which passes at every level.
+- The lane (F4s): `SIGNOFF PASS`, 28 checks; the slew ECO is part of
+  `make eco-LEVEL` and routes through the router's missing access points
+  by clearing the nets it names.
+- The permute unit (F7): `SIGNOFF PASS`, 27 checks. Its detailed route
+  converges in five iterations (17,936, 4,993, 4,349, 157, 0) at a placement
+  density near its utilization with a thinner grid (P5), and its hold repair
+  took 5 minutes and 1,460 buffers instead of 72 minutes and 4,599 (H1).
+- On both partitions the project's own target check, the scan shift through
+  every chain and the four-state reset check pass.
+- Causes of the top's F6 failures: the grid (T3), a Yosys fault on a bit
+  select of a register-array word, which made the netlists grant load writes
+  one slot early (G1), and the partition views' lost derate and clock slew,
+  which the top's own run did not see while flat timing did (H2). Each fix is
+  in the repository.
+- B0: the patches in `eco/`, `make rtl-b0`, B0 test cases and the exhaustive
+  narrowing and read-step tests for both steppings, run in CI; the spare
+  count and GDS XOR checks with their bad-input runs (`tests/eco_checks/`).
+- `make handoff` for the views of both steppings.
 
 Open (each in `signoff/pending` with its figure):
 
-- Lane: slew of one 64-load buffer net, 326.6 ps against 320. The slew ECO
-  (`make eco-slew-LEVEL`) resizes it but its detailed route stopped on a pin
-  without access point, so it is not yet in the flow.
-- Permute unit: its detailed route does not converge in time (27,253, 9,102,
-  8,236, then 597 violations); it was stopped there to end the pass, so its
-  layout has 586 router violations, 7 DRC markers and 48 shorts, and the
-  top's merged GDS carries them. Setup (+7.7 ps) and hold (+14.1 ps) pass.
-  Its scan chains hold 599 of 600 flops, which leaves no room.
-- Top (F6): `SIGNOFF FAIL`, 21 checks pass. Static IR drop 7.8% against its 2% share, because the grid's
-  halo around the partitions also removed the via stacks to the first row of
-  rails above them (the halo belongs on their east and west edges only); four
-  gate-level tests fail on the top's synthesized and final netlists while
-  equivalence passes, cause not yet found; slew on 23 pins; one scan-input
-  hold miss of 2.3 ps. Its views of the permute unit came from that unit's
-  global route, and of the lane from its first setup ECO, so the top's tree
-  was balanced to latencies a few picoseconds off the final views. Its DRC
-  markers all lie inside the permute unit, and `levels` and `record` follow
-  from the partitions' and the top's runs. Its mutant step did not start in
-  the full run (`Text file busy` when the command launched a bench script),
-  a fault of the command's run, so that row reads `tool:`; the same step run
-  alone on this layout passes, and stands in.
-- Flat timing (`scripts/flat_timing.tcl`, every level's final netlist with
-  each copy's SPEF): the shift mode passes at both corners (setup +4.2 ns,
-  hold +37 ps slow and +1 ps fast), and the functional mode meets setup and
-  hold at the slow corner (+2 ps, +37 ps) but misses hold at the fast corner
-  by 8.9 ps on one `aclk` register to `scan_out[0]`, a path that the top's
-  own sign-off does not report. The shift mode holds `scan_en` at 1 on the
-  scan flops only, because OpenSTA passes no clock edge through a clock gate
-  whose test enable is held at 1.
+- Top: the layout on the final partition views (run F8) had not finished
+  sign-off when this was written. Until it does, the rows of run F6 stand:
+  IR drop, slew, hold, gate-level simulation, DRC, `levels`, `record`, and
+  the `tool:` row for the mutant step (`Text file busy` when the command
+  started a bench script in the full run; alone it passes).
+- Flat timing was last run on F6's top; with the reference that sign-off uses
+  it showed hold misses of up to 25.8 ps into the lanes that the top's own
+  run did not see (H2). The new constraints and clock-pin buffers are meant
+  to close them, unverified until run F8's flat timing.
+- The permute unit's port registers lie up to 32.0 ps from the mean clock
+  arrival, over the plan's 30 ps; sign-off's own bar passes it.
 - Cell counts: the lane is 23% and the permute unit 64% over the estimates
   with the sizing parameter set, and the top 44% under. No function was
   padded or cut.
-- One lane control mutant survives (`lane_dot.v:81`): no legal input sequence
-  reaches it, since the top never issues that order of operations.
-- The B0 metal-only stepping: its RTL patches, model, test cases and function
-  checks are done ([eco/README.rst](eco/README.rst)), and its layout is not
-  signed off.
+- One lane control mutant survives (`lane_dot.v:81`). The claim that no legal
+  sequence reaches its condition is checked by an assertion bound into every
+  bench run of `tests/dot_pass/` in CI; sign-off's own bench cannot hold it,
+  since sign-off refuses a bench that reaches inside the design.
+- B0 layouts: the ECO scripts for the lane and the top exist and were tried
+  on run F4's lane; B0 is not built from the final A0 databases and not
+  signed off, and its hand-off views do not exist yet.
+- The lane's scan outputs reach 402 ps of slew at their ports in the flow's
+  own report, which no check judges (F4s).
 
 ## Using the repository
 
