@@ -43,6 +43,7 @@ F5   vpu_permute  GDS, sign-off,       +7.7      0         +14.1      0         
                   route stopped
 F6   vpu_top      GDS, sign-off        +21.9     0         -2.3       0          0      9,580       1,123     f6_top_second_pass.rst
 F7   vpu_permute  GDS, sign-off        +2.2      0         +6.9       0          0      34,989      4,222     f7_permute_third_pass.rst
+F8   vpu_top      detailed route       -230.1 (a)          0          0          0                            f8_top_third_pass.rst
 G1   vpu_top      gate-level tests                                                                            g1_top_gatesim.rst
 H1   all          hold buffers                                                                                h1_hold_breakdown.rst
 H2   vpu_top      hold, views and flat                                                                        h2_hold_views.rst
@@ -63,6 +64,9 @@ sign-off's after the setup ECO, and F5's DRC column counts the router's
 violations left when its detailed route was stopped. F6's are sign-off's
 too; the flow's own final report had -182.3 ps on ``scan_en``, which sign-off
 holds at 0 in the functional mode.
+
+(a) F8's setup figure is its clock-tree stage's, on the ``scan_en`` paths that
+sign-off holds at 0 in the functional mode; its sign-off was not run.
 
 Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
 slow corner and hold at the fast corner, from each level's own run:
