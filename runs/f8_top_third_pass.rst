@@ -46,6 +46,25 @@ It took 70 minutes and 18.3 GB at its peak (F6: 61 minutes), the denser
 M7 to M9 straps adding shapes for the router to check. The grid step
 removed the same 44 M2 to M5 vias at the keep-out as before.
 
+The flow's final report then showed two problems that the next top run
+must fix before sign-off. Hold at both corners was -8.5 ps with the new
+29 ps uncertainty at the partitions' pins, and slew reached 1,037 ps at the
+lanes' issue inputs:
+
+.. code-block:: text
+
+   ECO: after, slow corner, setup WNS -193.1 ps, TNS -754.6 ps, hold WNS -8.5 ps
+   ECO: after, fast corner, setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -8.4 ps
+   ECO slew: u_lane3/iss_rd_en[3] at 1036.98 ps (slow), driven by place4953
+
+Each issue control is one net from the top's logic to the same pin of all
+four lanes, 520 um end to end (``net4952``: one BUFx5 at x = 267 um drives
+``u_lane0`` to ``u_lane3`` at x = 24 to 530 um). ``repair_design`` found 65
+slew misses at the global route and inserted buffers, yet these nets kept a
+single driver. The slew ECO only resizes drivers (95 of them here, BUFx3 to
+BUFx4f), which cannot mend a wire of that length; the next run needs the
+controls split per lane pair at the source or buffered along the row.
+
 Not reached in this session: the final report, the setup and slew ECOs,
 the GDS, the top's views, ``make power-sources`` with the new bump model,
 the sign-off run, flat timing and the project's own checks on the top. The
