@@ -105,8 +105,10 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-- Top: the layout on the final partition views (run F8) had not finished
-  sign-off when this was written. Until it does, the rows of run F6 stand:
+- Top: the layout on the final partition views (run F8) routed clean, but
+  its final report shows hold at -8.5 ps and slew up to 1,037 ps on the
+  issue controls, each one 520 um net to all four lanes; its ECOs and
+  sign-off were not reached. Until they are, the rows of run F6 stand:
   IR drop, slew, hold, gate-level simulation, DRC, `levels`, `record`, and
   the `tool:` row for the mutant step (`Text file busy` when the command
   started a bench script in the full run; alone it passes).
