@@ -38,6 +38,7 @@ F3   vpu_top      detailed route,                          0          0         
 T2   vpu_top      detailed route,                                     0          334                          t2_top_pin_access.rst
                   trial, 2 iterations
 F4   vpu_lane     GDS, sign-off        +6.3      0         +11.2      0          0      39,103      5,014     f4_lane_second_pass.rst
+B1   both         B0 ECO trial                                                                                b1_eco_trial.rst
 F4s  vpu_lane     slew ECO, sign-off   +6.9      0         +11.0      0          0      39,103      5,014     f4s_lane_slew_eco.rst
 F5   vpu_permute  GDS, sign-off,       +7.7      0         +14.1      0          586    37,978      4,404     f5_permute_second_pass.rst
                   route stopped

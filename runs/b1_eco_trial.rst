@@ -130,9 +130,9 @@ its result back:
 It was stopped there. The script now writes such pins to
 ``eco_blocked_pins.txt`` in the results folder and stops, and ``make
 eco-b0-LEVEL`` runs it again, up to three times, with those nets stripped
-from the start. The second lane attempt ran so, from a new session:
-
-RESULT
+from the start. The second lane attempt ran so, from a new session, and was
+still in detailed routing (562 violations after iteration 0, the same as the
+first attempt) when this record was written; its result is not part of it.
 
 The top's changes touched 52 nets. Its first detailed-route iteration took
 40 minutes and left 220 violations (18.1 GB at its peak). The run was ended

@@ -1,0 +1,145 @@
+# B0 top change: two sources naming one register are no bank conflict
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_metal.tcl]
+
+# Read the routed A0 top and its synthesized netlist
+set base $::env(ECO_BASE_ODB)
+set eco_netlist [file join [file dirname $base] 1_2_yosys.v]
+eco_load $base
+set block [ord::get_db_block]
+set placement [eco_placement]
+set eco_changed {}
+set eco_used {}
+puts "ECO: A0 top from $base"
+
+# Find the pair conflict nets and the register bits
+# Reads 0 to 2 are the operation's sources and read 3 is the store source,
+# so only pairs 01, 02 and 12 change. Bits 1 and 0 of a register name its
+# bank, and bits 5 to 2 the register within the bank.
+set kept u_issue/u_pair_conflict
+set pairs {}
+foreach pair {01 02 03 12 13 23} {
+  lassign [eco_port_net $kept conflict_$pair] conflict inverted
+  if { $inverted } {
+    utl::error FLW 985 "ECO: conflict_$pair is only there inverted"
+  }
+  set loads {}
+  foreach iterm [$conflict getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  dict set pairs $pair [dict create conflict $conflict loads $loads]
+}
+foreach pair {01 02 12} {
+  set registers {}
+  foreach read [split $pair {}] {
+    set bits {}
+    for { set bit 2 } { $bit < 6 } { incr bit } {
+      lappend bits [eco_port_net $kept regs\[[expr { 6 * $read + $bit }]\]]
+    }
+    lappend registers $bits
+  }
+  dict set pairs $pair registers $registers
+  puts "ECO: pair $pair, [[dict get $pairs $pair conflict] getName] with\
+    [llength [dict get $pairs $pair loads]] loads, registers on\
+    [join [lmap bit [concat {*}$registers] { [lindex $bit 0] getName }] {, }]"
+}
+
+# Time the A0 paths through the six conflict nets and the register bits
+set slack {}
+set report [open $::env(REPORTS_DIR)/eco_b0_top_a0.rpt w]
+puts $report "A0 setup slack at the slow corner (ps) through the pair conflict nets"
+dict for { pair nets } $pairs {
+  dict set slack conflict_$pair a0 [eco_slack [dict get $nets loads]]
+  if { [dict exists $nets registers] } {
+    set register_nets [lmap bit [concat {*}[dict get $nets registers]] { lindex $bit 0 }]
+    dict set slack registers_$pair a0 [eco_slack [eco_drivers $register_nets]]
+  }
+}
+dict for { path figures } $slack {
+  puts $report [format "%-13s %8s" $path [dict get $figures a0]]
+  puts "ECO: A0 slack, $path [dict get $figures a0] ps"
+}
+close $report
+
+# Open the incremental global route before any connection changes
+source $::env(FASTROUTE_TCL)
+eco_find_spares
+global_route -start_incremental
+
+# Build the register comparison of each source pair
+# Four XNOR2 compare bits 5 to 2, two NAND2 flag a difference in either
+# half, and an OA21 keeps the bank conflict only when the registers differ.
+foreach pair {01 02 12} {
+  lassign [dict get $pairs $pair registers] first second
+  set equal {}
+  foreach bit {2 3 4 5} one $first other $second {
+    lassign $one one_net one_inverted
+    lassign $other other_net other_inverted
+    if { $one_inverted != $other_inverted } {
+      set other_net [eco_complement $other_net]
+      if { $other_net eq "NULL" } {
+        utl::error FLW 986 "ECO: register bit $bit of pair $pair has no net of matching polarity"
+      }
+    }
+    lappend equal [eco_gate XNOR2 [list $one_net $other_net] [eco_net $kept/same_${pair}_$bit]]
+  }
+
+  # Flag a difference in bits 3 and 2, or in bits 5 and 4
+  set differ_low [eco_gate NAND2 [lrange $equal 0 1] [eco_net $kept/differ_${pair}_low]]
+  set differ_high [eco_gate NAND2 [lrange $equal 2 3] [eco_net $kept/differ_${pair}_high]]
+
+  # Move the A0 conflict gate onto its own net and drive the conflict net anew
+  set conflict [dict get $pairs $pair conflict]
+  set bank [eco_net $kept/bank_conflict_$pair]
+  foreach driver [eco_drivers [list $conflict]] {
+    eco_connect $driver $bank
+  }
+  eco_gate OA21 [list $differ_low $differ_high $bank] $conflict
+}
+
+# Count the spare gates
+set used {}
+foreach inst $eco_used {
+  regexp {^([A-Z]+[0-9]*)x} [[$inst getMaster] getName] -> kind
+  dict incr used $kind
+}
+puts "ECO: [llength $eco_used] spare gates used ([join [lmap {kind number} $used { format "%d %s" $number $kind }] {, }])"
+if { [llength $eco_used] > 30 } {
+  utl::error FLW 987 "ECO: [llength $eco_used] spare gates, more than 30"
+}
+
+# Route the changed nets
+set routed [eco_route [dict values $eco_changed] $::env(REPORTS_DIR)/eco_b0_top_drc.rpt]
+
+# Check that no cell moved and that the new wires keep above M1
+eco_check_placement $placement
+set low [eco_low_shapes $routed $::env(MIN_ROUTING_LAYER)]
+puts "ECO: $low wire shapes below $::env(MIN_ROUTING_LAYER) on [llength $routed] routed nets"
+if { $low > 0 } {
+  utl::error FLW 988 "ECO: $low wire shapes below $::env(MIN_ROUTING_LAYER)"
+}
+
+# Write the B0 top, then time it from its own parasitics
+eco_write $base
+set report [open $::env(REPORTS_DIR)/eco_b0_top.rpt w]
+puts $report "Setup slack at the slow corner (ps), A0 and B0"
+dict for { pair nets } $pairs {
+  dict set slack conflict_$pair b0 [eco_slack [dict get $nets loads]]
+  if { [dict exists $nets registers] } {
+    set register_nets [lmap bit [concat {*}[dict get $nets registers]] { lindex $bit 0 }]
+    dict set slack registers_$pair b0 [eco_slack [eco_drivers $register_nets]]
+  }
+}
+dict for { path figures } $slack {
+  set line [format "%-13s %8s %8s" $path [dict get $figures a0] [dict get $figures b0]]
+  puts $report $line
+  puts "ECO: slack $line"
+}
+puts $report "Spare gates used: [llength $eco_used]"
+foreach inst $eco_used {
+  puts $report "  [$inst getName]"
+}
+close $report
