@@ -145,12 +145,14 @@ The test command, which CI runs, is:
 
 It runs the project's own tests (the exhaustive read-scheduler and narrowing
 tests for both steppings, the rounding-net, floorplan, scan shift and
-four-state reset checks with their deliberately bad inputs, and a check that
-the generated test cases of both steppings are current), `signoff run --only
-lock,design,bench,mutants` and `--only coverage` at every level, `--only
-lock,design,bench` on B0's RTL (`make rtl-b0`), the lane's flow through global
-placement with its constraint, macro and supply checks, and `signoff run
---early` at every level.
+four-state reset checks with their deliberately bad inputs, the lane's
+dot-product second-pass assertion in every bench run, and a check that the
+generated test cases of both steppings are current), `signoff run --only
+lock,design,bench,mutants` and `--only coverage` at every level and on B0's
+top (`make rtl-b0`), the lane's flow through global placement with its
+constraint, macro and supply checks, and `signoff run --early` at every
+level. The spare-count and GDS XOR checks of the B0 stepping run outside CI
+(`bash tests/eco_checks/run_bad.sh`), since they need a routed lane.
 Its last line counts the steps that passed and failed. A miss of the
 project's own checks that stands in `signoff/pending` (keys without a colon)
 is reported as open. Runs from a clean clone took 16 to 20 minutes on this
@@ -160,7 +162,7 @@ Other targets:
 
 | Command | Result |
 |---|---|
-| `make signoff` | every level from this checkout to GDS, sign-off at each level (partitions first) and the project's own checks; hours |
+| `make signoff` | every level from this checkout to GDS, sign-off at each level (partitions first) and the project's own checks; hours. A level whose inputs' content matches the record of its last complete build in `build/` is not built again (`scripts/restamp.sh`) |
 | `make final-LEVEL` | clock tree, routing and GDS of one level under `build/LEVEL/` |
 | `make eco-LEVEL` | setup repair of the routed level by threshold swaps, then slew repair by resizing the drivers of pins near their limit and routing again, written as `6_eco` with its GDS |
 | `make rtl-b0` | B0's RTL in `build/b0/rtl`: the frozen RTL with the patches in `eco/` |
