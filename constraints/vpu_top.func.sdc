@@ -36,6 +36,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# Slew at the partitions' pins
+# The partitions' timing views carry no transition limit on their inputs, so
+# without a limit on the design the repair left the issue controls, 520 um
+# nets to all four lanes, at up to 1,037 ps at the lanes' pins (run F8).
+# This is the library's own limit.
+set_max_transition 320 [current_design]
+
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -19,8 +19,12 @@ work=build/$level
 results=$work/results/asap7/$level/base
 stamp=$work/inputs.sha256
 
-# Hash every file that the level's flow reads from the checkout
-digest=$(find rtl constraints flow/common.mk "flow/$level" flow/scripts Makefile -type f -print0 \
+# Hash every file that the level's flow reads from the checkout: the RTL, the
+# level's own constraints (the flow reads LEVEL.func.sdc alone), the flow
+# settings and scripts, and the stage rules. The B0 stepping's ECO scripts
+# (eco_b0_*.tcl and their procedures in eco_metal.tcl) only read A0's results.
+digest=$(find rtl constraints/"$level".func.sdc flow/common.mk "flow/$level" flow/scripts Makefile -type f \
+    ! -name 'eco_b0_*.tcl' ! -name eco_metal.tcl -print0 \
     | sort -z | xargs -0 sha256sum | sha256sum | cut -d' ' -f1)
 
 if [ "$record" -eq 1 ]; then
@@ -37,7 +41,10 @@ fi
 # Touch the results stage by stage, so that each is newer than what it came from
 echo "restamp: inputs of $level unchanged; results dated in stage order"
 touch "$work/outline.mk" 2>/dev/null || true
-for pattern in '1_*' clock_period.txt mem.json '2_*' '3_*' placed.json '4_*' '5_*' route.guide '6_1_*' '6_final*' '6_report*' \
+# clock_period.txt comes first: the flow makes it from the constraints, and
+# synthesis depends on it. The merged GDS comes from the final DEF.
+for pattern in clock_period.txt '1_*' mem.json '2_*' '3_*' placed.json '4_*' '5_*' route.guide '6_1_fill*' '6_report*' \
+    6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef '6_1_merged*' 6_final.gds \
     "$level.lef" '6_eco.sdc' '6_eco.odb' '6_eco.def' '6_eco.v' '6_eco.spef' '6_eco.gds' "${level}_*.lib"; do
     for file in "$results"/$pattern "$work"/$pattern "$work/logs/asap7/$level/base"/$pattern; do
         if [ -e "$file" ]; then

@@ -56,9 +56,12 @@ export MAX_FANOUT = 32
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
 
-# The specification's 8 ps of hold uncertainty is in the constraints, so the
-# repair keeps only 10 ps more. The hold-delay cells give the delay in less area.
-export HOLD_SLACK_MARGIN = 10
+# The specification's 8 ps of hold uncertainty is in the constraints, and the
+# repair keeps a margin on top. The hold-delay cells give the delay in less
+# area. Run F8 lost up to 15.6 ps of hold from the global route to sign-off, on
+# scan_in paths into the lanes and clk to aclk paths, and missed by 5.6 ps
+# with 10 ps kept; 25 ps covers that loss with 9 ps to spare.
+export HOLD_SLACK_MARGIN = 25
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Clock tree
@@ -68,7 +71,9 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/prepare_clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/finish_clock_tree.tcl
-export CLOCK_TREE_SDC = $(FLOW_SDC)
+# The repair from the tree on also keeps a reserve on the pair-conflict
+# paths for the B0 change (flow.sdc)
+export CLOCK_TREE_SDC = $(LEVEL_DIR)/flow.sdc
 export CLOCK_TREE_KEEP_BLOCKS = 1
 
 # Layout: the partitions' own GDS, and resistance for the M8 and M9 mesh
