@@ -190,6 +190,8 @@ $(addprefix gds-eco-,$(LEVELS)): gds-eco-%:
 # B0 stepping: a copy of the frozen RTL with the ECO patches applied, rebuilt
 # when the RTL or a patch changes. A hunk that needs fuzz or an offset fails,
 # since either means that the frozen file has changed.
+# Keep every B0 rule below this point: scripts/restamp.sh takes the rules
+# above it as A0's inputs.
 B0 := $(BUILD)/b0
 B0_PATCHES := eco/b0_top.patch eco/b0_lane.patch
 

@@ -22,10 +22,13 @@ stamp=$work/inputs.sha256
 # Hash every file that the level's flow reads from the checkout: the RTL, the
 # level's own constraints (the flow reads LEVEL.func.sdc alone), the flow
 # settings and scripts, and the stage rules. The B0 stepping's ECO scripts
-# (eco_b0_*.tcl and their procedures in eco_metal.tcl) only read A0's results.
-digest=$(find rtl constraints/"$level".func.sdc flow/common.mk "flow/$level" flow/scripts Makefile -type f \
-    ! -name 'eco_b0_*.tcl' ! -name eco_metal.tcl -print0 \
-    | sort -z | xargs -0 sha256sum | sha256sum | cut -d' ' -f1)
+# (eco_b0_*.tcl and their procedures in eco_metal.tcl) and the Makefile's
+# rules from "# B0 stepping" on only read A0's results.
+digest=$( {
+    find rtl constraints/"$level".func.sdc flow/common.mk "flow/$level" flow/scripts -type f \
+        ! -name 'eco_b0_*.tcl' ! -name eco_metal.tcl -print0 | sort -z | xargs -0 sha256sum
+    sed '/^# B0 stepping/,$d' Makefile | sha256sum
+} | sha256sum | cut -d' ' -f1)
 
 if [ "$record" -eq 1 ]; then
     echo "$digest" > "$stamp"
