@@ -242,3 +242,22 @@ eco-b0-vpu_lane eco-b0-vpu_top: eco-b0-%: eco-%
 	  -rd seal_file="" -rd out_file=$(call b0_results,$*)/6_eco.gds \
 	  -rd tech_file=$(BUILD)/$*/objects/asap7/$*/base/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py
+
+# B0 netlists synthesised from B0's RTL, the reference for the equivalence
+# check of each B0 layout. The top reads the partitions' A0 views, which have
+# the same ports as B0's.
+b0_synth_files = $(call orfs,$(1),$(B0)/$(1),print-VERILOG_FILES) | sed -n 's/^VERILOG_FILES: //p' | sed 's|$(CURDIR)/rtl/|$(B0)/rtl/|g'
+.PHONY: synth-b0-vpu_lane synth-b0-vpu_top
+synth-b0-vpu_lane synth-b0-vpu_top: synth-b0-%: rtl-b0
+	files="$$($(call b0_synth_files,$*))"; \
+	echo "synth-b0-$*: $$files"; \
+	case "$$files" in *$(CURDIR)/rtl/*|"") echo "synth-b0-$*: not B0's RTL"; exit 1;; esac; \
+	$(call orfs,$*,$(B0)/$*,synth VERILOG_FILES="$$files" VERILOG_INCLUDE_DIRS=$(B0)/rtl SKIP_REPORT_METRICS=1)
+
+# Timing views and abstract of the B0 lane, one corner a session, for the B0 top
+.PHONY: abstract-b0-vpu_lane
+abstract-b0-vpu_lane: eco-b0-vpu_lane
+	for corner in slow fast typ; do \
+	  if [ ! $(call b0_results,vpu_lane)/vpu_lane_$$corner.lib -nt $(call b0_results,vpu_lane)/6_eco.odb ]; then \
+	    $(call script,vpu_lane,$(BUILD)/vpu_lane,write_abstract,FLOW_VARIANT=b0 ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_eco) || exit 1; fi; \
+	done
