@@ -1,14 +1,36 @@
 # Lherzolite-VPU top level, B0 stepping
-# The RTL is A0's with the ECO patches applied (make rtl-b0), and the bench
-# expects B0's results. Only the function checks are configured so far,
-# since no B0 layout has been built.
-include = ["signoff/vpu_top.limits.toml"]
+# B0 is A0's routed top with the bank-conflict change wired from spare gates
+# (make eco-b0-vpu_top), on the B0 lanes and A0's permute unit, checked
+# against A0's database and B0's RTL.
+include = ["signoff/vpu_top.limits.toml", "signoff/vpu_top.power.toml", "signoff/vpu_top.common.toml"]
 design = "designs/vpu_top_b0.json"
 
-# aclk is clk divided by two outside the block, with rising edges aligned
-related_clocks = [["clk", "aclk"]]
+[vars]
+a0 = "build/vpu_top/results/asap7/vpu_top/base"
+results = "build/vpu_top/results/asap7/vpu_top/b0"
+lane = "build/vpu_lane/results/asap7/vpu_lane/b0"
+permute = "build/vpu_permute/results/asap7/vpu_permute/base"
 
-# Inside every lane. The kit's model has other ports than its LEF and Liberty.
+[files]
+synth = "build/b0/vpu_top/results/asap7/vpu_top/base/1_2_yosys.v"
+odb = "$results/6_eco.odb"
+gds = "$results/6_eco.gds"
+
+# hardened partitions, simulated as their RTL
 [[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/macros/fakeregfile_64x64.v"]
+name = "vpu_lane"
+lef = "$lane/vpu_lane.lef"
+gds = "$lane/6_eco.gds"
+lib = { slow = "$lane/vpu_lane_slow.lib", typical = "$lane/vpu_lane_typ.lib", fast = "$lane/vpu_lane_fast.lib" }
+
+[[macro]]
+name = "vpu_permute"
+lef = "$permute/vpu_permute.lef"
+gds = "$permute/6_eco.gds"
+lib = { slow = "$permute/vpu_permute_slow.lib", typical = "$permute/vpu_permute_typ.lib", fast = "$permute/vpu_permute_fast.lib" }
+
+[frozen]
+start = "$a0/6_eco.odb"
+keep = ["placement", "base_layers", "clock_tree", "pins", "outline"]
+layers = ["M1"]
+reason = "B0 is a metal-only stepping: every cell keeps its master and place, and M1 and the layers below it keep A0's masks"
