@@ -158,14 +158,6 @@ $(addprefix xstate-,$(LEVELS)): xstate-%:
 power-sources:
 	openroad -python scripts/power_sources.py $(call results,vpu_top)/6_eco.odb signoff/vpu_top.power.toml
 
-# Every level from this checkout to GDS, then sign-off at each level,
-# partitions first, and the project's own checks (scripts/signoff.sh)
-.PHONY: signoff
-signoff: abstract-vpu_lane abstract-vpu_permute
-	$(MAKE) abstract-vpu_top
-	$(MAKE) power-sources
-	bash scripts/signoff.sh
-
 # Setup repair of a routed level by threshold swaps on its failing paths
 # (flow/scripts/eco_setup.tcl), written beside the final layout as 6_eco, then
 # slew repair by resizing the drivers of pins near their limit
@@ -252,12 +244,58 @@ synth-b0-vpu_lane synth-b0-vpu_top: synth-b0-%: rtl-b0
 	files="$$($(call b0_synth_files,$*))"; \
 	echo "synth-b0-$*: $$files"; \
 	case "$$files" in *$(CURDIR)/rtl/*|"") echo "synth-b0-$*: not B0's RTL"; exit 1;; esac; \
-	$(call orfs,$*,$(B0)/$*,synth VERILOG_FILES="$$files" VERILOG_INCLUDE_DIRS=$(B0)/rtl SKIP_REPORT_METRICS=1)
+	$(call orfs,$*,$(B0)/$*,synth VERILOG_FILES="$$files" VERILOG_INCLUDE_DIRS=$(B0)/rtl SKIP_REPORT_METRICS=1 $(B0_SYNTH_$*))
+B0_SYNTH_vpu_top := ADDITIONAL_LIBS='$(foreach level,$(PARTITIONS),$(call results,$(level))/$(level)_slow.lib)' \
+	ADDITIONAL_LEFS='$(foreach level,$(PARTITIONS),$(call results,$(level))/$(level).lef)'
 
-# Timing views and abstract of the B0 lane, one corner a session, for the B0 top
-.PHONY: abstract-b0-vpu_lane
-abstract-b0-vpu_lane: eco-b0-vpu_lane
+# Hand-off views of both steppings for core integration, in
+# build/handoff/STEPPING/LEVEL/ (scripts/handoff.sh). They are taken from the
+# routed 6_eco databases as they stand, because eco-b0-LEVEL routes again each
+# time it runs, so a missing or stale input stops the target and names the
+# target that makes it. HANDOFF_STEPPINGS and HANDOFF_LEVELS narrow it:
+# make handoff HANDOFF_STEPPINGS=a0 HANDOFF_LEVELS=vpu_lane
+HANDOFF := $(BUILD)/handoff
+HANDOFF_STEPPINGS ?= a0 b0
+HANDOFF_LEVELS ?= $(LEVELS)
+
+# B0's LEF and Liberty views from the b0 variant, one corner a session. The
+# B0 top is timed with the B0 lane's views.
+B0_ABSTRACT_vpu_top := PARTITION_RESULTS='$(call b0_results,vpu_lane)/vpu_lane $(call results,vpu_permute)/vpu_permute'
+
+.PHONY: abstract-b0-vpu_lane abstract-b0-vpu_top
+abstract-b0-vpu_top: abstract-b0-vpu_lane
+abstract-b0-vpu_lane abstract-b0-vpu_top: abstract-b0-%:
+	@if [ ! -f $(call b0_results,$*)/6_eco.odb ]; then \
+	  echo "abstract-b0-$*: FAIL, missing $(call b0_results,$*)/6_eco.odb (make eco-b0-$*)"; exit 1; fi
 	for corner in slow fast typ; do \
-	  if [ ! $(call b0_results,vpu_lane)/vpu_lane_$$corner.lib -nt $(call b0_results,vpu_lane)/6_eco.odb ]; then \
-	    $(call script,vpu_lane,$(BUILD)/vpu_lane,write_abstract,FLOW_VARIANT=b0 ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_eco) || exit 1; fi; \
+	  if [ ! $(call b0_results,$*)/$*_$$corner.lib -nt $(call b0_results,$*)/6_eco.odb ]; then \
+	    echo "abstract-b0-$*: writing the $$corner view"; \
+	    $(call script,$*,$(BUILD)/$*,write_abstract,FLOW_VARIANT=b0 ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_eco \
+	      RUN_LOG_NAME_STEM=write_abstract_$$corner $(B0_ABSTRACT_$*)) || exit 1; fi; \
 	done
+
+# Results folder, layout target and abstract target of a stepping's level.
+# B0 keeps A0's permute unit.
+handoff_source = $(if $(filter b0-vpu_lane b0-vpu_top,$(1)),$(call b0_results,$(2)) eco-b0-$(2) abstract-b0-$(2),$(call results,$(2)) eco-$(2) abstract-$(2))
+HANDOFF_ALL := $(foreach stepping,a0 b0,$(addprefix handoff-$(stepping)-,$(LEVELS)))
+
+.PHONY: handoff $(HANDOFF_ALL)
+handoff: $(foreach stepping,$(HANDOFF_STEPPINGS),$(addprefix handoff-$(stepping)-,$(HANDOFF_LEVELS)))
+
+handoff-b0-vpu_lane: abstract-b0-vpu_lane
+handoff-b0-vpu_top: abstract-b0-vpu_top
+
+$(HANDOFF_ALL): handoff-%:
+	SDC_DIR=$(SDC_DIR) bash scripts/handoff.sh $(subst -, ,$*) \
+	  $(call handoff_source,$*,$(lastword $(subst -, ,$*))) $(HANDOFF)/$(subst -,/,$*)
+
+# Every level of both steppings from this checkout to GDS, then sign-off at
+# each level, partitions first, and the project's own checks (scripts/signoff.sh)
+.PHONY: signoff
+signoff: abstract-vpu_lane abstract-vpu_permute
+	$(MAKE) abstract-vpu_top
+	$(MAKE) power-sources
+	$(MAKE) synth-b0-vpu_lane synth-b0-vpu_top
+	$(MAKE) eco-b0-vpu_top
+	$(MAKE) abstract-b0-vpu_top
+	bash scripts/signoff.sh

@@ -29,6 +29,7 @@ proc need_file { path } {
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
 set stage [setting FLAT_STAGE final]
+set stepping [setting FLAT_STEPPING A0]
 set build [setting FLAT_BUILD build]
 if { $mode ni { func shift } } {
   fail "FLAT_MODE is '$mode', not func or shift"
@@ -39,17 +40,24 @@ if { $corner ni { slow fast } } {
 if { $stage ni { final placed } } {
   fail "FLAT_STAGE is '$stage', not final or placed"
 }
+if { $stepping ni { A0 B0 } } {
+  fail "FLAT_STEPPING is '$stepping', not A0 or B0"
+}
 set corner_tag [dict get { slow SS fast FF } $corner]
 set partitions { u_lane0 vpu_lane u_lane1 vpu_lane u_lane2 vpu_lane u_lane3 vpu_lane u_permute vpu_permute }
 set levels { vpu_lane vpu_permute vpu_top }
-puts "Flat timing: mode $mode, $corner corner, $stage netlists"
+puts "Flat timing: $stepping, mode $mode, $corner corner, $stage netlists"
 
 # Find each level's netlist and parasitics
 # A placed level has no parasitics yet, and its netlist is written from
-# 3_place.odb into FLAT_NETLISTS.
+# 3_place.odb into FLAT_NETLISTS. B0 changes the lane and the top only.
 foreach level $levels {
   if { $stage eq "final" } {
-    set folder [file join $build $level results asap7 $level base]
+    set variant base
+    if { $stepping eq "B0" && $level ne "vpu_permute" } {
+      set variant b0
+    }
+    set folder [file join $build $level results asap7 $level $variant]
     dict set netlists $level [need_file [file join $folder 6_eco.v]]
     dict set parasitics $level [need_file [file join $folder 6_eco.spef]]
   } else {

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Sign-off of every level and the project's own checks
+# Sign-off of every level of both steppings and the project's own checks
 #
-# Runs after make has built every level to GDS. Sign-off runs at each level,
-# partitions first, then the own checks on the final databases and netlists,
-# each with its bad-input test. Logs are under build/signoff_logs. The last
-# line counts the steps that passed and failed; a step listed in
-# signoff/pending still counts as failed here.
+# Runs after make has built every level of A0 and B0 to GDS. Sign-off runs
+# at each level, partitions first, then the own checks on the final
+# databases and netlists, each with its bad-input test. Logs are under
+# build/signoff_logs. The last line counts the steps that passed and failed;
+# a step listed in signoff/pending still counts as failed here.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,12 +16,10 @@ passed=0
 failed=0
 failures=()
 
-# Run one step and record it
-step() {
+# Record the end of one step from its status file
+finish() {
     local name=$1
-    shift
-    echo "signoff: running $name"
-    if "$@" > "$logs/$name.log" 2>&1; then
+    if [ "$(cat "$logs/$name.status" 2>/dev/null)" = 0 ]; then
         passed=$((passed + 1))
         echo "signoff: PASS $name"
     else
@@ -29,17 +27,40 @@ step() {
         failures+=("$name")
         echo "signoff: FAIL $name (log: $logs/$name.log)"
     fi
-    grep -E "^SIGNOFF |^FLAT |: (PASS|FAIL)" "$logs/$name.log" | tail -n 12 | sed 's/^/    /'
+    grep -E "^SIGNOFF |^FLAT |^SPARES |^gds_xor|: (PASS|FAIL)" "$logs/$name.log" | tail -n 12 | sed 's/^/    /'
+}
+
+# Run one step and record it
+step() {
+    local name=$1
+    shift
+    echo "signoff: running $name"
+    "$@" > "$logs/$name.log" 2>&1
+    echo $? > "$logs/$name.status"
+    finish "$name"
+}
+
+# Run sign-off of several configurations side by side
+signoff_together() {
+    local name
+    for name in "$@"; do
+        echo "signoff: running signoff_$name"
+        ( signoff run "signoff/$name.toml" > "$logs/signoff_$name.log" 2>&1
+          echo $? > "$logs/signoff_$name.status" ) &
+    done
+    wait
+    for name in "$@"; do
+        finish "signoff_$name"
+    done
 }
 
 results() {
-    echo "build/$1/results/asap7/$1/base"
+    echo "build/$1/results/asap7/$1/${2:-base}"
 }
 
 # Sign-off, partitions first
-for level in vpu_lane vpu_permute vpu_top; do
-    step "signoff_$level" signoff run "signoff/$level.toml"
-done
+signoff_together vpu_lane vpu_permute vpu_lane_b0
+signoff_together vpu_top vpu_top_b0
 
 # Targets that sign-off does not measure, on the final databases
 for level in vpu_lane vpu_permute vpu_top; do
@@ -48,12 +69,14 @@ for level in vpu_lane vpu_permute vpu_top; do
 done
 step targets_bad bash tests/targets/run_bad.sh
 
-# Flat timing across the hierarchy, each mode and corner
-for mode in func shift; do
-    for corner in slow fast; do
-        step "flat_${mode}_$corner" env FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_STAGE=final \
-            FLAT_BUILD=build FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" \
-            sta -no_splash -exit scripts/flat_timing.tcl
+# Flat timing across the hierarchy, each stepping, mode and corner
+for stepping in A0 B0; do
+    for mode in func shift; do
+        for corner in slow fast; do
+            step "flat_${stepping}_${mode}_$corner" env FLAT_STEPPING=$stepping FLAT_MODE=$mode \
+                FLAT_CORNER=$corner FLAT_STAGE=final FLAT_BUILD=build FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" \
+                sta -no_splash -exit scripts/flat_timing.tcl
+        done
     done
 done
 step flat_bad bash tests/flat_timing/run_bad.sh
@@ -66,6 +89,24 @@ for level in vpu_lane vpu_permute vpu_top; do
 done
 step scan_bad bash tests/scan/run_bad.sh vpu_lane
 step xstate_bad bash tests/xstate/run_bad.sh
+
+# B0: scan and reset checks on its netlists
+b0_lane=$(results vpu_lane b0)/6_eco.v
+b0_top=$(results vpu_top b0)/6_eco.v
+permute=$(results vpu_permute)/6_eco.v
+step scan_vpu_lane_b0 env OUT=build/tests/scan/vpu_lane_b0 bash tests/scan/run.sh vpu_lane "$b0_lane"
+step scan_vpu_top_b0 env OUT=build/tests/scan/vpu_top_b0 bash tests/scan/run.sh vpu_top "$b0_top" "$b0_lane" "$permute"
+step xstate_final_vpu_lane_b0 env OUT=build/tests/xstate/vpu_lane_b0 bash tests/xstate/run.sh vpu_lane "$b0_lane"
+step xstate_final_vpu_top_b0 env OUT=build/tests/xstate/vpu_top_b0 bash tests/xstate/run.sh vpu_top "$b0_top" "$b0_lane" "$permute"
+
+# B0: spare gates used against 30, and no change at M1 and below
+for level in vpu_lane vpu_top; do
+    step "spares_$level" env SPARE_A0="$(results "$level")/6_eco.odb" SPARE_B0="$(results "$level" b0)/6_eco.odb" \
+        openroad -no_init -exit -threads 1 scripts/count_spares.tcl
+    step "xor_$level" "${PYTHON_EXE:-python3}" scripts/gds_xor.py \
+        "$(results "$level")/6_eco.gds" "$(results "$level" b0)/6_eco.gds"
+done
+step eco_checks_bad bash tests/eco_checks/run_bad.sh
 
 echo "signoff: failed: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
