@@ -49,8 +49,10 @@ export SPARE_CENTRE_CELLS = $(foreach cell,XNOR2xp5 XNOR2xp5 NAND2xp5 OA21x2,$(c
 
 # Repair
 # Extraction put 23 pins over the slew limit that repair_design had met on
-# estimated parasitics (run F6), hence the margins and the fanout cap.
-export SLEW_MARGIN = 20
+# estimated parasitics (run F6), hence the margins and the fanout cap. On the
+# long nets between partitions, extraction read slews up to 1.36 times the
+# global route's estimate (run F8), so the slew margin is 35%.
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
 export MAX_FANOUT = 32
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
