@@ -65,10 +65,8 @@ dict for { path figures } $slack {
 }
 close $report
 
-# Open the incremental global route before any connection changes
-source $::env(FASTROUTE_TCL)
+# Find the free spares
 eco_find_spares
-global_route -start_incremental
 
 # Build the exact-half test and the new round bit of each element
 # Bits 14 to 0 are zero when every NOR4 over bits in the set polarity and

@@ -64,10 +64,8 @@ dict for { path figures } $slack {
 }
 close $report
 
-# Open the incremental global route before any connection changes
-source $::env(FASTROUTE_TCL)
+# Find the free spares
 eco_find_spares
-global_route -start_incremental
 
 # Build the register comparison of each source pair
 # Four XNOR2 compare bits 5 to 2, two NAND2 flag a difference in either

@@ -433,13 +433,407 @@ proc eco_slack { iterms } {
   return [format %.1f [expr { 1e12 * [[lindex $ends 0] slack] }]]
 }
 
-# Route the changed nets again, on the layers that the platform's global
-# route settings give. The router can stop on a pin without an access point
-# (DRT-1231) on a net that was not changed, and a stopped detailed route
-# leaves the session's database without any wires. Such pins go to a list
-# beside the results, and every run strips their nets' wires too, so make
+# Return the technology and cell LEFs of the level
+proc eco_lefs { } {
+  set lefs [list $::env(TECH_LEF) $::env(SC_LEF)]
+  if { [info exists ::env(ADDITIONAL_LEFS)] } {
+    lappend lefs {*}$::env(ADDITIONAL_LEFS)
+  }
+  return $lefs
+}
+
+# Return the four values of the next patch rectangle of a wire, starting the
+# search at a raw index, and the index after it. The decoder's getRect has
+# no Tcl binding, so the patch is read from the wire's own operands: opcode
+# 14 under the mask 31, then three operands.
+proc eco_wire_rect { wire index } {
+  while { ([$wire getOpcode $index] & 31) != 14 } {
+    incr index
+  }
+  set values {}
+  for { set offset 0 } { $offset < 4 } { incr offset } {
+    lappend values [$wire getData [expr { $index + $offset }]]
+  }
+  return [list $values [expr { $index + 4 }]]
+}
+
+# Turn a net's wire into special wiring of exactly its shapes, so that the
+# router keeps it as it is. A segment reaches half its width past each end
+# unless the point gives its own extension.
+proc eco_hold_net { net } {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set raw 0
+  set rule NULL
+  while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+    if { $opcode == $::odb::dbWireDecoder_PATH } {
+      set layer [$decoder getLayer]
+      set half [expr { [$layer getWidth] / 2 }]
+      set rule NULL
+      set points 0
+    } elseif { $opcode == $::odb::dbWireDecoder_RULE } {
+      set rule [[$decoder getRule] getNonDefaultRule]
+      set half [expr { [[$decoder getRule] getWidth] / 2 }]
+    } elseif { $opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT } {
+      if { $opcode == $::odb::dbWireDecoder_POINT_EXT } {
+        lassign [$decoder getPoint_ext] x y extension
+      } else {
+        lassign [$decoder getPoint] x y
+        set extension $half
+      }
+      if { $points > 0 } {
+        lassign [lsort -integer [list $last_x $x]] low_x high_x
+        lassign [lsort -integer [list $last_y $y]] low_y high_y
+        set low_extension [expr { $last_x < $x || $last_y < $y ? $last_extension : $extension }]
+        set high_extension [expr { $last_x < $x || $last_y < $y ? $extension : $last_extension }]
+        if { $low_x == $high_x } {
+          odb::dbSBox_create $swire $layer [expr { $low_x - $half }] [expr { $low_y - $low_extension }] \
+            [expr { $high_x + $half }] [expr { $high_y + $high_extension }] NONE
+        } else {
+          odb::dbSBox_create $swire $layer [expr { $low_x - $low_extension }] [expr { $low_y - $half }] \
+            [expr { $high_x + $high_extension }] [expr { $high_y + $half }] NONE
+        }
+      }
+      lassign [list $x $y $extension] last_x last_y last_extension
+      incr points
+    } elseif { $opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA } {
+      set via [expr { $opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia] }]
+      lassign [$decoder getPoint] last_x last_y
+      odb::dbSBox_create $swire $via $last_x $last_y NONE
+      set layer [$decoder getLayer]
+      set half [expr { [$layer getWidth] / 2 }]
+      if { $rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL" } {
+        set half [expr { [[$rule getLayerRule $layer] getWidth] / 2 }]
+      }
+      set last_extension $half
+      set points 1
+    } elseif { $opcode == $::odb::dbWireDecoder_RECT } {
+      lassign [eco_wire_rect $wire $raw] values raw
+      lassign $values x1 y1 x2 y2
+      odb::dbSBox_create $swire $layer [expr { $last_x + $x1 }] [expr { $last_y + $y1 }] \
+        [expr { $last_x + $x2 }] [expr { $last_y + $y2 }] NONE
+    } elseif { $opcode != $::odb::dbWireDecoder_ITERM && $opcode != $::odb::dbWireDecoder_BTERM } {
+      utl::error FLW 973 "ECO: wire opcode $opcode of [$net getName] has no special form"
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+}
+
+# Copy a net's wire from another database onto a net without one
+proc eco_copy_wire { source net } {
+  set block [$net getBlock]
+  set tech [[$block getDataBase] getTech]
+  set wire [$source getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set raw 0
+  while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+    if { $opcode == $::odb::dbWireDecoder_PATH } {
+      set layer [$tech findLayer [[$decoder getLayer] getName]]
+      set type [$decoder getWireType]
+      if { [$decoder peek] == $::odb::dbWireDecoder_RULE } {
+        $decoder next
+        set rule [$block findNonDefaultRule [[[$decoder getRule] getNonDefaultRule] getName]]
+        $encoder newPath $layer $type [$rule getLayerRule $layer]
+      } else {
+        $encoder newPath $layer $type
+      }
+    } elseif { $opcode == $::odb::dbWireDecoder_POINT } {
+      $encoder addPoint {*}[$decoder getPoint]
+    } elseif { $opcode == $::odb::dbWireDecoder_POINT_EXT } {
+      $encoder addPoint {*}[$decoder getPoint_ext]
+    } elseif { $opcode == $::odb::dbWireDecoder_TECH_VIA } {
+      $encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]
+    } elseif { $opcode == $::odb::dbWireDecoder_VIA } {
+      set via [$block findVia [[$decoder getVia] getName]]
+      if { $via eq "NULL" } {
+        utl::error FLW 974 "ECO: via [[$decoder getVia] getName] of [$net getName] is not in this database"
+      }
+      $encoder addVia $via
+    } elseif { $opcode == $::odb::dbWireDecoder_RECT } {
+      lassign [eco_wire_rect $wire $raw] values raw
+      $encoder addRect {*}$values
+    } elseif { $opcode != $::odb::dbWireDecoder_ITERM && $opcode != $::odb::dbWireDecoder_BTERM } {
+      utl::error FLW 975 "ECO: wire opcode $opcode of [$net getName] is not copied"
+    }
+  }
+  $encoder end
+}
+
+# Return the parts of a box outside another box
+proc eco_box_minus { box hole } {
+  lassign $box x1 y1 x2 y2
+  lassign $hole hole_x1 hole_y1 hole_x2 hole_y2
+  if { $hole_x1 >= $x2 || $hole_x2 <= $x1 || $hole_y1 >= $y2 || $hole_y2 <= $y1 } {
+    return [list $box]
+  }
+  set parts {}
+  if { $hole_y1 > $y1 } {
+    lappend parts [list $x1 $y1 $x2 $hole_y1]
+  }
+  if { $hole_y2 < $y2 } {
+    lappend parts [list $x1 $hole_y2 $x2 $y2]
+  }
+  set low [expr { max($y1, $hole_y1) }]
+  set high [expr { min($y2, $hole_y2) }]
+  if { $hole_x1 > $x1 } {
+    lappend parts [list $x1 $low $hole_x1 $high]
+  }
+  if { $hole_x2 < $x2 } {
+    lappend parts [list $hole_x2 $low $x2 $high]
+  }
+  return $parts
+}
+
+# Return the parts of some boxes outside a list of holes
+proc eco_boxes_minus { boxes holes } {
+  foreach hole $holes {
+    set parts {}
+    foreach box $boxes {
+      lappend parts {*}[eco_box_minus $box $hole]
+    }
+    set boxes $parts
+  }
+  return $boxes
+}
+
+# Move a box by a point
+proc eco_shift { box x y } {
+  lassign $box x1 y1 x2 y2
+  return [list [expr { $x1 + $x }] [expr { $y1 + $y }] [expr { $x2 + $x }] [expr { $y2 + $y }]]
+}
+
+# Grow a box by a margin on every side
+proc eco_grow { box margin } {
+  lassign $box x1 y1 x2 y2
+  return [list [expr { $x1 - $margin }] [expr { $y1 - $margin }] [expr { $x2 + $margin }] [expr { $y2 + $margin }]]
+}
+
+# Mirror a box of a master as the instance's orientation does, relative to
+# the instance's lower left corner. Each row orientation is its own inverse.
+proc eco_mirror { inst box } {
+  set master [$inst getMaster]
+  lassign $box x1 y1 x2 y2
+  set orient [$inst getOrient]
+  if { $orient ni {R0 MX MY R180} } {
+    utl::error FLW 989 "ECO: [$inst getName] has orientation $orient"
+  }
+  if { $orient in {MX R180} } {
+    lassign [list [expr { [$master getHeight] - $y2 }] [expr { [$master getHeight] - $y1 }]] y1 y2
+  }
+  if { $orient in {MY R180} } {
+    lassign [list [expr { [$master getWidth] - $x2 }] [expr { [$master getWidth] - $x1 }]] x1 x2
+  }
+  return [list $x1 $y1 $x2 $y2]
+}
+
+# Choose where the changed nets' vias may land on their cells' pins, so that
+# M1 keeps its A0 shapes: at the A0 via where that via stood out of the pin,
+# elsewhere only where the via's M1 lies inside the pin. The router's
+# via-in-pin options still take pin ends, so the choice is drawn as
+# cut-layer obstructions over each pin, with a hole one cut spacing around
+# each allowed cut and a thin ring at that distance, which a moved cut would
+# break. Pins with shapes above the pin layer, and listed pins, stay free.
+# Returns each instance with its master, the cut layer and the obstructions
+# in the master's coordinates.
+proc eco_access { nets free_pins } {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set top_layer [$tech findLayer $::env(MIN_ROUTING_LAYER)]
+  set pin_layer [$tech findRoutingLayer [expr { [$top_layer getRoutingLevel] - 1 }]]
+  set via NULL
+  foreach candidate [$tech getVias] {
+    if { [$candidate getBottomLayer] eq $pin_layer && [$candidate getTopLayer] eq $top_layer \
+        && [$candidate isDefault] } {
+      set via $candidate
+    }
+  }
+  if { $via eq "NULL" } {
+    utl::error FLW 990 "ECO: no default via from [$pin_layer getName] to [$top_layer getName]"
+  }
+  foreach box [$via getBoxes] {
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if { [$box getTechLayer] eq $pin_layer } {
+      set enclosure $rect
+    } elseif { [$box getTechLayer] ne $top_layer } {
+      set cut $rect
+      set cut_layer [$box getTechLayer]
+    }
+  }
+  set tracks [[$block findTrackGrid $top_layer] getGridY]
+  set micron [$block getDbUnitsPerMicron]
+
+  # Index the A0 vias on the pin layer by micron
+  set decoder [odb::dbWireDecoder]
+  foreach net $nets {
+    if { [$net getWire] eq "NULL" } {
+      continue
+    }
+    $decoder begin [$net getWire]
+    while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+      if { $opcode == $::odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getBottomLayer] eq $pin_layer } {
+        lassign [$decoder getPoint] x y
+        lappend a0_vias([expr { $x / $micron }],[expr { $y / $micron }]) [list $x $y]
+      }
+    }
+  }
+
+  # Choose the allowed vias of each pin
+  set counts [dict create kept 0 inside 0 free 0]
+  set blocks {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![[$inst getMaster] isCore] } {
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set origin_x [[$inst getBBox] xMin]
+      set origin_y [[$inst getBBox] yMin]
+      set boxes {}
+      set upper 0
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if { $layer eq $pin_layer } {
+            set placed [eco_mirror $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            lappend boxes [eco_shift $placed $origin_x $origin_y]
+          } elseif { $layer ne "NULL" && [$layer getRoutingLevel] > [$pin_layer getRoutingLevel] } {
+            set upper 1
+          }
+        }
+      }
+      if { $upper || [llength $boxes] == 0 || [dict exists $free_pins $name] } {
+        dict incr counts free
+        continue
+      }
+      set inside {}
+      set outside {}
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        for { set bucket_x [expr { $x1 / $micron }] } { $bucket_x <= $x2 / $micron } { incr bucket_x } {
+          for { set bucket_y [expr { $y1 / $micron }] } { $bucket_y <= $y2 / $micron } { incr bucket_y } {
+            foreach point [expr { [info exists a0_vias($bucket_x,$bucket_y)] ? $a0_vias($bucket_x,$bucket_y) : {} }] {
+              lassign $point x y
+              if { $x < $x1 || $x > $x2 || $y < $y1 || $y > $y2 || $point in $inside || $point in $outside } {
+                continue
+              }
+              if { [llength [eco_boxes_minus [list [eco_shift $enclosure $x $y]] $boxes]] == 0 } {
+                lappend inside $point
+              } else {
+                lappend outside $point
+              }
+            }
+          }
+        }
+      }
+      if { [llength $outside] > 0 } {
+        set allowed $outside
+        dict incr counts kept
+      } else {
+        set allowed $inside
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          set x [expr { ($x1 + $x2) / 2 }]
+          for { set index [expr { max(0, [lsearch -integer -sorted -bisect $tracks $y1]) }] } \
+              { $index < [llength $tracks] && [lindex $tracks $index] <= $y2 } { incr index } {
+            set point [list $x [lindex $tracks $index]]
+            if { $point ni $allowed \
+                && [llength [eco_boxes_minus [list [eco_shift $enclosure {*}$point]] $boxes]] == 0 } {
+              lappend allowed $point
+            }
+          }
+        }
+        dict incr counts inside
+      }
+      if { [llength $allowed] == 0 } {
+        utl::warn FLW 991 "ECO: no via fits inside $name, its access stays free"
+        continue
+      }
+      set spacing [$cut_layer getSpacing]
+      foreach point $allowed {
+        set allowed_cut [eco_shift $cut {*}$point]
+        set hole [eco_grow $allowed_cut $spacing]
+        lappend holes([expr { [lindex $point 0] / $micron }],[expr { [lindex $point 1] / $micron }]) $hole
+        set ring [eco_boxes_minus [list [eco_grow $allowed_cut [expr { $spacing + 1 }]]] [list $hole]]
+        dict lappend blocks [$inst getName] {*}$ring
+      }
+      dict lappend blocks [$inst getName] {*}$boxes
+    }
+  }
+  puts "ECO: pin vias, [dict get $counts kept] kept at their A0 place, [dict get $counts inside] inside\
+    the pin, [dict get $counts free] free"
+
+  # Clear the holes and move the obstructions into each master
+  set lines {}
+  dict for { inst_name boxes } $blocks {
+    set inst [$block findInst $inst_name]
+    set origin_x [[$inst getBBox] xMin]
+    set origin_y [[$inst getBBox] yMin]
+    set near {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      for { set bucket_x [expr { $x1 / $micron - 1 }] } { $bucket_x <= $x2 / $micron + 1 } { incr bucket_x } {
+        for { set bucket_y [expr { $y1 / $micron - 1 }] } { $bucket_y <= $y2 / $micron + 1 } { incr bucket_y } {
+          if { [info exists holes($bucket_x,$bucket_y)] } {
+            lappend near {*}$holes($bucket_x,$bucket_y)
+          }
+        }
+      }
+    }
+    set obstructions [lmap box [eco_boxes_minus $boxes [lsort -unique $near]] {
+      eco_mirror $inst [eco_shift $box -$origin_x -$origin_y]
+    }]
+    lappend lines [list $inst_name [[$inst getMaster] getName] [$cut_layer getName] $obstructions]
+  }
+  return $lines
+}
+
+# Copy a master into another library under a new name
+proc eco_copy_master { library master name } {
+  set copy [odb::dbMaster_create $library $name]
+  $copy setType [$master getType]
+  $copy setWidth [$master getWidth]
+  $copy setHeight [$master getHeight]
+  $copy setOrigin {*}[$master getOrigin]
+  $copy setSite [$master getSite]
+  if { [$master getSymmetryX] } {
+    $copy setSymmetryX
+  }
+  if { [$master getSymmetryY] } {
+    $copy setSymmetryY
+  }
+  foreach mterm [$master getMTerms] {
+    set term [odb::dbMTerm_create $copy [$mterm getName] [$mterm getIoType] [$mterm getSigType] [$mterm getShape]]
+    foreach mpin [$mterm getMPins] {
+      set pin [odb::dbMPin_create $term]
+      foreach box [$mpin getGeometry] {
+        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    odb::dbBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  return $copy
+}
+
+# Route the changed nets with every other net held exactly as it is. A
+# detailed route of the whole database moves neighbours and clock trunks,
+# so the nets are routed in a scratch session from the DEF and their wires
+# copied back. Making nets special in a session read from the .odb crashed.
+# A pin without an access point (DRT-1231) goes to a list beside the
+# results, and later runs route its net too with a free via there, so make
 # runs the script again until the list stops growing.
+set eco_metal_file [file normalize [info script]]
+
 proc eco_route { nets report } {
+  global eco_metal_file
   set block [ord::get_db_block]
   set blocked_file $::env(RESULTS_DIR)/eco_blocked_pins.txt
   set blocked {}
@@ -448,6 +842,7 @@ proc eco_route { nets report } {
     set blocked [split [string trim [read $file]] \n]
     close $file
   }
+  set free_pins {}
   foreach pin $blocked {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm
     set inst [$block findInst $inst_name]
@@ -456,39 +851,173 @@ proc eco_route { nets report } {
       continue
     }
     set net [[$inst findITerm $mterm] getNet]
-    puts "ECO: $pin had no access point before, [$net getName] is routed again"
+    puts "ECO: $pin had no access point before, [$net getName] is routed again with a free via there"
     lappend nets $net
+    dict set free_pins "[$inst getName]/$mterm" 1
   }
 
-  # Strip the wires and route the nets globally
-  set start [clock seconds]
-  foreach net [lsort -unique $nets] {
+  # Choose the pins' vias while the A0 wires are still there
+  set nets [lsort -unique $nets]
+  set folder [file join $::env(PROJECT_HOME) build b0 held $::env(DESIGN_NAME)]
+  file mkdir $folder
+  set file [open $folder/access.txt w]
+  puts $file [join [eco_access $nets $free_pins] \n]
+  close $file
+
+  # Strip the nets and write the patched layout with their names
+  foreach net $nets {
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
-  puts "ECO: global route of [llength [lsort -unique $nets]] nets in [expr { [clock seconds] - $start }] s"
+  file delete $folder/routed.def
+  write_def $folder/patched.def
+  set file [open $folder/changed.txt w]
+  puts $file [join [lmap net $nets { $net getName }] \n]
+  close $file
+  set file [open $folder/route.tcl w]
+  puts $file [list source $eco_metal_file]
+  puts $file [list eco_route_held $folder $report]
+  close $file
 
-  # Route them in detail, noting any pin without access
+  # Route them in the scratch session
   set start [clock seconds]
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $report -verbose 1 } message]
-  set log [utl::teeStringEnd]
-  puts "ECO: detailed route in [expr { [clock seconds] - $start }] s"
-  if { !$failed } {
-    return [lsort -unique $nets]
+  set failed [catch { exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $folder/route.tcl >& $folder/route.log }]
+  puts "ECO: scratch route of [llength $nets] nets in [expr { [clock seconds] - $start }] s, log in $folder/route.log"
+  set file [open $folder/route.log]
+  set log [read $file]
+  close $file
+  foreach line [split $log \n] {
+    if { [string match "ECO: *" $line] } {
+      puts "  $line"
+    }
   }
   set found [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if { [llength $found] == 0 } {
-    error $message
+  if { $failed && [llength $found] > 0 } {
+    set file [open $blocked_file a]
+    foreach { match pin } $found {
+      puts $file $pin
+    }
+    close $file
+    utl::error FLW 971 "ECO: [expr { [llength $found] / 2 }] pins without access point, listed in $blocked_file"
   }
-  set file [open $blocked_file a]
-  foreach { match pin } $found {
-    puts $file $pin
+  if { $failed || ![regexp {ECO: ([0-9]+) violations after detailed routing} $log -> violations] } {
+    utl::error FLW 976 "ECO: scratch route failed, see $folder/route.log: [lindex [split [string trim $log] \n] end]"
+  }
+  if { $violations > 0 } {
+    utl::error FLW 977 "ECO: $violations routing violations, listed in $report"
+  }
+
+  # Copy the new wires back
+  set side [odb::dbDatabase_create]
+  foreach lef [eco_lefs] {
+    odb::read_lef $side $lef
+  }
+  odb::read_def [$side getTech] $folder/routed.def
+  set side_block [[$side getChip] getBlock]
+  set copied 0
+  foreach net $nets {
+    set source [$side_block findNet [$net getName]]
+    if { $source ne "NULL" && [$source getWire] ne "NULL" } {
+      eco_copy_wire $source $net
+      incr copied
+    } elseif { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      utl::error FLW 978 "ECO: [$net getName] has no wire after the scratch route"
+    }
+  }
+  odb::dbDatabase_destroy $side
+  puts "ECO: wires of $copied nets copied back"
+
+  # Check the antenna rules with the new wires
+  set antenna_report [file join [file dirname $report] eco_antennas.log]
+  set violations [check_antennas -report_file $antenna_report]
+  puts "ECO: $violations antenna violations"
+  if { $violations > 0 } {
+    utl::error FLW 992 "ECO: $violations antenna violations, listed in $antenna_report"
+  }
+  return $nets
+}
+
+# Route the changed nets of eco_route's patched layout, in a session of their
+# own, with every other routed net held as special wiring and the pins' vias
+# kept to the places that eco_access chose
+proc eco_route_held { folder report } {
+  set file [open $folder/access.txt]
+  set access [split [string trim [read $file]] \n]
+  close $file
+
+  # Copy the changed instances' masters with their cut obstructions
+  # The copies must come from a LEF: a master made in the session has no
+  # timing cell, and swapping an instance onto it crashed.
+  set side [odb::dbDatabase_create]
+  foreach lef [eco_lefs] {
+    odb::read_lef $side $lef
+  }
+  set library [odb::dbLib_create $side eco_access [$side getTech]]
+  set copies {}
+  foreach line $access {
+    lassign $line inst_name master_name layer_name boxes
+    set copy [eco_copy_master $library [$side findMaster $master_name] ${master_name}_eco_[dict size $copies]]
+    foreach box $boxes {
+      odb::dbBox_create $copy [[$side getTech] findLayer $layer_name] {*}$box
+    }
+    $copy setFrozen
+    dict set copies $inst_name [$copy getName]
+  }
+  odb::write_macro_lef $library $folder/access.lef
+  odb::dbDatabase_destroy $side
+
+  # Read the patched layout onto the copies
+  foreach lef [eco_lefs] {
+    read_lef $lef
+  }
+  read_lef $folder/access.lef
+  read_def $folder/patched.def
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set originals {}
+  dict for { inst_name copy_name } $copies {
+    set inst [$block findInst $inst_name]
+    dict set originals $inst_name [$inst getMaster]
+    $inst swapMaster [$db findMaster $copy_name]
+  }
+  puts "ECO: [dict size $copies] instances with their pins' vias chosen"
+
+  # Hold every other routed net
+  set file [open $folder/changed.txt]
+  set changed {}
+  foreach name [split [string trim [read $file]] \n] {
+    dict set changed $name 1
   }
   close $file
-  utl::error FLW 971 "ECO: [expr { [llength $found] / 2 }] pins without access point, listed in $blocked_file"
+  set start [clock seconds]
+  set held 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $changed [$net getName]] } {
+      eco_hold_net $net
+      incr held
+    }
+  }
+  puts "ECO: $held nets held as special wiring in [expr { [clock seconds] - $start }] s"
+
+  # Route the changed nets
+  source $::env(FASTROUTE_TCL)
+  global_route
+  utl::teeStringBegin
+  detailed_route -output_drc $report -verbose 1
+  set log [utl::teeStringEnd]
+  set counts [regexp -all -inline {Number of violations = ([0-9]+)} $log]
+  if { [llength $counts] == 0 } {
+    utl::error FLW 979 "ECO: the detailed route reported no violation count"
+  }
+  puts "ECO: [lindex $counts end] violations after detailed routing"
+
+  # Write the routes on the original masters
+  dict for { inst_name master } $originals {
+    [$block findInst $inst_name] swapMaster $master
+  }
+  write_def $folder/routed.def
 }
 
 # Count the wire segments and patches below a layer on some nets
