@@ -32,5 +32,4 @@ lib = { slow = "$permute/vpu_permute_slow.lib", typical = "$permute/vpu_permute_
 [frozen]
 start = "$a0/6_eco.odb"
 keep = ["placement", "base_layers", "clock_tree", "pins", "outline"]
-layers = ["M1"]
-reason = "B0 is a metal-only stepping: every cell keeps its master and place, and M1 and the layers below it keep A0's masks"
+reason = "B0 is a metal-only stepping: every cell keeps its master and place. Its rewired spare pins take new VIA12s, which the frozen layer list would count as M1 changes, so M1 itself is compared by scripts/gds_xor.py"
