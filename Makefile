@@ -160,13 +160,16 @@ power-sources:
 
 # Setup repair of a routed level by threshold swaps on its failing paths
 # (flow/scripts/eco_setup.tcl), written beside the final layout as 6_eco, then
-# slew repair by resizing the drivers of pins near their limit
-# (flow/scripts/eco_slew.tcl), which routes again, and the GDS of the result
+# hold repair by threshold swaps where the level asks for it
+# (flow/scripts/eco_hold.tcl), slew repair by resizing the drivers of pins
+# near their limit (flow/scripts/eco_slew.tcl), which routes again, and the
+# GDS of the result
 # The ECO runs again only when the final layout is newer than its GDS, since
 # the slew repair routes the whole level again.
 $(addprefix eco-,$(LEVELS)): eco-%: final-%
 	if [ ! $(call results,$*)/6_eco.gds -nt $(call results,$*)/6_final.odb ]; then \
 	  $(call script,$*,$(BUILD)/$*,eco_setup) && \
+	  $(call script,$*,$(BUILD)/$*,eco_hold) && \
 	  $(call script,$*,$(BUILD)/$*,eco_slew) && \
 	  $(MAKE) gds-eco-$*; fi
 

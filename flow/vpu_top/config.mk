@@ -65,6 +65,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
 # with 10 ps kept; 25 ps covers that loss with 9 ps to spare.
 export HOLD_SLACK_MARGIN = 25
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Run F9 still missed hold by up to 6.2 ps at sign-off on scan_in paths into
+# lane 0, so the routed layout takes threshold swaps (eco_hold.tcl)
+export ECO_HOLD_SWAPS = 1
 
 # Clock tree
 # The partitions stay on the tree, balanced by the clock tree path delays of
