@@ -15,6 +15,7 @@ if [ "${1:-}" = "--record" ]; then
     shift
 fi
 level=$1
+if [ -e build/restamp.hold ]; then echo "restamp: held, dates left as they are"; exit 0; fi
 work=build/$level
 results=$work/results/asap7/$level/base
 stamp=$work/inputs.sha256
@@ -45,10 +46,11 @@ fi
 echo "restamp: inputs of $level unchanged; results dated in stage order"
 touch "$work/outline.mk" 2>/dev/null || true
 # clock_period.txt comes first: the flow makes it from the constraints, and
-# synthesis depends on it. The merged GDS comes from the final DEF.
+# synthesis depends on it. The merged GDS comes from the final DEF, and the
+# abstract and timing views from the 6_eco database.
 for pattern in clock_period.txt '1_*' mem.json '2_*' '3_*' placed.json '4_*' '5_*' route.guide '6_1_fill*' '6_report*' \
     6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef '6_1_merged*' 6_final.gds \
-    "$level.lef" '6_eco.sdc' '6_eco.odb' '6_eco.def' '6_eco.v' '6_eco.spef' '6_eco.gds' "${level}_*.lib"; do
+    '6_eco.sdc' '6_eco.odb' '6_eco.def' '6_eco.v' '6_eco.spef' '6_eco.gds' "$level.lef" "${level}_*.lib"; do
     for file in "$results"/$pattern "$work"/$pattern "$work/logs/asap7/$level/base"/$pattern; do
         if [ -e "$file" ]; then
             touch "$file"

@@ -65,6 +65,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
 # with 10 ps kept; 25 ps covers that loss with 9 ps to spare.
 export HOLD_SLACK_MARGIN = 25
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# The slew ECO resizes drivers of pins above this share of the 320 ps limit
+# and routes the whole top again (80 minutes). Run F9's sign-off passed every
+# pin at the limit itself; the flow's worst, 314.9 ps, is behind a lane output,
+# which no resizing at the top reaches, so the top takes the limit as it is.
+export ECO_SLEW_SHARE = 1.0
 # Run F9 still missed hold by up to 6.2 ps at sign-off on scan_in paths into
 # lane 0, so the routed layout takes threshold swaps (eco_hold.tcl)
 export ECO_HOLD_SWAPS = 1
