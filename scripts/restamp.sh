@@ -15,7 +15,6 @@ if [ "${1:-}" = "--record" ]; then
     shift
 fi
 level=$1
-if [ -e build/restamp.hold ]; then echo "restamp: held, dates left as they are"; exit 0; fi
 work=build/$level
 results=$work/results/asap7/$level/base
 stamp=$work/inputs.sha256
