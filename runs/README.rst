@@ -50,6 +50,8 @@ H1   all          hold buffers                                                  
 H2   vpu_top      hold, views and flat                                                                        h2_hold_views.rst
 P5   vpu_permute  placement, 4 trials                                 0 (trial)         34,814      4,054     p5_permute_floorplan.rst
 T3   vpu_top      grid trials, drop                                                                           t3_top_grid.rst
+F9   vpu_top      GDS, sign-off        +13.5 (b)           +0.8 (b)   0          0      10,716      1,658     f9_top_fourth_pass.rst
+B2   both         B0 ECO, held nets                                                                           b2_held_net_eco.rst
 ===  ===========  ===================  ========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
@@ -68,6 +70,11 @@ holds at 0 in the functional mode.
 
 (a) F8's setup figure is its clock-tree stage's, on the ``scan_en`` paths that
 sign-off holds at 0 in the functional mode; its sign-off was not run.
+
+(b) F9's timing is the flow's own, on the routed layout after its setup and
+hold ECOs, with the flow's constraints: the ``scan_en`` paths held at 0 as
+sign-off holds them, and the pair-conflict paths timed 80 ps short of the
+period for B0. Sign-off's figures are in the record.
 
 Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
 slow corner and hold at the fast corner, from each level's own run:
