@@ -81,6 +81,64 @@ accumulator bits 2  135.7   102.2
 accumulator bits 3  126.5   56.6
 ==================  ======  ======
 
+Corner spacing
+--------------
+
+Sign-off's ``drc`` and ``routing`` checks of the B0 lane found what the
+router had not: 36 corner-to-corner spacing conflicts between new B0 wires
+and held A0 nets (M2.S.6 6 and M3.S.6 14 markers in the deck; Corner_Spacing
+on M2 11, M3 24 and M4 1 in the LEF rules). Every pair has one changed net.
+On M2 and M3 the rule (LEF58_CORNERSPACING, convex corner, 20 nm) means
+that two wires on neighbouring tracks, 18 nm apart, must end at least 8.7 nm
+apart. The router applies it only between regular wires. Its own checker on
+one 5 x 6 um box of the B0 lane:
+
+==========================================  ======================
+Held nets in the checked layout             Corner-spacing markers
+==========================================  ======================
+regular wires, as sign-off reads them       5
+special wiring, as the scratch session      0
+special wiring of type FIXED                0
+regular wires of type FIXED                 5
+==========================================  ======================
+
+No extra fixed shape can stand for the forbidden corner zone, since it
+would also block the legal case of a wire on the next track running past a
+held line end. A repair loop was written that reads the checker's markers
+after each round, turns them into local obstructions and routes the marked
+nets again; the checker over the whole changed area passed 14 GB and was
+stopped, and one box per net took 19 minutes, so the loop never reached its
+second round and is not in the scripts. The lane's B0 layout is the B2 one,
+rebuilt with the committed script (26 spares, XOR PASS, spare count PASS),
+and the conflicts stand as ``vpu_lane_b0:drc`` and ``vpu_lane_b0:routing``
+in ``signoff/pending``.
+
+The top
+-------
+
+On run F9's top, after its hold ECO, the same script used 21 spares (12
+XNOR2, 6 NAND2, 3 OA21) and routed 52 nets in 629 s with nothing held back;
+every instance kept its master and place and the spare count passed. Its own
+timing, with the flow's constraints that time the pair-conflict paths 80 ps
+short of the period, gave (ps):
+
+===================  ======  =======
+Paths through        A0      B0
+===================  ======  =======
+``conflict_01``      23.1    -144.2
+``conflict_02``      24.1    -109.1
+``conflict_03``      24.8    23.9
+``conflict_12``      30.5    -155.4
+``conflict_13``      30.4    29.6
+``conflict_23``      14.6    13.9
+===================  ======  =======
+
+Against the period, A0 has 94.6 to 110.5 ps on these paths, and B0 misses
+by up to 75.4 ps on the three pairs that it changes. The comparison of the
+register indices (four XNOR2xp5 spares 11 to 13 um from their anchor, two
+NAND2xp5 and an OA21x2) costs 133 to 186 ps, about twice the plan's
+reserve.
+
 Open
 ----
 
