@@ -13,21 +13,27 @@ registers.
 
 ![vpu_top after routing](runs/img/vpu_top_final.png)
 
-*`vpu_top` routed (run F6): lanes 0 to 3 and the permute unit along the south
+*`vpu_top` routed (run F9): lanes 0 to 3 and the permute unit along the south
 edge, the lanes' permute ports in the channels and along the row's north
 edge, the top's own logic above the permute unit, and the keep-out west of
-it.*
+it. The partitions show as their abstracts.*
 
-**Status: the partitions are signed off, the top is not yet.** The lane
-(run F4s, the slew ECO on run F4's layout) and the permute/reduce unit (run
-F7, laid out again with a new floorplan) give `SIGNOFF PASS`, and the
-project's own checks pass on both. The top's last signed-off attempt (run F6)
-failed on static IR drop, four gate-level tests, slew and one hold path; the
-causes are found and fixed in the grid (run T3), the RTL (run G1), the repair
-settings and the constraints (run H2), and the top is being laid out again
-on the final partition views (run F8). Every open item stands in
-`signoff/pending` with its figure. The B0 stepping has its specification,
-RTL patches, model, tests and ECO scripts; its layouts are not signed off.
+**Status.** A0: the lane (run F4s) and the permute/reduce unit (run F7) give
+`SIGNOFF PASS`; the top (run F9) passed every sign-off check that its runs reached
+(setup +13.5 ps, hold +3.8 ps, IR 1.04% VDD and 1.11% VSS against 2%,
+gate-level tests, mutants, LVS and routing), but no full run has finished
+on its final layout: two were ended by the machine running out of memory
+while other runs shared it, so its DRC, `levels` and `record` are not yet
+judged. B0: both layouts are built by
+make from A0's routed databases with 26 spares in the lane and 21 in the
+top, no cell moved or resized, and nothing changed at M1 or below in the
+lane (its XOR passes; the top's XOR was not run) (run B2);
+the B0 lane gives `SIGNOFF OPEN` on corner spacing between its new wires and
+A0's held wires, and the B0 top misses setup by up to 75.4 ps on the
+pair-conflict paths, since the spares cost about twice the plan's 80 ps
+reserve. The release run (`make signoff` from a clean checkout, then
+`signoff run --release`) has not been made. Every open item stands in
+`signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -37,7 +43,11 @@ from a report, a review or a failing test. Two have been made since:
 | Commit | Change | Reason |
 |---|---|---|
 | afd890c | a fourth scan chain in the permute unit, joined to top scan port 38 | its three chains held 599 of 600 flops (run F5) |
-| 7d5d45c | `vpu_issue` reads the load's reservation word whole before taking its bit | Yosys took the bit select from 0, so the top's netlists granted load writes one slot early and four gate-level tests failed (run G1) | The outlines below follow from the
+| 7d5d45c | `vpu_issue` reads the load's reservation word whole before taking its bit | Yosys took the bit select from 0, so the top's netlists granted load writes one slot early and four gate-level tests failed (run G1) |
+
+## Outlines
+
+The outlines below follow from the
 utilization targets and the growth measured between synthesis and the routed
 layout on the first pass (43% in the lane, 16% in the permute unit).
 
@@ -53,20 +63,20 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.9 / +11.0 ps, permute +2.2 / +6.9 ps; top (F6) +21.9 / -2.3 ps (one scan input); flat timing on F6: shift mode passes, functional mode +2 ps setup at SS and -8.9 ps hold at FF, a miss of the reference register, not of a path (H2) | F4s, F7, F6, H2 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.9 / +11.0 ps, permute +2.2 / +6.9 ps, top +13.5 / +3.8 ps; flat timing of the three levels together: shift mode passes at both corners, functional mode passes at FF (hold +7 ps) and misses setup by 42.6 ps at SS on a scan input of the permute unit (open) | F4s, F7, F9 |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps) | constraints |
 | Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 22.6 ps, permute 32.0 ps (plan: at most 30; missed) | E1, F4s, F7 |
-| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,108 (+64%), top 5,563 (-44%); routed: lane 39,103, permute 34,989 cells with scan, spares, tree and hold buffers | S1, F4s, F7 |
+| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,108 (+64%), top 5,563 (-44%); routed: lane 39,103, permute 34,989, top 10,716 cells with scan, spares, tree and hold buffers (taps not counted at the top) | S1, F4s, F7, F9 |
 | MULTS_PER_LANE | 8 or 16, nearest the lane estimate | 8: lane 24,927 cells, against 27,143 with 16 | S1 |
 | Sustained INT8 MACs per cycle | at least 30.4 (locked goal) | 31.43 | bench `+test=workload` |
 | MAC utilization | at least 95% | 98.21% | bench `+test=workload` |
 | Utilization | lanes 48%, permute 50% | lane 47.8%, permute 50.1% routed | F4s, F7 |
 | Channels between partitions | at most 12 um | 11.6 um; global route with no overflow | F6 |
 | Aspect | top about 2:1, lanes 1:1.3 portrait | top 555.6 x 280.8 um (1.98:1), lane 109.35 x 142.56 um (1:1.30) | F4, F6 |
-| Outline (locked goal) | lane at most 15,600, permute 9,700, top 157,000 um2 | lane 15,589, permute 9,392, top 156,015 um2 | F4s, F7, F6 |
+| Outline (locked goal) | lane at most 15,600, permute 9,700, top 157,000 um2 | lane 15,589, permute 9,392, top 156,014 um2 | F4s, F7, F9 |
 | Routing layers | partitions M6, top M7, M8 and M9 power | lane and permute routed on M2 to M6, top on M2 to M7, M8 and M9 only in the grid | F4s, F7, F6 |
 | SLVT | at most 28% of cells | lane 1.0%, permute 3.0%, top 1.3% routed, after their setup ECOs | F4s, F7, F6 |
-| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%, permute 0.89%; top 7.8% in F6 (missed), 0.32% at its cells and 1.05% at the lanes' pins with the new grid on F6's layout (trial) | F4s, F7, F6, T3 |
+| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%, permute 0.89%, top 1.04% VDD and 1.11% VSS at sign-off with the bumps' feed points (with the lane's own drop, 1.6% against 3%) | F4s, F7, F9 |
 | Scan chains | at most 600 flops | lane 8 (longest 531), permute 4 (449), top 3 of its own (323, 322, 134 on `aclk`); the shift simulation passes through every chain of each routed partition and of the F6 top | F4s, F7, F6 |
 | Spares | 3% of cell area, groups 15 um apart | lane 3.20%, permute 3.76%, top 4.40% of the routed cell area, groups at most 13.4 um apart (the top's over its own logic area only) | F4s, F7, F6 |
 | DRC, LVS | no error | lane and permute: router 0, DRC and LVS pass; top (F6): router 0, LVS passes, 10 DRC markers all inside F5's permute unit | F4s, F7, F6 |
@@ -93,43 +103,60 @@ Closed:
   took 5 minutes and 1,460 buffers instead of 72 minutes and 4,599 (H1).
 - On both partitions the project's own target check, the scan shift through
   every chain and the four-state reset check pass.
-- Causes of the top's F6 failures: the grid (T3), a Yosys fault on a bit
-  select of a register-array word, which made the netlists grant load writes
-  one slot early (G1), and the partition views' lost derate and clock slew,
-  which the top's own run did not see while flat timing did (H2). Each fix is
-  in the repository.
+- The top (F9): sign-off passes setup (+13.5 ps at the slow corner), hold
+  (+3.8 ps at the fast corner), slew at every pin including the partitions'
+  inputs, static IR drop (1.04% VDD, 1.11% VSS against 2.0%; with the
+  lane's own 0.48%, 1.6% against 3%), gate-level simulation of all 12 tests,
+  equivalence, the RTL match, mutants (the `tool:` row is gone; the step
+  passed in the full run) and the other logic and timing checks; LVS and
+  routing passed on the same layout before its hold ECO, which changed the
+  thresholds of 9 cells and no wire. Flat timing passes in shift mode at
+  both corners and in the functional mode at the fast corner (hold +7 ps).
+  The pair-conflict paths keep 94.6 to 110.5 ps for B0.
+- Causes of the top's earlier failures, each fixed in the repository: the
+  grid (T3), a Yosys fault on a bit select of a register-array word, which
+  made the netlists grant load writes one slot early (G1), the partition
+  views' lost derate and clock slew (H2), the partitions' input pins, which
+  no transition limit covered, and the hold lost after routing (F9).
+- B0 is built by make from A0's routed databases (`make eco-b0-vpu_lane`,
+  `make eco-b0-vpu_top`): only the changed nets are routed, with every other
+  net held, in 13 minutes for the lane (B2). The lane uses 26 spares and the
+  top 21, no cell is moved or resized, and the lane's XOR at M1 and below
+  finds no difference. Both B0 layouts pass equivalence with a netlist
+  synthesised from B0's RTL and the B0 bench at gate level.
 - B0: the patches in `eco/`, `make rtl-b0`, B0 test cases and the exhaustive
   narrowing and read-step tests for both steppings, run in CI; the spare
   count and GDS XOR checks with their bad-input runs (`tests/eco_checks/`).
-- `make handoff` for the views of both steppings.
+- `make handoff` writes the views of both steppings.
 
 Open (each in `signoff/pending` with its figure):
 
-- Top: the layout on the final partition views (run F8) routed clean, but
-  its final report shows hold at -8.5 ps and slew up to 1,037 ps on the
-  issue controls, each one 520 um net to all four lanes; its ECOs and
-  sign-off were not reached. Until they are, the rows of run F6 stand:
-  IR drop, slew, hold, gate-level simulation, DRC, `levels`, `record`, and
-  the `tool:` row for the mutant step (`Text file busy` when the command
-  started a bench script in the full run; alone it passes).
-- Flat timing was last run on F6's top; with the reference that sign-off uses
-  it showed hold misses of up to 25.8 ps into the lanes that the top's own
-  run did not see (H2). The new constraints and clock-pin buffers are meant
-  to close them, unverified until run F8's flat timing.
+- B0 lane: `SIGNOFF OPEN` on 36 corner-to-corner spacing conflicts between
+  its new wires and A0's wires. The router does not apply that rule against
+  the held nets, which the ECO holds as special wiring; a repair loop from
+  the router's own checker was written and not finished (B2).
+- B0 top: setup misses by up to 75.4 ps at the slow corner on the three
+  changed pair-conflict paths. A0 keeps 94.6 to 110.5 ps there, above the
+  plan's 80 ps reserve, but the spare gates cost 133 to 186 ps (B2). The B0
+  top also takes the lane's corner-spacing conflicts and has them itself.
+- Flat timing in the functional mode at the slow corner misses setup by
+  42.6 ps on `scan_in[37]` into a scan input of the permute unit, through a
+  hold-delay cell of 233 ps inside it; the top's sign-off, which times the
+  unit by its view, passes that path, so the view is optimistic there. The
+  three other flat runs pass (F9).
 - The permute unit's port registers lie up to 32.0 ps from the mean clock
   arrival, over the plan's 30 ps; sign-off's own bar passes it.
 - Cell counts: the lane is 23% and the permute unit 64% over the estimates
-  with the sizing parameter set, and the top 44% under. No function was
-  padded or cut.
+  with the sizing parameter set. No function was padded or cut.
 - One lane control mutant survives (`lane_dot.v:81`). The claim that no legal
   sequence reaches its condition is checked by an assertion bound into every
   bench run of `tests/dot_pass/` in CI; sign-off's own bench cannot hold it,
   since sign-off refuses a bench that reaches inside the design.
-- B0 layouts: the ECO scripts for the lane and the top exist and were tried
-  on run F4's lane; B0 is not built from the final A0 databases and not
-  signed off, and its hand-off views do not exist yet.
 - The lane's scan outputs reach 402 ps of slew at their ports in the flow's
   own report, which no check judges (F4s).
+- The release: `make signoff` from a clean checkout and `signoff run
+  --release` were not run. Each sign-off above is a run of its own
+  configuration on the databases that make built.
 
 ## Using the repository
 
