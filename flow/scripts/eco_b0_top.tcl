@@ -70,6 +70,9 @@ eco_find_spares
 # Build the register comparison of each source pair
 # Four XNOR2 compare bits 5 to 2, two NAND2 flag a difference in either
 # half, and an OA21 keeps the bank conflict only when the registers differ.
+# The gates come from the spare masters placed for this change, which are
+# faster than the general spare mix.
+set change_masters $::env(SPARE_CENTRE_CELLS)
 foreach pair {01 02 12} {
   lassign [dict get $pairs $pair registers] first second
   set equal {}
@@ -82,12 +85,12 @@ foreach pair {01 02 12} {
         utl::error FLW 986 "ECO: register bit $bit of pair $pair has no net of matching polarity"
       }
     }
-    lappend equal [eco_gate XNOR2 [list $one_net $other_net] [eco_net $kept/same_${pair}_$bit]]
+    lappend equal [eco_gate XNOR2 [list $one_net $other_net] [eco_net $kept/same_${pair}_$bit] $change_masters]
   }
 
   # Flag a difference in bits 3 and 2, or in bits 5 and 4
-  set differ_low [eco_gate NAND2 [lrange $equal 0 1] [eco_net $kept/differ_${pair}_low]]
-  set differ_high [eco_gate NAND2 [lrange $equal 2 3] [eco_net $kept/differ_${pair}_high]]
+  set differ_low [eco_gate NAND2 [lrange $equal 0 1] [eco_net $kept/differ_${pair}_low] $change_masters]
+  set differ_high [eco_gate NAND2 [lrange $equal 2 3] [eco_net $kept/differ_${pair}_high] $change_masters]
 
   # Move the A0 conflict gate onto its own net and drive the conflict net anew
   set conflict [dict get $pairs $pair conflict]
@@ -95,7 +98,7 @@ foreach pair {01 02 12} {
   foreach driver [eco_drivers [list $conflict]] {
     eco_connect $driver $bank
   }
-  eco_gate OA21 [list $differ_low $differ_high $bank] $conflict
+  eco_gate OA21 [list $differ_low $differ_high $bank] $conflict $change_masters
 }
 
 # Count the spare gates

@@ -354,17 +354,26 @@ proc eco_net { name } {
 
 # Take the free spare of a kind nearest to the inputs' drivers and the
 # output's loads, and wire it. Inputs left over stay tied low on an OR or
-# NOR gate and repeat the last input on any other gate.
-proc eco_gate { kind inputs net } {
+# NOR gate and repeat the last input on any other gate. A list of masters
+# narrows the choice to those, where the level has any of them free.
+proc eco_gate { kind inputs net { masters {} } } {
   global eco_spares eco_used
   set block [ord::get_db_block]
   if { [eco_free $kind] == 0 } {
     utl::error FLW 969 "ECO: no free $kind spare left"
   }
+  set candidates [dict get $eco_spares $kind]
+  set preferred [lmap inst $candidates {
+    if { [lsearch -exact $masters [[$inst getMaster] getName]] < 0 } { continue }
+    set inst
+  }]
+  if { [llength $preferred] > 0 } {
+    set candidates $preferred
+  }
   lassign [eco_anchor $inputs $net] x y
   set best ""
   set best_distance 0
-  foreach inst [dict get $eco_spares $kind] {
+  foreach inst $candidates {
     set box [$inst getBBox]
     set distance [expr { hypot(([$box xMin] + [$box xMax]) / 2.0 - $x, ([$box yMin] + [$box yMax]) / 2.0 - $y) }]
     if { $best eq "" || $distance < $best_distance } {
@@ -400,7 +409,8 @@ proc eco_gate { kind inputs net } {
     eco_connect [lindex $pin 1] $input
   }
   eco_connect $output_pin $net
-  puts [format "ECO: %s %s at %.1f um from its anchor drives %s" $kind [$best getName] \
+  puts [format "ECO: %s %s (%s) at %.1f um from its anchor drives %s" $kind [$best getName] \
+    [[$best getMaster] getName] \
     [expr { $best_distance / double([$block getDbUnitsPerMicron]) }] [$net getName]]
   return $net
 }
