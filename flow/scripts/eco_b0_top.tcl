@@ -4,9 +4,28 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_metal.tcl]
 
 # Read the routed A0 top and its synthesized netlist
+# A trial (ECO_TRIAL = 1) takes an unrouted stage instead, times it with
+# placement parasitics against the functional constraints alone, wires the
+# change without routing it, and writes no database.
 set base $::env(ECO_BASE_ODB)
 set eco_netlist [file join [file dirname $base] 1_2_yosys.v]
-eco_load $base
+set trial [expr { [info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) }]
+if { $trial } {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $base
+  set ::clock_tree_built 1
+  source $::env(FLOW_SDC)
+  if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+} else {
+  eco_load $base
+}
 set block [ord::get_db_block]
 set placement [eco_placement]
 set eco_changed {}
@@ -110,6 +129,22 @@ foreach inst $eco_used {
 puts "ECO: [llength $eco_used] spare gates used ([join [lmap {kind number} $used { format "%d %s" $number $kind }] {, }])"
 if { [llength $eco_used] > 30 } {
   utl::error FLW 987 "ECO: [llength $eco_used] spare gates, more than 30"
+}
+
+# Time a trial with placement parasitics, and stop
+if { $trial } {
+  estimate_parasitics -placement
+  dict for { pair nets } $pairs {
+    dict set slack conflict_$pair b0 [eco_slack [dict get $nets loads]]
+    if { [dict exists $nets registers] } {
+      set register_nets [lmap bit [concat {*}[dict get $nets registers]] { lindex $bit 0 }]
+      dict set slack registers_$pair b0 [eco_slack [eco_drivers $register_nets]]
+    }
+  }
+  dict for { path figures } $slack {
+    puts [format "ECO trial: slack %-13s %8s %8s" $path [dict get $figures a0] [dict get $figures b0]]
+  }
+  exit
 }
 
 # Route the changed nets
