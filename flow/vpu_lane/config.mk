@@ -47,3 +47,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/prepare_clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/finish_clock_tree.tcl
 export CLOCK_TREE_SDC = $(FLOW_SDC)
+
+# Slew ECO
+# Routing the layout again, the router stops an hour in on DRT-1231 at a pin
+# of this net, which the ECO does not touch (runs F4, F4s and B1), so its
+# wires are cleared before the first attempt.
+export ECO_SLEW_CLEAR_NETS = net8228
