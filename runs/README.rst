@@ -52,6 +52,9 @@ P5   vpu_permute  placement, 4 trials                                 0 (trial) 
 T3   vpu_top      grid trials, drop                                                                           t3_top_grid.rst
 F9   vpu_top      GDS, sign-off        +13.5 (b)           +0.8 (b)   0          0      10,716      1,658     f9_top_fourth_pass.rst
 B2   both         B0 ECO, held nets                                                                           b2_held_net_eco.rst
+R1   partitions   rebuilt, sign-off    +2.2 (c)            +6.9 (c)   0          0      34,989      4,222     r1_rebuild.rst
+B3   vpu_lane     B0 repair rounds,                                                     36                    b3_corner_spacing.rst
+                  trial, stopped
 ===  ===========  ===================  ========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
@@ -75,6 +78,10 @@ sign-off holds at 0 in the functional mode; its sign-off was not run.
 hold ECOs, with the flow's constraints: the ``scan_en`` paths held at 0 as
 sign-off holds them, and the pair-conflict paths timed 80 ps short of the
 period for B0. Sign-off's figures are in the record.
+
+(c) R1's figures are the permute unit's sign-off; the lane's are in the
+record. B3's DRC column counts the router checker's corner-spacing markers
+after its first round.
 
 Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
 slow corner and hold at the fast corner, from each level's own run:

@@ -35,6 +35,14 @@ reserve. The release run (`make signoff` from a clean checkout, then
 `signoff run --release`) has not been made. Every open item stands in
 `signoff/pending` with its figure and cause.
 
+**Rebuild (run R1).** The build folder was lost, so the levels are being
+built again by make from committed files alone. The permute unit repeated
+run F7 exactly and signed off again with the same figures. The lane repeated
+run F4 up to its slew ECO, whose route stopped on a pin without access as in
+F4; the net behind it is now cleared from the lane's settings, so that a
+fresh build routes as F4s did. The top's rebuild and its first complete
+sign-off were not reached.
+
 ## RTL freeze
 
 The RTL is frozen at commit bdb7f8a. From here on an RTL change needs a reason
