@@ -42,10 +42,12 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 
 # Spares over the top's own logic; every group holds gates of the bank
-# conflict change (XNOR2, NAND2, OA21)
+# conflict change (XNOR2, NAND2, OA21). They are low-threshold and of unit
+# drive because the change adds three gates to paths with about 100 ps of
+# slack, and RVT gates of half drive cost 133 to 186 ps there (run B2).
 export SPARE_REGIONS = issue control
 export SPARE_CENTRE_GROUPS = 100
-export SPARE_CENTRE_CELLS = $(foreach cell,XNOR2xp5 XNOR2xp5 NAND2xp5 OA21x2,$(cell)_ASAP7_75t_R)
+export SPARE_CENTRE_CELLS = $(foreach cell,XNOR2x1 XNOR2x1 NAND2x1 OA21x2,$(cell)_ASAP7_75t_L)
 
 # Repair
 # Extraction put 23 pins over the slew limit that repair_design had met on
