@@ -10,52 +10,54 @@ before hold repair. Overflow is that of a trial global route of the placed
 database on the level's routing layers (``make trial-route-LEVEL``), before any
 clock tree. DRC counts are blank until detailed routing.
 
-===  ===========  ===================  ========  ========  =========  =========  =====  ==========  ========  ============================
-Run  Level        Stage reached        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC    Cells       Area um2  Record
-===  ===========  ===================  ========  ========  =========  =========  =====  ==========  ========  ============================
-S1   all          synthesis                                                             see record            s1_first_synthesis.rst
-P0a  vpu_permute  placement            -42.5     -4,452    -5.0                         23,967      3,179     p2_permute_place.rst
-P0b  vpu_permute  placement            -139.6    -33,630   -5.0                         33,545                p2_permute_place.rst
-P0c  vpu_lane     placement, 16 mults  -23.9     -52                                    30,469                p1_lane_place.rst
-P0d  vpu_top      placement            -214.4    -53,190                                6,667                 p3_top_place.rst
-P1   vpu_lane     placement            0 (+72)   0         -5.0       0 (trial)         26,896      3,525     p1_lane_place.rst
-P2   vpu_permute  placement            -0.9      -2.4      -5.0       0 (trial)         32,310      3,812     p2_permute_place.rst
-P3   vpu_top      placement            0 (+8)    0         +5.3       0 (trial)         6,533       792       p3_top_place.rst
-P4   vpu_lane     P1, scan flops       0 (+60)   0                                                            p4_scan_flop_timing.rst
-P4   vpu_permute  P2, scan flops       -15.3     -1,017                                                       p4_scan_flop_timing.rst
-P4   vpu_top      P3, scan flops       -3.9      -3.9                                                         p4_scan_flop_timing.rst
-X1   vpu_lane     clock tree, failed   -336      -98,182   -386                                               x1_lane_stock_clock_tree.rst
-C1   vpu_lane     clock tree           0 (+3.9)  0         0 (+19)                                  +5.7%     c1_lane_clock_tree.rst
-B1   all          function checks                                                                             b1_function.rst
-E1   all          early checks                                                                                e1_early.rst
-T1   vpu_permute  clock tree, trial    -23.8     -1,267    -70.3                                              t1_permute_clock_skew.rst
-F1   vpu_lane     GDS, sign-off        -13.4     -95       +13.8      0          0      39,707      5,053     f1_lane_route.rst
-F1e  vpu_lane     setup ECO, sign-off  +16.4     0         +6.4       0          0      39,707      5,053     f1_lane_route.rst
-F2   vpu_permute  detailed route,      -58.6     -12,000   -0.4       0          6,147                        f2_permute_route.rst
+===  ===========  ===================  =========  ========  =========  =========  =====  ==========  ========  ============================
+Run  Level        Stage reached        WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC    Cells       Area um2  Record
+===  ===========  ===================  =========  ========  =========  =========  =====  ==========  ========  ============================
+S1   all          synthesis                                                              see record            s1_first_synthesis.rst
+P0a  vpu_permute  placement            -42.5      -4,452    -5.0                         23,967      3,179     p2_permute_place.rst
+P0b  vpu_permute  placement            -139.6     -33,630   -5.0                         33,545                p2_permute_place.rst
+P0c  vpu_lane     placement, 16 mults  -23.9      -52                                    30,469                p1_lane_place.rst
+P0d  vpu_top      placement            -214.4     -53,190                                6,667                 p3_top_place.rst
+P1   vpu_lane     placement            0 (+72)    0         -5.0       0 (trial)         26,896      3,525     p1_lane_place.rst
+P2   vpu_permute  placement            -0.9       -2.4      -5.0       0 (trial)         32,310      3,812     p2_permute_place.rst
+P3   vpu_top      placement            0 (+8)     0         +5.3       0 (trial)         6,533       792       p3_top_place.rst
+P4   vpu_lane     P1, scan flops       0 (+60)    0                                                            p4_scan_flop_timing.rst
+P4   vpu_permute  P2, scan flops       -15.3      -1,017                                                       p4_scan_flop_timing.rst
+P4   vpu_top      P3, scan flops       -3.9       -3.9                                                         p4_scan_flop_timing.rst
+X1   vpu_lane     clock tree, failed   -336       -98,182   -386                                               x1_lane_stock_clock_tree.rst
+C1   vpu_lane     clock tree           0 (+3.9)   0         0 (+19)                                  +5.7%     c1_lane_clock_tree.rst
+B1   all          function checks                                                                              b1_function.rst
+E1   all          early checks                                                                                 e1_early.rst
+T1   vpu_permute  clock tree, trial    -23.8      -1,267    -70.3                                              t1_permute_clock_skew.rst
+F1   vpu_lane     GDS, sign-off        -13.4      -95       +13.8      0          0      39,707      5,053     f1_lane_route.rst
+F1e  vpu_lane     setup ECO, sign-off  +16.4      0         +6.4       0          0      39,707      5,053     f1_lane_route.rst
+F2   vpu_permute  detailed route,      -58.6      -12,000   -0.4       0          6,147                        f2_permute_route.rst
                   stopped
-F3   vpu_top      detailed route,                          0          0          86                           f3_top_route.rst
+F3   vpu_top      detailed route,                           0          0          86                           f3_top_route.rst
                   stopped
-T2   vpu_top      detailed route,                                     0          334                          t2_top_pin_access.rst
+T2   vpu_top      detailed route,                                      0          334                          t2_top_pin_access.rst
                   trial, 2 iterations
-F4   vpu_lane     GDS, sign-off        +6.3      0         +11.2      0          0      39,103      5,014     f4_lane_second_pass.rst
-B1   both         B0 ECO trial                                                                                b1_eco_trial.rst
-F4s  vpu_lane     slew ECO, sign-off   +6.9      0         +11.0      0          0      39,103      5,014     f4s_lane_slew_eco.rst
-F5   vpu_permute  GDS, sign-off,       +7.7      0         +14.1      0          586    37,978      4,404     f5_permute_second_pass.rst
+F4   vpu_lane     GDS, sign-off        +6.3       0         +11.2      0          0      39,103      5,014     f4_lane_second_pass.rst
+B1   both         B0 ECO trial                                                                                 b1_eco_trial.rst
+F4s  vpu_lane     slew ECO, sign-off   +6.9       0         +11.0      0          0      39,103      5,014     f4s_lane_slew_eco.rst
+F5   vpu_permute  GDS, sign-off,       +7.7       0         +14.1      0          586    37,978      4,404     f5_permute_second_pass.rst
                   route stopped
-F6   vpu_top      GDS, sign-off        +21.9     0         -2.3       0          0      9,580       1,123     f6_top_second_pass.rst
-F7   vpu_permute  GDS, sign-off        +2.2      0         +6.9       0          0      34,989      4,222     f7_permute_third_pass.rst
-F8   vpu_top      detailed route       -230.1 (a)          0          0          0                            f8_top_third_pass.rst
-G1   vpu_top      gate-level tests                                                                            g1_top_gatesim.rst
-H1   all          hold buffers                                                                                h1_hold_breakdown.rst
-H2   vpu_top      hold, views and flat                                                                        h2_hold_views.rst
-P5   vpu_permute  placement, 4 trials                                 0 (trial)         34,814      4,054     p5_permute_floorplan.rst
-T3   vpu_top      grid trials, drop                                                                           t3_top_grid.rst
-F9   vpu_top      GDS, sign-off        +13.5 (b)           +0.8 (b)   0          0      10,716      1,658     f9_top_fourth_pass.rst
-B2   both         B0 ECO, held nets                                                                           b2_held_net_eco.rst
-R1   partitions   rebuilt, sign-off    +2.2 (c)            +6.9 (c)   0          0      34,989      4,222     r1_rebuild.rst
-B3   vpu_lane     B0 repair rounds,                                                     36                    b3_corner_spacing.rst
+F6   vpu_top      GDS, sign-off        +21.9      0         -2.3       0          0      9,580       1,123     f6_top_second_pass.rst
+F7   vpu_permute  GDS, sign-off        +2.2       0         +6.9       0          0      34,989      4,222     f7_permute_third_pass.rst
+F8   vpu_top      detailed route       -230 (a)             0          0          0                            f8_top_third_pass.rst
+G1   vpu_top      gate-level tests                                                                             g1_top_gatesim.rst
+H1   all          hold buffers                                                                                 h1_hold_breakdown.rst
+H2   vpu_top      hold, views, flat                                                                            h2_hold_views.rst
+P5   vpu_permute  placement, 4 trials                                  0 (trial)         34,814      4,054     p5_permute_floorplan.rst
+T3   vpu_top      grid trials, drop                                                                            t3_top_grid.rst
+F9   vpu_top      GDS, sign-off        +13.5 (b)            +0.8 (b)   0          0      10,716      1,658     f9_top_fourth_pass.rst
+B2   both         B0 ECO, held nets                                                                            b2_held_net_eco.rst
+R1   partitions   rebuilt, sign-off    +2.2 (c)             +6.9 (c)   0          0      34,989      4,222     r1_rebuild.rst
+F10  vpu_top      clock tree, B0       +3.5 (d)                        0 (GRT)                                 f10_top_conflict_reserve.rst
+                  trial
+B3   vpu_lane     B0 repair rounds,                                                      36                    b3_corner_spacing.rst
                   trial, stopped
-===  ===========  ===================  ========  ========  =========  =========  =====  ==========  ========  ============================
+===  ===========  ===================  =========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
 own cells, without the partitions). The layout pictures are in ``img/``.
@@ -71,7 +73,7 @@ violations left when its detailed route was stopped. F6's are sign-off's
 too; the flow's own final report had -182.3 ps on ``scan_en``, which sign-off
 holds at 0 in the functional mode.
 
-(a) F8's setup figure is its clock-tree stage's, on the ``scan_en`` paths that
+(a) F8's setup figure, -230.1 ps, is its clock-tree stage's, on the ``scan_en`` paths that
 sign-off holds at 0 in the functional mode; its sign-off was not run.
 
 (b) F9's timing is the flow's own, on the routed layout after its setup and
@@ -82,6 +84,9 @@ period for B0. Sign-off's figures are in the record.
 (c) R1's figures are the permute unit's sign-off; the lane's are in the
 record. B3's DRC column counts the router checker's corner-spacing markers
 after its first round.
+
+(d) F10's figure is the worst setup slack of the B0 trial on its clock-tree
+database, with placement parasitics, on the changed pair-conflict paths.
 
 Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
 slow corner and hold at the fast corner, from each level's own run:

@@ -40,8 +40,16 @@ built again by make from committed files alone. The permute unit repeated
 run F7 exactly and signed off again with the same figures. The lane repeated
 run F4 up to its slew ECO, whose route stopped on a pin without access as in
 F4; the net behind it is now cleared from the lane's settings, so that a
-fresh build routes as F4s did. The top's rebuild and its first complete
-sign-off were not reached.
+fresh build routes as F4s did; rebuilt, it signed off again with the same
+figures. The top's rebuild and its first complete sign-off were not reached.
+
+**B0 reserve (run F10).** make now builds the top with LVT spares of unit
+drive for the bank-conflict change and a 160 ps reserve on its paths. At the
+clock-tree stage, with placement parasitics, the B0 change then leaves
++3.5 ps on the worst changed path, where the same trial on F9's settings
+gave -162.1 ps. F10's layout has not been routed to the end or signed off,
+so the top's sign-off figures below are run F9's, made with the previous
+settings.
 
 ## RTL freeze
 
