@@ -158,7 +158,11 @@ Open (each in `signoff/pending` with its figure):
 - Flat timing in the functional mode at the slow corner misses setup by
   42.6 ps on `scan_in[37]` into a scan input of the permute unit, through a
   hold-delay cell of 233 ps inside it; the top's sign-off, which times the
-  unit by its view, passes that path, so the view is optimistic there. The
+  unit by its view, passes that path, so the view is optimistic there. One
+  cause: the view's setup and hold arcs on the scan inputs are scalars, so
+  they ignore the input slew that the top's net gives the hold-delay cell
+  behind the pin (198.4 ps at the unit's own 23 ps slew). How much of the
+  gap this explains was not measured. The
   three other flat runs pass (F9).
 - The permute unit's port registers lie up to 32.0 ps from the mean clock
   arrival, over the plan's 30 ps; sign-off's own bar passes it.
