@@ -81,8 +81,8 @@ hold ECOs, with the flow's constraints: the ``scan_en`` paths held at 0 as
 sign-off holds them, and the pair-conflict paths timed 80 ps short of the
 period for B0. Sign-off's figures are in the record.
 
-(c) R1's figures are the permute unit's sign-off; the lane's are in the
-record. B3's DRC column counts the router checker's corner-spacing markers
+(c) R1's figures are the permute unit's sign-off; the lane's, again F4s's,
+are in the record. B3's DRC column counts the router checker's corner-spacing markers
 after its first round.
 
 (d) F10's figure is the worst setup slack of the B0 trial on its clock-tree

@@ -3,7 +3,8 @@ R1: partitions rebuilt from an empty build folder
 
 The build folder was lost between two working sessions, so both partitions
 were built again from synthesis with ``make abstract-vpu_lane`` and ``make
-abstract-vpu_permute``, side by side at 6 threads each, on commit 8a7ba44.
+abstract-vpu_permute``, side by side at 6 threads each, on commit 8a7ba44
+(the lane's slew ECO on 59fefd2, see below).
 The question was whether make, from committed files alone, gives the
 layouts that were signed off in runs F4s and F7.
 
@@ -44,6 +45,32 @@ off, so it was stopped. The net now stands in the lane's settings
 (``ECO_SLEW_CLEAR_NETS``, commit 59fefd2), and ``flow/scripts/eco_slew.tcl``
 clears the nets named there as well as those of the list. Run again, the
 ECO went 371 violations in its first iteration, as F4s did.
+
+``signoff run signoff/vpu_lane.toml --record`` on the rebuilt lane then
+gave the figures of F4s again, and runs/signoff.csv did not change:
+
+.. code-block:: text
+
+   figures: ... synth_cells=26999 die_area_um2=15589 core_area_um2=14519 cell_area_um2=5014.5 wire_length_um=2.4277e+05 power_mw=59.587 period_ns=1.111 setup_slack_ns=0.00694 hold_slack_ns=0.011018 timed_endpoints=18748 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS vpu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The B0 lane
+-----------
+
+``make -o final-vpu_lane -o eco-vpu_lane eco-b0-vpu_lane`` on the rebuilt
+lane chose the same 26 spares as run B2 and gave the same changed-path
+slacks (accumulator bits 3, 126.5 ps in A0 and 56.6 ps in B0). The spare
+count and the XOR at M1 and below pass, and sign-off finds the same corner
+spacing conflicts as before:
+
+.. code-block:: text
+
+   count_spares: PASS
+   gds_xor: 23 layers in 165 s
+   gds_xor: PASS
+   fail rule/M2.S.6: 6 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+   fail rule/M3.S.6: 14 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   SIGNOFF OPEN vpu_lane_b0 (not signed off): 27 passed; open: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
 
 Stage times
 -----------
