@@ -71,11 +71,24 @@ repair (``scan_en``, flow only)
 The setup figure is on the ``scan_en`` paths, which sign-off holds at 0 in
 the functional mode.
 
+Detailed routing
+----------------
+
+F10's detailed route converged in seven iterations, as F9's had:
+
+=========  ======================================
+Run        Violations by iteration
+=========  ======================================
+F9         3,237, 686, 320, 14, 1, 1, 0
+F10        3,381, 700, 420, 8, 2, 2, 0
+=========  ======================================
+
 Not yet measured
 ----------------
 
-Both tops were in detailed routing when this was written, and neither
-reached its ECOs, views or sign-off. F10's B0 figures above rest on
+The F9-settings top was stopped in detailed routing to free its cores, and
+F10 was in its final report when this was written; it has not reached its
+ECOs, views or sign-off. F10's B0 figures above rest on
 placement parasitics; the routed B0 top's own timing and sign-off decide
 the row ``vpu_top_b0:slack:setup/*``. make now builds the top with F10's
 settings, so the top's sign-off figures of run F9 are those of the previous
