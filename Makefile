@@ -248,8 +248,7 @@ synth-b0-vpu_lane synth-b0-vpu_top: synth-b0-%: rtl-b0
 	echo "synth-b0-$*: $$files"; \
 	case "$$files" in *$(CURDIR)/rtl/*|"") echo "synth-b0-$*: not B0's RTL"; exit 1;; esac; \
 	$(call orfs,$*,$(B0)/$*,synth VERILOG_FILES="$$files" VERILOG_INCLUDE_DIRS=$(B0)/rtl SKIP_REPORT_METRICS=1 $(B0_SYNTH_$*))
-B0_SYNTH_vpu_top := ADDITIONAL_LIBS='$(foreach level,$(PARTITIONS),$(call results,$(level))/$(level)_slow.lib)' \
-	ADDITIONAL_LEFS='$(foreach level,$(PARTITIONS),$(call results,$(level))/$(level).lef)'
+B0_SYNTH_vpu_top := PARTITION_RESULTS='$(foreach level,$(PARTITIONS),$(call results,$(level))/$(level))'
 
 # Hand-off views of both steppings for core integration, in
 # build/handoff/STEPPING/LEVEL/ (scripts/handoff.sh). They are taken from the
