@@ -147,8 +147,20 @@ if { $trial } {
   exit
 }
 
-# Route the changed nets
-set routed [eco_route [dict values $eco_changed] $::env(REPORTS_DIR)/eco_b0_top_drc.rpt]
+# Route the changed nets, and the held nets that block them
+# On run F10's layout the router left an end-of-line conflict on M2 between
+# the new wire of bundle[29] and the held wire of _0051_ (the inverted output
+# of skid register bit 29), and it cannot move a held net. Routing that net
+# again keeps its pins' vias and changes only its own metal.
+set release {}
+foreach name {_0051_} {
+  set net [[ord::get_db_block] findNet $name]
+  if { $net eq "NULL" } {
+    utl::error FLW 994 "ECO: net $name to route again is not in the A0 top"
+  }
+  lappend release $net
+}
+set routed [eco_route [concat [dict values $eco_changed] $release] $::env(REPORTS_DIR)/eco_b0_top_drc.rpt]
 
 # Check that no cell moved and that the new wires keep above M1
 eco_check_placement $placement
