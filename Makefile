@@ -162,8 +162,9 @@ power-sources:
 # (flow/scripts/eco_setup.tcl), written beside the final layout as 6_eco, then
 # hold repair by threshold swaps where the level asks for it
 # (flow/scripts/eco_hold.tcl), slew repair by resizing the drivers of pins
-# near their limit (flow/scripts/eco_slew.tcl), which routes again, and the
-# GDS of the result
+# near their limit (flow/scripts/eco_slew.tcl), which routes again, grid
+# strap ends drawn out past their last via cut where they stop short of the
+# kit's enclosure (flow/scripts/eco_grid.tcl), and the GDS of the result
 # The ECO runs again only when the final layout is newer than its GDS, since
 # the slew repair routes the whole level again.
 $(addprefix eco-,$(LEVELS)): eco-%: final-%
@@ -171,6 +172,7 @@ $(addprefix eco-,$(LEVELS)): eco-%: final-%
 	  $(call script,$*,$(BUILD)/$*,eco_setup) && \
 	  $(call script,$*,$(BUILD)/$*,eco_hold) && \
 	  $(call script,$*,$(BUILD)/$*,eco_slew) && \
+	  $(call script,$*,$(BUILD)/$*,eco_grid) && \
 	  $(MAKE) gds-eco-$*; fi
 
 # The GDS of a level's 6_eco database

@@ -49,7 +49,22 @@ foreach pair {01 02 03 12 13 23} {
       lappend loads $iterm
     }
   }
-  dict set pairs $pair [dict create conflict $conflict loads $loads]
+
+  # Find copies of the conflict gate
+  # Timing repair can clone a gate to split its loads, and the clone's loads
+  # must see the change as well. Run F10's top has one on conflict_01.
+  set clones [eco_clones [lindex [eco_drivers [list $conflict]] 0]]
+  foreach clone $clones {
+    set copy_loads 0
+    foreach iterm [[$clone getNet] getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lappend loads $iterm
+        incr copy_loads
+      }
+    }
+    puts "ECO: pair $pair, [[$clone getInst] getName] copies the conflict gate and drives $copy_loads loads on [[$clone getNet] getName]"
+  }
+  dict set pairs $pair [dict create conflict $conflict loads $loads clones $clones]
 }
 foreach pair {01 02 12} {
   set registers {}
@@ -118,6 +133,16 @@ foreach pair {01 02 12} {
     eco_connect $driver $bank
   }
   eco_gate OA21 [list $differ_low $differ_high $bank] $conflict $change_masters
+
+  # Do the same for each copy of the conflict gate, with a spare of its own
+  set copy 0
+  foreach clone [dict get $pairs $pair clones] {
+    set copy_net [$clone getNet]
+    set copy_bank [eco_net $kept/bank_conflict_${pair}_copy$copy]
+    eco_connect $clone $copy_bank
+    eco_gate OA21 [list $differ_low $differ_high $copy_bank] $copy_net $change_masters
+    incr copy
+  }
 }
 
 # Count the spare gates

@@ -428,6 +428,59 @@ proc eco_drivers { nets } {
   return $pins
 }
 
+# Return the net that a net buffers, through any chain of buffers
+proc eco_unbuffered { net } {
+  while { $net ne "NULL" } {
+    set drivers [eco_drivers [list $net]]
+    if { [llength $drivers] != 1 } {
+      break
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if { ![regexp {^(BUF|HB)[0-9]*x} [[$inst getMaster] getName]] } {
+      break
+    }
+    set inputs [lmap iterm [$inst getITerms] { if { ![$iterm isInputSignal] } { continue }; set iterm }]
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $net
+}
+
+# Return the output pins of other gates of the same kind as a driver pin's
+# gate that read the same signals on each input pin, directly or through
+# buffers
+proc eco_clones { driver } {
+  set inst [$driver getInst]
+  if { ![regexp {^([A-Z]+[0-9]*)x} [[$inst getMaster] getName] -> kind] } {
+    return {}
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      dict set inputs [[$iterm getMTerm] getName] [eco_unbuffered [$iterm getNet]]
+    }
+  }
+  set clones {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if { $other eq $inst || ![regexp {^([A-Z]+[0-9]*)x} [[$other getMaster] getName] -> other_kind] ||
+         $other_kind ne $kind } {
+      continue
+    }
+    set same 1
+    foreach other_iterm [$other getITerms] {
+      if { [$other_iterm isInputSignal] } {
+        set pin [[$other_iterm getMTerm] getName]
+        if { ![dict exists $inputs $pin] || [dict get $inputs $pin] ne [eco_unbuffered [$other_iterm getNet]] } {
+          set same 0
+        }
+      }
+    }
+    if { $same } {
+      lappend clones {*}[eco_drivers [list [[$other findITerm [[$driver getMTerm] getName]] getNet]]]
+    }
+  }
+  return [lsort -unique $clones]
+}
+
 # Return the worst setup slack in ps at the slow corner of the paths through
 # some pins, or an empty string when none is constrained
 proc eco_slack { iterms } {
