@@ -139,8 +139,11 @@ under ``runs/``.
        gates near issue for change (a), and far spares cost delay against the
        80 ps reserve.
      - The top's own logic is one compact region above the permute unit.
-     - Top placement picture (run P3 in ``runs/``); the spare check comes
-       with the spare cells, which are not placed yet
+     - Top placement picture (run P3 in ``runs/``) and the target check's
+       spare groups; the B0 change on the routed top uses spares 0.4 to
+       15.4 um from their anchors and leaves +51.0 ps on the changed paths
+       (runs F10 and B4), after run B2 showed that the first 80 ps reserve
+       was too small
    * - R13
      - serious
      - ``clk`` and ``aclk`` reach their pins through separate branches of the

@@ -57,6 +57,11 @@ F10  vpu_top      clock tree, B0       +3.5 (d)                        0 (GRT)  
                   trial
 B3   vpu_lane     B0 repair rounds,                                                      36                    b3_corner_spacing.rst
                   trial, stopped
+F10  vpu_top      GDS, ECOs, sign-off  +24.8 (e)  0         +5.2 (e)   0          0      10,818      1,669     f10_top_conflict_reserve.rst
+B4   vpu_top      B0 ECO, sign-off     +51.0 (f)                                  0                            b4_b0_top_clone.rst
+B5   vpu_lane     B0 neighbours as                                                       7                     b5_corner_spacing.rst
+                  regular wires,
+                  trial, stopped
 ===  ===========  ===================  =========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
@@ -87,6 +92,16 @@ after its first round.
 
 (d) F10's figure is the worst setup slack of the B0 trial on its clock-tree
 database, with placement parasitics, on the changed pair-conflict paths.
+
+(e) F10's routed figures are sign-off's, worst over both modes and corners.
+Its cell count leaves out the 11,872 tap cells and its area counts them,
+as F9's row does (1,323 um2 without them). B5's DRC
+column counts the router checker's corner-spacing markers left after its
+repair round, where the router itself stopped at 69 violations.
+
+(f) B4's figure is the worst changed path against the period, from the
+ECO's own timing with extracted parasitics; its DRC column is the scratch
+route's count.
 
 Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
 slow corner and hold at the fast corner, from each level's own run:

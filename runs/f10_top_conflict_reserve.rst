@@ -83,13 +83,77 @@ F9         3,237, 686, 320, 14, 1, 1, 0
 F10        3,381, 700, 420, 8, 2, 2, 0
 =========  ======================================
 
-Not yet measured
-----------------
+ECOs and the routed layout
+--------------------------
 
-The F9-settings top was stopped in detailed routing to free its cores, and
-F10 was in its final report when this was written; it has not reached its
-ECOs, views or sign-off. F10's B0 figures above rest on
-placement parasitics; the routed B0 top's own timing and sign-off decide
-the row ``vpu_top_b0:slack:setup/*``. make now builds the top with F10's
-settings, so the top's sign-off figures of run F9 are those of the previous
-settings.
+The flow's own timing of the routed layout, before the setup ECO, counts
+the ``scan_en`` paths, which sign-off holds at 0 in the functional mode:
+
+.. code-block:: text
+
+   ECO: before, slow corner, setup WNS -179.8 ps, TNS -4461.3 ps, hold WNS 0.0 ps
+   ECO: after, slow corner, setup WNS -179.8 ps, TNS -763.9 ps, hold WNS 0.0 ps
+   ECO: 509 cells swapped
+   ECO hold: before, setup WNS 7.7 ps (slow), hold WNS -8.0 ps (fast)
+   ECO slew: no driver resized
+
+``eco_setup.tcl`` times without holding ``scan_en``, so most of its 509
+SLVT swaps went to paths that sign-off does not count, and the top ends at
+7.0% SLVT (F9: 1.3%), within the 28% target. ``eco_hold.tcl`` holds
+``scan_en`` at 0; its 7.7 ps includes the 160 ps reserve through the
+conflict nets.
+
+The first full sign-off of this layout (``signoff run signoff/vpu_top.toml
+--record``) passed 28 checks, among them setup (+24.8 ps), hold (+5.2 ps),
+IR drop, gate-level tests, LVS, routing and ``levels``, and failed DRC on
+one marker:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 6181 s
+           fail rule/V7.M7.EN.1: 1 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+           at (553.23, 154.94) in vpu_top; stock blocks have none
+           note: the deck ran on 325 of the die's 1624 windows; --seed draws others
+
+The grid generator clips the last M7 straps at the east edge to 32 nm, the
+cut's own width, so the straps enclose their V7 cuts only along their
+length, and the VSS strap ends 10 nm past its top cut. A new ECO stage,
+``eco_grid.tcl``, finds every grid cut whose enclosing strap is no wider
+than the enclosure allows and ends short of it, and draws the strap end out
+on the same net. It found the marked end and one more that the sampled
+windows did not cover, and none in either partition:
+
+.. code-block:: text
+
+   ECO grid: VDD M7 strap end at (553.152, 7.410) drawn out 6 nm past a V7 cut
+   ECO grid: VSS M7 strap end at (553.216, 154.968) drawn out 1 nm past a V7 cut
+   ECO grid: 2 strap ends drawn out
+
+The cause is in the grid script's strap pitch and offset at the east edge,
+which a rebuild of the top would fix at the floorplan; the ECO repairs the
+routed layout without one.
+
+Own checks on the routed top
+----------------------------
+
+- Scan shift through all 39 chains and the four-state reset check on RTL
+  and the final netlist pass.
+- Target check: aspect 1:1.979, channels 11.6 um, keep-out, pin sides,
+  SLVT 7.0%, scan chains (longest 325), spares 3.98% in groups at most
+  12.7 um apart pass; its IR-drop item reads sign-off's report.
+- Flat timing of the three levels passes in shift mode at both corners and
+  in the functional mode at the fast corner (hold +7 ps), and misses setup
+  by 29.6 ps at the slow corner, on the same kind of path as F9:
+
+.. code-block:: text
+
+   555.500 1070.040 ^ input external delay
+    39.659 1109.699 ^ scan_in[36] (in)
+    46.486 1156.185 ^ input148/Y (BUFx2_ASAP7_75t_SL)
+   243.329 1399.514 ^ u_permute/hold8868/Y (HB4xp67_ASAP7_75t_R)
+    11.778 1411.292 ^ u_permute/maximum_source_q[194]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+          -29.619   slack (VIOLATED)
+
+The input delay is referred to the top's port registers, whose clock
+arrives 167 ps after the permute unit's flop here, and the unit's hold
+repair put 243 ps on its scan input. The row ``flat-func-slow`` stays.

@@ -45,3 +45,20 @@ vpu_permute,setup_slack_ns,0.0022
 vpu_permute,synth_cells,31108
 vpu_permute,timed_endpoints,8118
 vpu_permute,wire_length_um,318829
+vpu_top,bench_cycles,889
+vpu_top,bench_kernel_end_ns,908.243
+vpu_top,bench_kernel_start_ns,473.842
+vpu_top,bench_mac_utilization_pct,98.21
+vpu_top,bench_macs_per_cycle,31.43
+vpu_top,cell_area_um2,1323.15
+vpu_top,core_area_um2,152420
+vpu_top,die_area_um2,156014
+vpu_top,excepted_endpoints,0
+vpu_top,exceptions,2
+vpu_top,hold_slack_ns,0.005228
+vpu_top,period_ns,1.111
+vpu_top,power_mw,256.451
+vpu_top,setup_slack_ns,0.024772
+vpu_top,synth_cells,5567
+vpu_top,timed_endpoints,8378
+vpu_top,wire_length_um,253637

@@ -13,43 +13,29 @@ registers.
 
 ![vpu_top after routing](runs/img/vpu_top_final.png)
 
-*`vpu_top` routed (run F9): lanes 0 to 3 and the permute unit along the south
-edge, the lanes' permute ports in the channels and along the row's north
-edge, the top's own logic above the permute unit, and the keep-out west of
-it. The partitions show as their abstracts.*
+*`vpu_top` routed (run F10): lanes 0 to 3 and the permute unit along the
+south edge, the lanes' permute ports in the channels and along the row's
+north edge, the top's own logic above the permute unit, and the keep-out
+west of it. The partitions show as their abstracts.*
 
-**Status.** A0: the lane (run F4s) and the permute/reduce unit (run F7) give
-`SIGNOFF PASS`; the top (run F9) passed every sign-off check that its runs reached
-(setup +13.5 ps, hold +3.8 ps, IR 1.04% VDD and 1.11% VSS against 2%,
-gate-level tests, mutants, LVS and routing), but no full run has finished
-on its final layout: two were ended by the machine running out of memory
-while other runs shared it, so its DRC, `levels` and `record` are not yet
-judged. B0: both layouts are built by
-make from A0's routed databases with 26 spares in the lane and 21 in the
-top, no cell moved or resized, and nothing changed at M1 or below in the
-lane (its XOR passes; the top's XOR was not run) (run B2);
-the B0 lane gives `SIGNOFF OPEN` on corner spacing between its new wires and
-A0's held wires, and the B0 top misses setup by up to 75.4 ps on the
-pair-conflict paths, since the spares cost about twice the plan's 80 ps
-reserve. The release run (`make signoff` from a clean checkout, then
-`signoff run --release`) has not been made. Every open item stands in
-`signoff/pending` with its figure and cause.
-
-**Rebuild (run R1).** The build folder was lost, so the levels are being
-built again by make from committed files alone. The permute unit repeated
-run F7 exactly and signed off again with the same figures. The lane repeated
-run F4 up to its slew ECO, whose route stopped on a pin without access as in
-F4; the net behind it is now cleared from the lane's settings, so that a
-fresh build routes as F4s did; rebuilt, it signed off again with the same
-figures. The top's rebuild and its first complete sign-off were not reached.
-
-**B0 reserve (run F10).** make now builds the top with LVT spares of unit
-drive for the bank-conflict change and a 160 ps reserve on its paths. At the
-clock-tree stage, with placement parasitics, the B0 change then leaves
-+3.5 ps on the worst changed path, where the same trial on F9's settings
-gave -162.1 ps. F10's layout has not been routed to the end or signed off,
-so the top's sign-off figures below are run F9's, made with the previous
-settings.
+**Status.** A0: the lane (run F4s, rebuilt in R1) and the permute/reduce unit
+(run F7, rebuilt in R1) give `SIGNOFF PASS`. The top (run F10) passed 28
+sign-off checks on its routed layout, among them setup (+24.8 ps), hold
+(+5.2 ps), static IR drop, gate-level tests, LVS, routing and `levels`, and
+failed DRC on one V7 enclosure marker at a clipped grid strap. A grid ECO
+stage now draws such strap ends out (two on the top, none in the
+partitions); SIGNOFF_A0_AFTER_GRID. Flat timing of the three levels misses
+setup by 29.6 ps at the slow corner in the functional mode, on a scan input
+of the permute unit. B0: both layouts are built by make from A0's routed
+databases, with 26 spares in the lane and 22 in the top, no cell moved or
+resized. The B0 top (run B4) passes equivalence, the gate-level tests and
+setup (+51.0 ps on the changed paths against the period, from 75.4 ps short
+on run F9's settings); SIGNOFF_B0_TOP. The B0 lane gives `SIGNOFF OPEN` on
+36 corner-spacing conflicts between its new wires and A0's wires, which
+three repair attempts (B2, B3, B5) have not removed. The release run
+(`make signoff` from a clean checkout, then `signoff run --release`) has not
+been made. Every open item stands in `signoff/pending` with its figure and
+cause.
 
 ## RTL freeze
 
@@ -79,22 +65,22 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.9 / +11.0 ps, permute +2.2 / +6.9 ps, top +13.5 / +3.8 ps; flat timing of the three levels together: shift mode passes at both corners, functional mode passes at FF (hold +7 ps) and misses setup by 42.6 ps at SS on a scan input of the permute unit (open) | F4s, F7, F9 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.9 / +11.0 ps, permute +2.2 / +6.9 ps, top +24.8 / +5.2 ps; flat timing of the three levels together: shift mode passes at both corners, functional mode passes at FF (hold +7 ps) and misses setup by 29.6 ps at SS on a scan input of the permute unit (open) | F4s, F7, F10 |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps) | constraints |
 | Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 22.6 ps, permute 32.0 ps (plan: at most 30; missed) | E1, F4s, F7 |
-| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,108 (+64%), top 5,563 (-44%); routed: lane 39,103, permute 34,989, top 10,716 cells with scan, spares, tree and hold buffers (taps not counted at the top) | S1, F4s, F7, F9 |
+| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,108 (+64%), top 5,563 (-44%); routed: lane 39,103, permute 34,989, top 10,818 cells with scan, spares, tree and hold buffers (taps not counted at the top) | S1, F4s, F7, F10 |
 | MULTS_PER_LANE | 8 or 16, nearest the lane estimate | 8: lane 24,927 cells, against 27,143 with 16 | S1 |
 | Sustained INT8 MACs per cycle | at least 30.4 (locked goal) | 31.43 | bench `+test=workload` |
 | MAC utilization | at least 95% | 98.21% | bench `+test=workload` |
 | Utilization | lanes 48%, permute 50% | lane 47.8%, permute 50.1% routed | F4s, F7 |
 | Channels between partitions | at most 12 um | 11.6 um; global route with no overflow | F6 |
 | Aspect | top about 2:1, lanes 1:1.3 portrait | top 555.6 x 280.8 um (1.98:1), lane 109.35 x 142.56 um (1:1.30) | F4, F6 |
-| Outline (locked goal) | lane at most 15,600, permute 9,700, top 157,000 um2 | lane 15,589, permute 9,392, top 156,014 um2 | F4s, F7, F9 |
+| Outline (locked goal) | lane at most 15,600, permute 9,700, top 157,000 um2 | lane 15,589, permute 9,392, top 156,014 um2 | F4s, F7, F10 |
 | Routing layers | partitions M6, top M7, M8 and M9 power | lane and permute routed on M2 to M6, top on M2 to M7, M8 and M9 only in the grid | F4s, F7, F6 |
-| SLVT | at most 28% of cells | lane 1.0%, permute 3.0%, top 1.3% routed, after their setup ECOs | F4s, F7, F6 |
+| SLVT | at most 28% of cells | lane 1.0%, permute 3.0%, top 7.0% routed, after their setup ECOs | F4s, F7, F10 |
 | Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%, permute 0.89%, top 1.04% VDD and 1.11% VSS at sign-off with the bumps' feed points (with the lane's own drop, 1.6% against 3%) | F4s, F7, F9 |
-| Scan chains | at most 600 flops | lane 8 (longest 531), permute 4 (449), top 3 of its own (323, 322, 134 on `aclk`); the shift simulation passes through every chain of each routed partition and of the F6 top | F4s, F7, F6 |
-| Spares | 3% of cell area, groups 15 um apart | lane 3.20%, permute 3.76%, top 4.40% of the routed cell area, groups at most 13.4 um apart (the top's over its own logic area only) | F4s, F7, F6 |
+| Scan chains | at most 600 flops | lane 8 (longest 531), permute 4 (449), top 3 of its own (longest 325, one on `aclk`); the shift simulation passes through every chain of each routed level, all 39 at the top | F4s, F7, F10 |
+| Spares | 3% of cell area, groups 15 um apart | lane 3.20%, permute 3.76%, top 3.98% of the routed cell area, groups at most 13.4 um apart (the top's over its own logic area only) | F4s, F7, F10 |
 | DRC, LVS | no error | lane and permute: router 0, DRC and LVS pass; top (F6): router 0, LVS passes, 10 DRC markers all inside F5's permute unit | F4s, F7, F6 |
 | Coverage | 90% lines and branches | top 99.6% / 99.2%, lane 100% / 100%, permute 100% / 100% | B1, CI |
 | Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20; lane 30/30 and 19/20; permute 30/30 and 6/6 with its own bench, now the level's bench | B1 |
@@ -119,16 +105,13 @@ Closed:
   took 5 minutes and 1,460 buffers instead of 72 minutes and 4,599 (H1).
 - On both partitions the project's own target check, the scan shift through
   every chain and the four-state reset check pass.
-- The top (F9): sign-off passes setup (+13.5 ps at the slow corner), hold
-  (+3.8 ps at the fast corner), slew at every pin including the partitions'
-  inputs, static IR drop (1.04% VDD, 1.11% VSS against 2.0%; with the
-  lane's own 0.48%, 1.6% against 3%), gate-level simulation of all 12 tests,
-  equivalence, the RTL match, mutants (the `tool:` row is gone; the step
-  passed in the full run) and the other logic and timing checks; LVS and
-  routing passed on the same layout before its hold ECO, which changed the
-  thresholds of 9 cells and no wire. Flat timing passes in shift mode at
-  both corners and in the functional mode at the fast corner (hold +7 ps).
-  The pair-conflict paths keep 94.6 to 110.5 ps for B0.
+- The top (F10): sign-off passes setup (+24.8 ps), hold (+5.2 ps), slew at
+  every pin, static IR drop, gate-level simulation of all 12 tests,
+  equivalence, the RTL match, mutants, LVS, routing and `levels` on its
+  routed layout. The scan shift through all 39 chains, the four-state reset
+  check and the target check pass on it. Flat timing passes in shift mode
+  at both corners and in the functional mode at the fast corner (hold
+  +7 ps). The pair-conflict paths keep their 160 ps reserve for B0.
 - Causes of the top's earlier failures, each fixed in the repository: the
   grid (T3), a Yosys fault on a bit select of a register-array word, which
   made the netlists grant load writes one slot early (G1), the partition
@@ -136,10 +119,13 @@ Closed:
   no transition limit covered, and the hold lost after routing (F9).
 - B0 is built by make from A0's routed databases (`make eco-b0-vpu_lane`,
   `make eco-b0-vpu_top`): only the changed nets are routed, with every other
-  net held, in 13 minutes for the lane (B2). The lane uses 26 spares and the
-  top 21, no cell is moved or resized, and the lane's XOR at M1 and below
-  finds no difference. Both B0 layouts pass equivalence with a netlist
-  synthesised from B0's RTL and the B0 bench at gate level.
+  net held (B2). The lane uses 26 spares and the top 22, no cell is moved or
+  resized, and the lane's XOR at M1 and below finds no difference. Both B0
+  layouts pass equivalence with a netlist synthesised from B0's RTL and the
+  B0 bench at gate level; the B0 top meets setup on the changed paths
+  (B4), where the top's earlier settings left it 75.4 ps short (B2, F10).
+  The ECO finds copies of a conflict gate that timing repair cloned and
+  changes them too (B4).
 - B0: the patches in `eco/`, `make rtl-b0`, B0 test cases and the exhaustive
   narrowing and read-step tests for both steppings, run in CI; the spare
   count and GDS XOR checks with their bad-input runs (`tests/eco_checks/`).
@@ -149,21 +135,32 @@ Open (each in `signoff/pending` with its figure):
 
 - B0 lane: `SIGNOFF OPEN` on 36 corner-to-corner spacing conflicts between
   its new wires and A0's wires. The router does not apply that rule against
-  the held nets, which the ECO holds as special wiring; a repair loop from
-  the router's own checker was written and not finished (B2).
-- B0 top: setup misses by up to 75.4 ps at the slow corner on the three
-  changed pair-conflict paths. A0 keeps 94.6 to 110.5 ps there, above the
-  plan's 80 ps reserve, but the spare gates cost 133 to 186 ps (B2). The B0
-  top also takes the lane's corner-spacing conflicts and has them itself.
+  the held nets, which the ECO holds as special wiring. Three attempts to
+  repair them have missed: keep-outs from the router's own checker (B2),
+  repair rounds that route both nets of each conflict again (B3), and the
+  neighbours shown to the router as regular wires (B5), where the router
+  stops on end-of-line markers against the held wiring that the real
+  layout does not have (36 conflicts down to 7, 69 router violations). The
+  B0 lane stays run B2's layout. Not tried: moving the new wires' line ends
+  outside the router. The B0 lane's sign-off is run R1's, on a build of the
+  same inputs made earlier on the same day; it was not repeated on the
+  rebuild that the B0 top now uses.
+- B0 top: B0_TOP_OPEN
 - Flat timing in the functional mode at the slow corner misses setup by
-  42.6 ps on `scan_in[37]` into a scan input of the permute unit, through a
-  hold-delay cell of 233 ps inside it; the top's sign-off, which times the
-  unit by its view, passes that path, so the view is optimistic there. One
-  cause: the view's setup and hold arcs on the scan inputs are scalars, so
-  they ignore the input slew that the top's net gives the hold-delay cell
-  behind the pin (198.4 ps at the unit's own 23 ps slew). How much of the
-  gap this explains was not measured. The
-  three other flat runs pass (F9).
+  29.6 ps (F10; F9: 42.6 ps) on `scan_in[36]` into a scan input of the
+  permute unit, through a hold-delay cell of 243 ps inside it. The top
+  refers that input's delay to its own port registers, whose clock arrives
+  167 ps after the permute unit's flop on this path. The top's sign-off,
+  which times the unit by its view, passes the path, so the view is
+  optimistic there. One cause: the view's setup and hold arcs on the scan
+  inputs are scalars, so they ignore the input slew that the top's net
+  gives the hold-delay cell behind the pin (198.4 ps at the unit's own
+  23 ps slew). How much of the gap this explains was not measured. The
+  three other flat runs pass, for A0 and for B0.
+- The top's setup ECO (`eco_setup.tcl`) times without holding `scan_en`,
+  so most of its 509 SLVT swaps on F10 went to paths that sign-off does not
+  count (SLVT 7.0% against 28%). The ECO's B0 report times the changed
+  paths with the flow's 160 ps reserve, not against the period.
 - The permute unit's port registers lie up to 32.0 ps from the mean clock
   arrival, over the plan's 30 ps; sign-off's own bar passes it.
 - Cell counts: the lane is 23% and the permute unit 64% over the estimates
