@@ -82,8 +82,41 @@ gate-level tests (final netlist)         12 of 12      12 of 12
 The ECO's own report (``eco_b0_top.rpt``) times the changed paths with the
 flow's constraints, which hold back run F10's 160 ps reserve, so its worst
 figure, -109.0 ps on ``registers_12``, is +51.0 ps against the period.
-Sign-off times B0 with the functional constraints alone; its verdict is in
-the README and in ``runs/signoff.csv``.
+Sign-off times B0 with the functional constraints alone.
+
+Sign-off
+--------
+
+``signoff run signoff/vpu_top_b0.toml --record`` on this layout:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 166 s
+   FAIL  slack        30 of 31 items passed, 200 s
+           fail pending/setup/*: nothing fails under the pending row vpu_top_b0:slack:setup/*: remove the row
+   PASS  gatesim      24 of 24 items passed, 458 s
+   OPEN  routing      5 of 7 items passed, 4677 s
+           fail rules/Corner_Spacing/M2: 2 ...
+           fail rules/Corner_Spacing/M3: 16 ...
+   OPEN  drc          3 of 5 items passed, 6856 s
+           fail rule/M2.S.6: 7 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 25 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   OPEN  levels       1 of 2 items passed, 0 s
+           fail vpu_lane: no run of its own has judged this GDS
+   SIGNOFF FAIL vpu_top_b0 (not signed off): 26 passed; failed: slack; open: routing, drc, levels
+
+Setup is +25.4 ps and hold +5.0 ps over both modes and corners. The row
+for the old setup miss is removed, and ``--only slack`` with its own
+``--out`` then passes 30 of 30. The corner-spacing conflicts are the same
+class as the B0 lane's (rows ``vpu_top_b0:drc`` and ``vpu_top_b0:routing``),
+and ``levels`` waits on a passing run of the B0 lane.
+
+Also run on this layout: the spare count (22 gates, PASS), the scan shift
+through all 39 chains and the four-state reset check on the B0 netlists
+(PASS), and flat timing for B0 (the same result as A0: the functional mode
+misses setup by 29 ps at the slow corner on the permute unit's scan input,
+the other three runs pass). The GDS XOR of the top against A0 is in the
+README's status.
 
 The first, wrong B0 top was found by sign-off, not by the ECO. The ECO does
 not compare its own result with B0's netlist; sign-off's equivalence check

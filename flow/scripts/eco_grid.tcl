@@ -161,9 +161,14 @@ dict for { id patch_data } $patches {
 }
 puts "ECO grid: $patched strap ends drawn out"
 
-# Write the layout only when it changed
+# Write the layout only when it changed, with its netlist and parasitics, so
+# that every 6_eco view is as new as the database
 if { $patched > 0 } {
   set results $::env(RESULTS_DIR)
   write_db $results/6_eco.odb
   write_def $results/6_eco.def
+  write_verilog $results/6_eco.v -remove_cells [find_physical_only_masters]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/6_eco.spef
 }

@@ -29,9 +29,10 @@ setup by 29.6 ps at the slow corner in the functional mode, on a scan input
 of the permute unit. B0: both layouts are built by make from A0's routed
 databases, with 26 spares in the lane and 22 in the top, no cell moved or
 resized. The B0 top (run B4) passes equivalence, the gate-level tests and
-setup (+51.0 ps on the changed paths against the period, from 75.4 ps short
-on run F9's settings), and it is open on 18 corner-spacing conflicts between
-its new wires and A0's wires, as the lane. The B0 lane gives `SIGNOFF OPEN` on
+setup (+25.4 ps worst, +51.0 ps on the changed paths, from 75.4 ps short on
+run F9's settings) and 26 other checks, and it is open on corner spacing
+between its new wires and A0's wires, as the lane, and on `levels`, since
+the B0 lane has no passing run. The B0 lane gives `SIGNOFF OPEN` on
 36 corner-spacing conflicts between its new wires and A0's wires, which
 three repair attempts (B2, B3, B5) have not removed. The release run
 (`make signoff` from a clean checkout, then `signoff run --release`) has not
@@ -146,8 +147,11 @@ Open (each in `signoff/pending` with its figure):
   outside the router. The B0 lane's sign-off is run R1's, on a build of the
   same inputs made earlier on the same day; it was not repeated on the
   rebuild that the B0 top now uses.
-- B0 top: open on the same corner-spacing conflicts as the lane (Corner_Spacing
-  M2 2, M3 16 in sign-off's routing check of run B4).
+- B0 top (B4): sign-off is open on the same corner-spacing conflicts as the
+  lane (routing check Corner_Spacing M2 2, M3 16; DRC M2.S.6 7, M3.S.6 25 in
+  the deck's sampled windows) and on `levels`. Its full run also failed
+  `slack` on the pending row for the old setup miss, which sign-off found
+  empty; the row is removed, and `--only slack` then passes (30 of 30).
 - Flat timing in the functional mode at the slow corner misses setup by
   29.6 ps (F10; F9: 42.6 ps) on `scan_in[36]` into a scan input of the
   permute unit, through a hold-delay cell of 243 ps inside it. The top
