@@ -344,10 +344,9 @@ The design is not signed off yet. The README's table of targets gives the
 figures measured so far against each target, and ``signoff/pending`` lists
 the misses that sign-off runs have shown. These points affect integration:
 
-* B0's views come from layouts that are not signed off. The B0 lane has
-  corner-spacing conflicts between its new wires and A0's wires, and the B0
-  top misses setup at the slow corner by up to 75.4 ps on the paths through
-  the pair-conflict nets, so B0 at 900 MHz is not yet a product.
+* B0's views come from layouts that are not signed off. The B0 lane and the
+  B0 top have corner-spacing conflicts between their new wires and A0's
+  wires, so B0 is not yet a product, although it meets timing at 900 MHz.
   ``make handoff HANDOFF_STEPPINGS=a0`` writes A0's views alone.
 * The LEF covers the keep-out like the rest of the block, with obstructions on
   M1 to M9, so your placement and routing tools must be told that the sensor

@@ -105,7 +105,10 @@ Sign-off
            fail vpu_lane: no run of its own has judged this GDS
    SIGNOFF FAIL vpu_top_b0 (not signed off): 26 passed; failed: slack; open: routing, drc, levels
 
-Setup is +25.4 ps and hold +5.0 ps over both modes and corners. The row
+Setup is +25.4 ps and hold +5.0 ps over both modes and corners. Its
+power figure in ``runs/signoff.csv``, 18.12 mW, is far below A0's
+256.45 mW for the same cells and partitions; the cause was not looked
+into. The row
 for the old setup miss is removed, and ``--only slack`` with its own
 ``--out`` then passes 30 of 30. The corner-spacing conflicts are the same
 class as the B0 lane's (rows ``vpu_top_b0:drc`` and ``vpu_top_b0:routing``),

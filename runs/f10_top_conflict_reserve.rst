@@ -157,3 +157,39 @@ Own checks on the routed top
 The input delay is referred to the top's port registers, whose clock
 arrives 167 ps after the permute unit's flop here, and the unit's hold
 repair put 243 ps on its scan input. The row ``flat-func-slow`` stays.
+
+Sign-off after the grid ECO
+---------------------------
+
+The full run repeated on the repaired layout, alone on the machine but for
+the B0 top's sign-off:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2674 s
+   PASS  lvs          7 of 7 items passed, 3771 s
+   PASS  routing      6 of 6 items passed, 3965 s
+   PASS  drc          3 of 3 items passed, 6280 s
+           note: the deck ran on 325 of the die's 1624 windows; --seed draws others
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS vpu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+===========================  ============  ============
+Figure                       F9            F10
+===========================  ============  ============
+sign-off verdict             not reached   PASS, 29
+setup, worst (ps)            +13.5         +24.8
+hold, worst (ps)             +3.8          +5.2
+static IR drop, VDD / VSS    1.04 / 1.11%  1.04 / 1.11%
+cells without taps           10,716        10,818
+SLVT share                   1.3%          7.0%
+changed-path slack for B0    -75.4 ps      +51.0 ps
+===========================  ============  ============
+
+The project's target check then passed all eight items, the IR drop with
+the worst partition's own drop added at 1.93% VDD and 1.79% VSS against
+3%. Two runs before that one were not finished and are not counted: the
+machine ran out of memory during one while three other jobs shared it, and
+the other was stopped after one of its compile processes had been ended by
+mistake. The B0 top on this
+layout is run B4.

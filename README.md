@@ -18,26 +18,27 @@ south edge, the lanes' permute ports in the channels and along the row's
 north edge, the top's own logic above the permute unit, and the keep-out
 west of it. The partitions show as their abstracts.*
 
-**Status.** A0: the lane (run F4s, rebuilt in R1) and the permute/reduce unit
-(run F7, rebuilt in R1) give `SIGNOFF PASS`. The top (run F10) passed 28
-sign-off checks on its routed layout, among them setup (+24.8 ps), hold
-(+5.2 ps), static IR drop, gate-level tests, LVS, routing and `levels`, and
-failed DRC on one V7 enclosure marker at a clipped grid strap. A grid ECO
-stage now draws such strap ends out (two on the top, none in the
-partitions); the full sign-off of the repaired layout has not finished. Flat timing of the three levels misses
-setup by 29.6 ps at the slow corner in the functional mode, on a scan input
-of the permute unit. B0: both layouts are built by make from A0's routed
+**Status.** Every A0 level gives `SIGNOFF PASS` in a run of its own: the
+lane (run F4s, rebuilt in R1), the permute/reduce unit (run F7, rebuilt in
+R1) and the top (run F10, 29 checks, setup +24.8 ps, hold +5.2 ps, static
+IR drop 1.11%). The top's first full run failed DRC on one V7
+enclosure marker at a clipped grid strap; a grid ECO stage now draws such
+strap ends out (two on the top, none in the partitions), and the repeated
+run passed. The design is not signed off: flat timing of the three levels,
+one of the project's own checks, misses setup by 29.6 ps at the slow corner
+in the functional mode on a scan input of the permute unit, and the
+release run has not been made. B0: both layouts are built by make from A0's routed
 databases, with 26 spares in the lane and 22 in the top, no cell moved or
-resized. The B0 top (run B4) passes equivalence, the gate-level tests and
-setup (+25.4 ps worst, +51.0 ps on the changed paths, from 75.4 ps short on
-run F9's settings) and 26 other checks, and it is open on corner spacing
+resized. The B0 top (run B4) passes 26 sign-off checks, among them
+equivalence and the gate-level tests, and setup (+25.4 ps worst, +51.0 ps
+on the changed paths, from 75.4 ps short on run F9's settings) once the
+stale pending row for the old miss is removed. It is open on corner spacing
 between its new wires and A0's wires, as the lane, and on `levels`, since
 the B0 lane has no passing run. The B0 lane gives `SIGNOFF OPEN` on
 36 corner-spacing conflicts between its new wires and A0's wires, which
-three repair attempts (B2, B3, B5) have not removed. The release run
-(`make signoff` from a clean checkout, then `signoff run --release`) has not
-been made. Every open item stands in `signoff/pending` with its figure and
-cause.
+three repair attempts (B2, B3, B5) have not removed. The release run is
+`make signoff` from a clean checkout, then `signoff run --release`. Every
+open item stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -80,10 +81,10 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 | Outline (locked goal) | lane at most 15,600, permute 9,700, top 157,000 um2 | lane 15,589, permute 9,392, top 156,014 um2 | F4s, F7, F10 |
 | Routing layers | partitions M6, top M7, M8 and M9 power | lane and permute routed on M2 to M6, top on M2 to M7, M8 and M9 only in the grid | F4s, F7, F6 |
 | SLVT | at most 28% of cells | lane 1.0%, permute 3.0%, top 7.0% routed, after their setup ECOs | F4s, F7, F10 |
-| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%, permute 0.89%, top 1.04% VDD and 1.11% VSS at sign-off with the bumps' feed points (with the lane's own drop, 1.6% against 3%) | F4s, F7, F9 |
+| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%, permute 0.89%, top 1.04% VDD and 1.11% VSS at sign-off with the bumps' feed points (with the worst partition's own drop, 1.93% VDD and 1.79% VSS against 3%) | F4s, F7, F10 |
 | Scan chains | at most 600 flops | lane 8 (longest 531), permute 4 (449), top 3 of its own (longest 325, one on `aclk`); the shift simulation passes through every chain of each routed level, all 39 at the top | F4s, F7, F10 |
 | Spares | 3% of cell area, groups 15 um apart | lane 3.20%, permute 3.76%, top 3.98% of the routed cell area, groups at most 13.4 um apart (the top's over its own logic area only) | F4s, F7, F10 |
-| DRC, LVS | no error | lane and permute: router 0, DRC and LVS pass; top (F6): router 0, LVS passes, 10 DRC markers all inside F5's permute unit | F4s, F7, F6 |
+| DRC, LVS | no error | every level: router 0, DRC and LVS pass (the deck runs on a sample of windows; the top's 325 of 1,624); B0: corner spacing open in the lane and the top | F4s, F7, F10, B4 |
 | Coverage | 90% lines and branches | top 99.6% / 99.2%, lane 100% / 100%, permute 100% / 100% | B1, CI |
 | Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20; lane 30/30 and 19/20; permute 30/30 and 6/6 with its own bench, now the level's bench | B1 |
 
@@ -107,10 +108,10 @@ Closed:
   took 5 minutes and 1,460 buffers instead of 72 minutes and 4,599 (H1).
 - On both partitions the project's own target check, the scan shift through
   every chain and the four-state reset check pass.
-- The top (F10): sign-off passes setup (+24.8 ps), hold (+5.2 ps), slew at
-  every pin, static IR drop, gate-level simulation of all 12 tests,
-  equivalence, the RTL match, mutants, LVS, routing and `levels` on its
-  routed layout. The scan shift through all 39 chains, the four-state reset
+- The top (F10): `SIGNOFF PASS`, 29 checks, among them setup (+24.8 ps),
+  hold (+5.2 ps), slew at every pin, static IR drop (1.04% VDD, 1.11% VSS
+  against 2.0%), gate-level simulation of all 12 tests, equivalence, the
+  RTL match, mutants, DRC, LVS, routing and `levels`. The scan shift through all 39 chains, the four-state reset
   check and the target check pass on it. Flat timing passes in shift mode
   at both corners and in the functional mode at the fast corner (hold
   +7 ps). The pair-conflict paths keep their 160 ps reserve for B0.
@@ -131,7 +132,8 @@ Closed:
 - B0: the patches in `eco/`, `make rtl-b0`, B0 test cases and the exhaustive
   narrowing and read-step tests for both steppings, run in CI; the spare
   count and GDS XOR checks with their bad-input runs (`tests/eco_checks/`).
-- `make handoff` writes the views of both steppings.
+- `make handoff` writes the views of both steppings; it was run on the
+  databases of runs F4s, F7, F10, B2 and B4.
 
 Open (each in `signoff/pending` with its figure):
 
