@@ -118,8 +118,23 @@ Also run on this layout: the spare count (22 gates, PASS), the scan shift
 through all 39 chains and the four-state reset check on the B0 netlists
 (PASS), and flat timing for B0 (the same result as A0: the functional mode
 misses setup by 29 ps at the slow corner on the permute unit's scan input,
-the other three runs pass). The GDS XOR of the top against A0 is in the
-README's status.
+the other three runs pass).
+
+The GDS XOR of the top against A0 (``scripts/gds_xor.py``, 5709 s) fails:
+
+.. code-block:: text
+
+   M1            19/0     12436402   12436765        6
+     differences within (258.156, 177.705) to (270.882, 219.195) um
+   gds_xor: 23 layers in 5709 s
+   gds_xor: FAIL differences on M1
+
+Every other layer at M1 and below matches. The region is the top's issue
+logic, where the change sits. The differences were not traced to pins in
+this run. The ECO reports 60 changed pins left free of a via-place
+restriction (pins with shapes above M1, or none on M1), against 16 in the
+lane, and a VIA12 placed freely on such a pin can stand out of it on M1;
+that is the likely source and the next thing to check.
 
 The first, wrong B0 top was found by sign-off, not by the ECO. The ECO does
 not compare its own result with B0's netlist; sign-off's equivalence check

@@ -32,7 +32,8 @@ databases, with 26 spares in the lane and 22 in the top, no cell moved or
 resized. The B0 top (run B4) passes 26 sign-off checks, among them
 equivalence and the gate-level tests, and setup (+25.4 ps worst, +51.0 ps
 on the changed paths, from 75.4 ps short on run F9's settings) once the
-stale pending row for the old miss is removed. It is open on corner spacing
+stale pending row for the old miss is removed. Its GDS XOR against A0
+finds 6 differences on M1, so it is not yet metal-only. It is open on corner spacing
 between its new wires and A0's wires, as the lane, and on `levels`, since
 the B0 lane has no passing run. The B0 lane gives `SIGNOFF OPEN` on
 36 corner-spacing conflicts between its new wires and A0's wires, which
@@ -149,6 +150,12 @@ Open (each in `signoff/pending` with its figure):
   outside the router. The B0 lane's sign-off is run R1's, on a build of the
   same inputs made earlier on the same day; it was not repeated on the
   rebuild that the B0 top now uses.
+- B0 top (B4): the GDS XOR against A0 finds 6 differences on M1 in the
+  issue logic, where the change sits, so the B0 top is not yet metal-only;
+  every other layer at M1 and below matches. Not yet traced to pins; the
+  likely source is the 60 changed pins that the ECO leaves free of a
+  via-place restriction, where a new VIA12's M1 enclosure may stand out of
+  the pin.
 - B0 top (B4): sign-off is open on the same corner-spacing conflicts as the
   lane (routing check Corner_Spacing M2 2, M3 16; DRC M2.S.6 7, M3.S.6 25 in
   the deck's sampled windows) and on `levels`. Its full run also failed
