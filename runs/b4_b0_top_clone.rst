@@ -129,12 +129,29 @@ The GDS XOR of the top against A0 (``scripts/gds_xor.py``, 5709 s) fails:
    gds_xor: 23 layers in 5709 s
    gds_xor: FAIL differences on M1
 
-Every other layer at M1 and below matches. The region is the top's issue
-logic, where the change sits. The differences were not traced to pins in
-this run. The ECO reports 60 changed pins left free of a via-place
-restriction (pins with shapes above M1, or none on M1), against 16 in the
-lane, and a VIA12 placed freely on such a pin can stand out of it on M1;
-that is the likely source and the next thing to check.
+Every other layer at M1 and below matches. An XOR of M1 over that box
+alone lists the six polygons, each 18 x 11 nm, the M1 enclosure of a
+VIA12, and each on an input pin of an ``XNOR2x1_ASAP7_75t_L`` on a changed
+net:
+
+======================  ================================  ===========
+Place (um)              Pin                               Layout
+======================  ================================  ===========
+258.264, 177.705        ``u_load_queue/_3811_`` B         A0 only
+262.152, 178.144        ``u_load_queue/_3863_`` B         A0 only
+258.156, 179.865        ``u_load_queue/_3853_`` B         A0 only
+270.576, 182.464        ``u_load_queue/_3831_`` B         B0 only
+270.036, 192.825        ``spare_02_01_XNOR2x1``           B0 only
+270.864, 219.184        ``spare_03_01_XNOR2x1``           B0 only
+======================  ================================  ===========
+
+That master's pins have shapes above M1, so ``eco_access`` leaves them
+free of a via-place restriction (60 such pins in the top, 16 in the lane),
+and the router moved their vias. The fix, not made yet, is to keep such a
+pin's A0 via, or to allow only vias inside its M1 shape, as for the other
+pins; it would change the lane's ECO as well. Run F10's choice of
+``XNOR2x1`` spares for the change brought more of these pins onto changed
+nets.
 
 The first, wrong B0 top was found by sign-off, not by the ECO. The ECO does
 not compare its own result with B0's netlist; sign-off's equivalence check

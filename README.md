@@ -152,10 +152,12 @@ Open (each in `signoff/pending` with its figure):
   rebuild that the B0 top now uses.
 - B0 top (B4): the GDS XOR against A0 finds 6 differences on M1 in the
   issue logic, where the change sits, so the B0 top is not yet metal-only;
-  every other layer at M1 and below matches. Not yet traced to pins; the
-  likely source is the 60 changed pins that the ECO leaves free of a
-  via-place restriction, where a new VIA12's M1 enclosure may stand out of
-  the pin.
+  every other layer at M1 and below matches. Each difference is a VIA12's
+  M1 enclosure on an XNOR2x1 input pin of a changed net (three A0 vias
+  moved away, three new ones). That master's pins have shapes above M1, so
+  the ECO leaves them free of a via-place restriction, and the router moved
+  their vias; such pins must keep their A0 via or take one inside the M1
+  pin shape (not done yet).
 - B0 top (B4): sign-off is open on the same corner-spacing conflicts as the
   lane (routing check Corner_Spacing M2 2, M3 16; DRC M2.S.6 7, M3.S.6 25 in
   the deck's sampled windows) and on `levels`. Its full run also failed
