@@ -149,9 +149,9 @@ That master's pins have shapes above M1, so ``eco_access`` leaves them
 free of a via-place restriction (60 such pins in the top, 16 in the lane),
 and the router moved their vias. The fix, not made yet, is to keep such a
 pin's A0 via, or to allow only vias inside its M1 shape, as for the other
-pins; it would change the lane's ECO as well. Run F10's choice of
-``XNOR2x1`` spares for the change brought more of these pins onto changed
-nets.
+pins; it would change the lane's ECO as well. Two of the six are on the
+``XNOR2x1`` spares that run F10 chose for the change; the other four are
+A0 gates on the register-index nets.
 
 The first, wrong B0 top was found by sign-off, not by the ECO. The ECO does
 not compare its own result with B0's netlist; sign-off's equivalence check
