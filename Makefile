@@ -164,7 +164,9 @@ power-sources:
 # (flow/scripts/eco_hold.tcl), slew repair by resizing the drivers of pins
 # near their limit (flow/scripts/eco_slew.tcl), which routes again, grid
 # strap ends drawn out past their last via cut where they stop short of the
-# kit's enclosure (flow/scripts/eco_grid.tcl), and the GDS of the result
+# kit's enclosure (flow/scripts/eco_grid.tcl), setup margin by threshold swaps
+# on the inputs that the level lists (flow/scripts/eco_input.tcl), and the GDS
+# of the result
 # The ECO runs again only when the final layout is newer than its GDS, since
 # the slew repair routes the whole level again.
 $(addprefix eco-,$(LEVELS)): eco-%: final-%
@@ -173,6 +175,7 @@ $(addprefix eco-,$(LEVELS)): eco-%: final-%
 	  $(call script,$*,$(BUILD)/$*,eco_hold) && \
 	  $(call script,$*,$(BUILD)/$*,eco_slew) && \
 	  $(call script,$*,$(BUILD)/$*,eco_grid) && \
+	  $(call script,$*,$(BUILD)/$*,eco_input) && \
 	  $(MAKE) gds-eco-$*; fi
 
 # The GDS of a level's 6_eco database

@@ -701,7 +701,10 @@ proc eco_mirror { inst box } {
 # via-in-pin options still take pin ends, so the choice is drawn as
 # cut-layer obstructions over each pin, with a hole one cut spacing around
 # each allowed cut and a thin ring at that distance, which a moved cut would
-# break. Pins with shapes above the pin layer, and listed pins, stay free.
+# break. A pin with shapes above the pin layer has its own cuts in the
+# master; those stay open as well, since their vias' M1 lies inside the pin
+# (a pin left free here let the router move its via, which changed M1 in the
+# top's run B4). Listed pins stay free.
 # Returns each instance with its master, the cut layer and the obstructions
 # in the master's coordinates.
 proc eco_access { nets free_pins } {
@@ -747,7 +750,7 @@ proc eco_access { nets free_pins } {
   }
 
   # Choose the allowed vias of each pin
-  set counts [dict create kept 0 inside 0 free 0]
+  set counts [dict create kept 0 inside 0 free 0 upper 0]
   set blocks {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
@@ -759,19 +762,21 @@ proc eco_access { nets free_pins } {
       set origin_x [[$inst getBBox] xMin]
       set origin_y [[$inst getBBox] yMin]
       set boxes {}
-      set upper 0
+      set own_cuts {}
       foreach mpin [[$iterm getMTerm] getMPins] {
         foreach box [$mpin getGeometry] {
           set layer [$box getTechLayer]
+          set placed [eco_shift [eco_mirror $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] \
+            $origin_x $origin_y]
           if { $layer eq $pin_layer } {
-            set placed [eco_mirror $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-            lappend boxes [eco_shift $placed $origin_x $origin_y]
-          } elseif { $layer ne "NULL" && [$layer getRoutingLevel] > [$pin_layer getRoutingLevel] } {
-            set upper 1
+            lappend boxes $placed
+          } elseif { $layer eq $cut_layer } {
+            lassign $placed x1 y1 x2 y2
+            lappend own_cuts [list [expr { ($x1 + $x2) / 2 }] [expr { ($y1 + $y2) / 2 }]]
           }
         }
       }
-      if { $upper || [llength $boxes] == 0 || [dict exists $free_pins $name] } {
+      if { [llength $boxes] == 0 || [dict exists $free_pins $name] } {
         dict incr counts free
         continue
       }
@@ -795,11 +800,14 @@ proc eco_access { nets free_pins } {
           }
         }
       }
+      if { [llength $own_cuts] > 0 } {
+        dict incr counts upper
+      }
       if { [llength $outside] > 0 } {
-        set allowed $outside
+        set allowed [concat $outside $own_cuts]
         dict incr counts kept
       } else {
-        set allowed $inside
+        set allowed [concat $inside $own_cuts]
         foreach box $boxes {
           lassign $box x1 y1 x2 y2
           set x [expr { ($x1 + $x2) / 2 }]
@@ -830,7 +838,8 @@ proc eco_access { nets free_pins } {
     }
   }
   puts "ECO: pin vias, [dict get $counts kept] kept at their A0 place, [dict get $counts inside] inside\
-    the pin, [dict get $counts free] free"
+    the pin, [dict get $counts free] free; [dict get $counts upper] of the pins have shapes above\
+    [$pin_layer getName], whose own cuts stay open too"
 
   # Clear the holes and move the obstructions into each master
   set lines {}

@@ -41,6 +41,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
 export HOLD_SLACK_MARGIN = 10
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
+# Flat timing of run F10 read the scan inputs 41 and 60 ps worse than the
+# unit alone (the top's port buffer and wire, which the unit's budget does not
+# hold), and missed setup by 29.6 ps, behind 200 ps hold cells that have 74 to
+# 91 ps of hold slack here. The routed layout keeps 80 ps of setup slack on
+# those inputs (eco_input.tcl).
+export ECO_INPUT_MARGIN = scan_in* 80
+
 # Spares: no planned change
 export SPARE_CENTRE_GROUPS = 0
 export SPARE_CENTRE_CELLS =
