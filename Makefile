@@ -298,8 +298,12 @@ $(HANDOFF_ALL): handoff-%:
 
 # Every level of both steppings from this checkout to GDS, then sign-off at
 # each level, partitions first, and the project's own checks (scripts/signoff.sh)
+# The two partitions are built side by side, once the lane's synthesis has
+# written the outline that the permute unit's takes its height from.
 .PHONY: signoff
-signoff: abstract-vpu_lane abstract-vpu_permute
+signoff:
+	$(MAKE) synth-vpu_lane
+	$(MAKE) -j2 abstract-vpu_lane abstract-vpu_permute
 	$(MAKE) abstract-vpu_top
 	$(MAKE) power-sources
 	$(MAKE) synth-b0-vpu_lane synth-b0-vpu_top
