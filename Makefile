@@ -299,11 +299,16 @@ $(HANDOFF_ALL): handoff-%:
 # Every level of both steppings from this checkout to GDS, then sign-off at
 # each level, partitions first, and the project's own checks (scripts/signoff.sh)
 # The two partitions are built side by side, once the lane's synthesis has
-# written the outline that the permute unit's takes its height from.
+# written the outline that the permute unit's takes its height from. They run
+# as two makes of their own, since the flow's rules are not safe under -j.
 .PHONY: signoff
 signoff:
 	$(MAKE) synth-vpu_lane
-	$(MAKE) -j2 abstract-vpu_lane abstract-vpu_permute
+	$(MAKE) abstract-vpu_lane > $(BUILD)/signoff_vpu_lane.log 2>&1 & lane=$$!; \
+	  $(MAKE) abstract-vpu_permute; permute=$$?; \
+	  wait $$lane; lane=$$?; \
+	  echo "signoff: lane build exit $$lane (log: $(BUILD)/signoff_vpu_lane.log), permute unit exit $$permute"; \
+	  [ $$lane -eq 0 ] && [ $$permute -eq 0 ]
 	$(MAKE) abstract-vpu_top
 	$(MAKE) power-sources
 	$(MAKE) synth-b0-vpu_lane synth-b0-vpu_top

@@ -62,6 +62,8 @@ B4   vpu_top      B0 ECO, sign-off     +51.0 (f)                                
 B5   vpu_lane     B0 neighbours as                                                       7                     b5_corner_spacing.rst
                   regular wires,
                   trial, stopped
+F11  vpu_permute  scan-input margin,   +2.2 (g)             +6.9 (g)   0          0      34,989      4,222     f11_permute_input_margin.rst
+                  sign-off, flat
 ===  ===========  ===================  =========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
@@ -102,6 +104,11 @@ repair round, where the router itself stopped at 69 violations.
 (f) B4's figure is the worst changed path against the period, from the
 ECO's own timing with extracted parasitics; its DRC column is the scratch
 route's count.
+
+(g) F11's figures are the permute unit's sign-off after three threshold
+swaps on two hold cells of its scan inputs; flat timing of the three levels
+then passes in both modes at both corners (functional, slow corner: +0.7 ps,
+from -29.6 ps).
 
 Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
 slow corner and hold at the fast corner, from each level's own run:
