@@ -64,6 +64,12 @@ B5   vpu_lane     B0 neighbours as                                              
                   trial, stopped
 F11  vpu_permute  scan-input margin,   +2.2 (g)             +6.9 (g)   0          0      34,989      4,222     f11_permute_input_margin.rst
                   sign-off, flat
+B6   both         B0 pin vias                                                                                b6_b0_vias_and_corners.rst
+B7   vpu_lane     B0 corner repair,    +7.1                 +11.2                 0                            b6_b0_vias_and_corners.rst
+                  sign-off
+B8   both         B0 pin vias kept,    +7.1 (h)             +11.2 (h)             0                            b6_b0_vias_and_corners.rst
+                  corner repair,
+                  lane sign-off
 ===  ===========  ===================  =========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
@@ -109,6 +115,10 @@ route's count.
 swaps on two hold cells of its scan inputs; flat timing of the three levels
 then passes in both modes at both corners (functional, slow corner: +0.7 ps,
 from -29.6 ps).
+
+(h) B7's and B8's figures are the B0 lane's sign-off; B8's is
+``SIGNOFF PASS``, the B0 lane's first. Their DRC column counts the router
+checker's markers on changed nets after the corner repair.
 
 Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
 slow corner and hold at the fast corner, from each level's own run:

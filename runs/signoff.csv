@@ -26,13 +26,13 @@ vpu_lane_b0,core_area_um2,14519.3
 vpu_lane_b0,die_area_um2,15588.9
 vpu_lane_b0,excepted_endpoints,0
 vpu_lane_b0,exceptions,2
-vpu_lane_b0,hold_slack_ns,0.011077
+vpu_lane_b0,hold_slack_ns,0.011212
 vpu_lane_b0,period_ns,1.111
-vpu_lane_b0,power_mw,59.5988
-vpu_lane_b0,setup_slack_ns,0.007047
+vpu_lane_b0,power_mw,59.5989
+vpu_lane_b0,setup_slack_ns,0.007054
 vpu_lane_b0,synth_cells,27019
 vpu_lane_b0,timed_endpoints,18748
-vpu_lane_b0,wire_length_um,244788
+vpu_lane_b0,wire_length_um,244792
 vpu_permute,cell_area_um2,4222.05
 vpu_permute,core_area_um2,8510.05
 vpu_permute,die_area_um2,9391.85

@@ -702,11 +702,15 @@ proc eco_mirror { inst box } {
 # cut-layer obstructions over each pin, with a hole one cut spacing around
 # each allowed cut and a thin ring at that distance, which a moved cut would
 # break. A pin with shapes above the pin layer has its own cuts in the
-# master; those stay open as well, since their vias' M1 lies inside the pin
-# (a pin left free here let the router move its via, which changed M1 in the
-# top's run B4). Listed pins stay free.
-# Returns each instance with its master, the cut layer and the obstructions
-# in the master's coordinates.
+# master (a pin left free here let the router move its via, which changed M1
+# in the top's run B4). Where its A0 via stood out of the pin, the router
+# must take that via again, so for the route its shapes above the pin layer
+# and its own cuts become obstructions (run B6: it had reached the pin's M2
+# shape instead, and three A0 enclosures were gone); elsewhere its own cuts
+# stay open, since their vias' M1 lies inside the pin. Listed pins stay free.
+# Returns each instance with its master, the cut layer, the obstructions in
+# the master's coordinates and the pins whose upper shapes become
+# obstructions.
 proc eco_access { nets free_pins } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -750,8 +754,9 @@ proc eco_access { nets free_pins } {
   }
 
   # Choose the allowed vias of each pin
-  set counts [dict create kept 0 inside 0 free 0 upper 0]
+  set counts [dict create kept 0 inside 0 free 0 upper 0 demoted 0]
   set blocks {}
+  set demoted {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -804,8 +809,12 @@ proc eco_access { nets free_pins } {
         dict incr counts upper
       }
       if { [llength $outside] > 0 } {
-        set allowed [concat $outside $own_cuts]
+        set allowed $outside
         dict incr counts kept
+        if { [llength $own_cuts] > 0 } {
+          dict lappend demoted [$inst getName] [[$iterm getMTerm] getName]
+          dict incr counts demoted
+        }
       } else {
         set allowed [concat $inside $own_cuts]
         foreach box $boxes {
@@ -839,7 +848,7 @@ proc eco_access { nets free_pins } {
   }
   puts "ECO: pin vias, [dict get $counts kept] kept at their A0 place, [dict get $counts inside] inside\
     the pin, [dict get $counts free] free; [dict get $counts upper] of the pins have shapes above\
-    [$pin_layer getName], whose own cuts stay open too"
+    [$pin_layer getName], [dict get $counts demoted] of them with an A0 via to keep"
 
   # Clear the holes and move the obstructions into each master
   set lines {}
@@ -861,13 +870,14 @@ proc eco_access { nets free_pins } {
     set obstructions [lmap box [eco_boxes_minus $boxes [lsort -unique $near]] {
       eco_mirror $inst [eco_shift $box -$origin_x -$origin_y]
     }]
-    lappend lines [list $inst_name [[$inst getMaster] getName] [$cut_layer getName] $obstructions]
+    lappend lines [list $inst_name [[$inst getMaster] getName] [$cut_layer getName] $obstructions \
+      [expr { [dict exists $demoted $inst_name] ? [dict get $demoted $inst_name] : {} }]]
   }
   return $lines
 }
 
 # Copy a master into another library under a new name
-proc eco_copy_master { library master name } {
+proc eco_copy_master { library master name { demoted {} } } {
   set copy [odb::dbMaster_create $library $name]
   $copy setType [$master getType]
   $copy setWidth [$master getWidth]
@@ -880,12 +890,20 @@ proc eco_copy_master { library master name } {
   if { [$master getSymmetryY] } {
     $copy setSymmetryY
   }
+  set pin_layer [[[$master getLib] getTech] findLayer $::env(MIN_ROUTING_LAYER)]
+  set pin_level [expr { [$pin_layer getRoutingLevel] - 1 }]
   foreach mterm [$master getMTerms] {
     set term [odb::dbMTerm_create $copy [$mterm getName] [$mterm getIoType] [$mterm getSigType] [$mterm getShape]]
+    set demote [expr { [$mterm getName] in $demoted }]
     foreach mpin [$mterm getMPins] {
       set pin [odb::dbMPin_create $term]
       foreach box [$mpin getGeometry] {
-        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        set layer [$box getTechLayer]
+        set owner $pin
+        if { $demote && ([$layer getType] eq "CUT" || [$layer getRoutingLevel] > $pin_level) } {
+          set owner $copy
+        }
+        odb::dbBox_create $owner $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
     }
   }
@@ -1001,6 +1019,9 @@ proc eco_route { nets report } {
   odb::dbDatabase_destroy $side
   puts "ECO: wires of $copied nets copied back"
 
+  # Draw line ends out of corner-spacing conflicts with their neighbours
+  eco_corner_repair $nets 2 4
+
   # Check the antenna rules with the new wires
   set antenna_report [file join [file dirname $report] eco_antennas.log]
   set violations [check_antennas -report_file $antenna_report]
@@ -1029,8 +1050,9 @@ proc eco_route_held { folder report } {
   set library [odb::dbLib_create $side eco_access [$side getTech]]
   set copies {}
   foreach line $access {
-    lassign $line inst_name master_name layer_name boxes
-    set copy [eco_copy_master $library [$side findMaster $master_name] ${master_name}_eco_[dict size $copies]]
+    lassign $line inst_name master_name layer_name boxes demoted
+    set copy [eco_copy_master $library [$side findMaster $master_name] ${master_name}_eco_[dict size $copies] \
+      $demoted]
     foreach box $boxes {
       odb::dbBox_create $copy [[$side getTech] findLayer $layer_name] {*}$box
     }
@@ -1090,6 +1112,416 @@ proc eco_route_held { folder report } {
     [$block findInst $inst_name] swapMaster $master
   }
   write_def $folder/routed.def
+}
+
+# Corner spacing at the new wires' line ends
+#
+# The router applies no corner-to-corner rule against held special wiring,
+# so a new line end can stop on the track beside a held line end, a few nm
+# from it along the track (runs B2 to B5). After the new wires are copied
+# back, every net is a regular wire again, and the router's own checker finds
+# those places. Each new line end at such a marker is drawn out along its
+# track past the other end, so that the two ends run side by side at the
+# track spacing instead of meeting corner to corner. A drawn-out end that
+# brings another marker (an end-of-line rule on its own track) is taken back,
+# and the other net's end of that pair is drawn out instead, even where that
+# net is an A0 net. The checker runs again after each round.
+
+# Return the box around a net's wire, or an empty list
+proc eco_wire_box { net } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set box {}
+  while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+    if { $opcode == $::odb::dbWireDecoder_POINT_EXT } {
+      lassign [$decoder getPoint_ext] x y
+    } elseif { $opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_VIA \
+        $::odb::dbWireDecoder_TECH_VIA] } {
+      lassign [$decoder getPoint] x y
+    } else {
+      continue
+    }
+    if { $box eq "" } {
+      set box [list $x $y $x $y]
+    }
+    lassign $box x1 y1 x2 y2
+    set box [list [expr { min($x1, $x) }] [expr { min($y1, $y) }] [expr { max($x2, $x) }] [expr { max($y2, $y) }]]
+  }
+  return $box
+}
+
+# The metal shapes of a net's wire, each as its layer name and box: wire
+# segments, patches and the metal of its vias
+proc eco_wire_shapes { net } {
+  set wire [$net getWire]
+  set shapes {}
+  if { $wire eq "NULL" } {
+    return $shapes
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set raw 0
+  while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+    if { $opcode == $::odb::dbWireDecoder_PATH } {
+      set layer [$decoder getLayer]
+      set half [expr { [$layer getWidth] / 2 }]
+      set points 0
+    } elseif { $opcode == $::odb::dbWireDecoder_RULE } {
+      set half [expr { [[$decoder getRule] getWidth] / 2 }]
+    } elseif { $opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT } {
+      if { $opcode == $::odb::dbWireDecoder_POINT_EXT } {
+        lassign [$decoder getPoint_ext] x y extension
+      } else {
+        lassign [$decoder getPoint] x y
+        set extension $half
+      }
+      if { $points > 0 } {
+        lassign [lsort -integer [list $last_x $x]] low_x high_x
+        lassign [lsort -integer [list $last_y $y]] low_y high_y
+        set low_extension [expr { $last_x < $x || $last_y < $y ? $last_extension : $extension }]
+        set high_extension [expr { $last_x < $x || $last_y < $y ? $extension : $last_extension }]
+        if { $low_x == $high_x } {
+          lappend shapes [list [$layer getName] [expr { $low_x - $half }] [expr { $low_y - $low_extension }] \
+            [expr { $high_x + $half }] [expr { $high_y + $high_extension }]]
+        } else {
+          lappend shapes [list [$layer getName] [expr { $low_x - $low_extension }] [expr { $low_y - $half }] \
+            [expr { $high_x + $high_extension }] [expr { $high_y + $half }]]
+        }
+      }
+      lassign [list $x $y $extension] last_x last_y last_extension
+      incr points
+    } elseif { $opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA } {
+      set via [expr { $opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia] }]
+      lassign [$decoder getPoint] last_x last_y
+      foreach box [$via getBoxes] {
+        set box_layer [$box getTechLayer]
+        if { [$box_layer getType] eq "ROUTING" } {
+          lappend shapes [list [$box_layer getName] [expr { $last_x + [$box xMin] }] \
+            [expr { $last_y + [$box yMin] }] [expr { $last_x + [$box xMax] }] [expr { $last_y + [$box yMax] }]]
+        }
+      }
+      set layer [$decoder getLayer]
+      set half [expr { [$layer getWidth] / 2 }]
+      set last_extension $half
+      set points 1
+    } elseif { $opcode == $::odb::dbWireDecoder_RECT } {
+      lassign [eco_wire_rect $wire $raw] values raw
+      lassign $values x1 y1 x2 y2
+      lappend shapes [list [$layer getName] [expr { $last_x + $x1 }] [expr { $last_y + $y1 }] \
+        [expr { $last_x + $x2 }] [expr { $last_y + $y2 }]]
+    }
+  }
+  return $shapes
+}
+
+# Run the router's checker over a box of a written layout, in a session of
+# its own. It skips fixed wires and reads guides and its tiles from the
+# routing grid, so the nets get plain routed wires, the guides go, and a tile
+# is 7 squares of 17/7 um. Snapshot nets of eco_corner_repair are dropped.
+proc eco_check_layout { odb_file box report } {
+  read_db $odb_file
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if { [string match eco_snapshot_* [$net getName]] } {
+      odb::dbNet_destroy $net
+    }
+  }
+  $block setMaxRoutingLayer [[ord::get_db_tech] getRoutingLayerCount]
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    $net setWireType ROUTED
+  }
+  if { [$block getGCellGrid] eq "NULL" } {
+    odb::dbGCellGrid_create $block
+  }
+  set grid [$block getGCellGrid]
+  set die [$block getDieArea]
+  set step [expr { min(int(17.0 * [$block getDbUnitsPerMicron] / 7), [$die dx] / 2, [$die dy] / 2) }]
+  $grid resetGrid
+  $grid addGridPatternX [$die xMin] [expr { [$die dx] / $step }] $step
+  $grid addGridPatternY [$die yMin] [expr { [$die dy] / $step }] $step
+  drt::check_drc -box $box -output_file $report -marker_name eco
+  set category [$block findMarkerCategory eco]
+  puts "ECO: [expr { $category eq "NULL" ? 0 : [$category getMarkerCount] }] markers in the checked box"
+}
+
+# Run the checker on the session's layout as it stands, and return its
+# markers, each as rule, layer, box in database units and net names
+proc eco_run_checker { folder box tag } {
+  global eco_metal_file
+  write_db $folder/check.odb
+  set report $folder/markers_$tag.rpt
+  set file [open $folder/check_$tag.tcl w]
+  puts $file [list source $eco_metal_file]
+  puts $file [list eco_check_layout $folder/check.odb $box $report]
+  close $file
+  set log_file $folder/check_$tag.log
+  set failed [catch { exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $folder/check_$tag.tcl >& $log_file }]
+  set file [open $log_file]
+  set log [read $file]
+  close $file
+  if { $failed || ![regexp {ECO: ([0-9]+) markers in the checked box} $log -> count] } {
+    utl::error FLW 996 "ECO: the router's checker did not run, see $log_file"
+  }
+  file delete $folder/check.odb
+  set text ""
+  if { [file exists $report] } {
+    set file [open $report]
+    set text [read $file]
+    close $file
+  }
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set markers {}
+  foreach { match rule sources left bottom right top layer } [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n(?:\s*comment:[^\n]*\n)?\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    set names [lsort -unique [lmap source [regexp -all -inline {net:\S+} $sources] {
+      string map {\\ {}} [string range $source 4 end]
+    }]]
+    set marker_box [lmap value [list $left $bottom $right $top] { expr { round($value * $micron) } }]
+    lappend markers [list [string trim $rule] $layer $marker_box $names]
+  }
+  if { [llength $markers] != $count } {
+    utl::error FLW 997 "ECO: read [llength $markers] of the checker's $count markers from $report"
+  }
+  return $markers
+}
+
+# Count markers by rule and layer, apart for those on a changed net
+proc eco_marker_counts { markers changed } {
+  set counts {}
+  foreach marker $markers {
+    lassign $marker rule layer box names
+    set ours 0
+    foreach name $names {
+      if { [dict exists $changed $name] } {
+        set ours 1
+      }
+    }
+    dict incr counts "[expr { $ours ? "changed net" : "A0 nets" }], $rule, $layer"
+  }
+  return $counts
+}
+
+# The path that draws a net's line end at a corner-spacing marker out along
+# its track, past the other end by the overlap, as two points; empty if the
+# net has no shape end at the marker. The marker spans the gap between the
+# two tracks across, and the offset between the two ends along them.
+proc eco_end_extension { net layer_name box overlap } {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set vertical [expr { [$layer getDirection] eq "VERTICAL" }]
+  lassign $box mx1 my1 mx2 my2
+  foreach shape [eco_wire_shapes $net] {
+    lassign $shape shape_layer sx1 sy1 sx2 sy2
+    if { $shape_layer ne $layer_name } {
+      continue
+    }
+    if { $vertical } {
+      if { !($sx2 == $mx1 || $sx1 == $mx2) } {
+        continue
+      }
+      set x [expr { ($sx1 + $sx2) / 2 }]
+      set half [expr { ($sx2 - $sx1) / 2 }]
+      if { $sy2 == $my1 } {
+        return [list $x [expr { $sy2 - $half }] $x [expr { $my2 + $overlap - $half }]]
+      } elseif { $sy1 == $my2 } {
+        return [list $x [expr { $sy1 + $half }] $x [expr { $my1 - $overlap + $half }]]
+      }
+    } else {
+      if { !($sy2 == $my1 || $sy1 == $my2) } {
+        continue
+      }
+      set y [expr { ($sy1 + $sy2) / 2 }]
+      set half [expr { ($sy2 - $sy1) / 2 }]
+      if { $sx2 == $mx1 } {
+        return [list [expr { $sx2 - $half }] $y [expr { $mx2 + $overlap - $half }] $y]
+      } elseif { $sx1 == $mx2 } {
+        return [list [expr { $sx1 + $half }] $y [expr { $mx1 - $overlap + $half }] $y]
+      }
+    }
+  }
+  return {}
+}
+
+# Append a straight path of the layer's width to a net's wire
+proc eco_add_path { net layer_name points } {
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  $encoder newPath [[[ord::get_db] getTech] findLayer $layer_name] ROUTED
+  $encoder addPoint {*}[lrange $points 0 1]
+  $encoder addPoint {*}[lrange $points 2 3]
+  $encoder end
+}
+
+proc eco_find_net { name } {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    set net [$block findNet [eco_escape $name]]
+  }
+  return $net
+}
+
+# Repair the corner-spacing markers at the changed nets' line ends, in
+# rounds of the checker over the changed nets' area. Returns the extensions
+# kept, each as its marker, net, layer and path.
+proc eco_corner_repair { nets overlap rounds } {
+  set block [ord::get_db_block]
+  set folder [file join $::env(PROJECT_HOME) build b0 corner $::env(DESIGN_NAME)]
+  file delete -force $folder
+  file mkdir $folder
+  set changed {}
+  set area {}
+  foreach net $nets {
+    dict set changed [string map {\\ {}} [$net getName]] 1
+    set net_box [eco_wire_box $net]
+    if { $net_box eq "" } {
+      continue
+    }
+    if { $area eq "" } {
+      set area $net_box
+    }
+    lassign $area x1 y1 x2 y2
+    lassign $net_box net_x1 net_y1 net_x2 net_y2
+    set area [list [expr { min($x1, $net_x1) }] [expr { min($y1, $net_y1) }] \
+      [expr { max($x2, $net_x2) }] [expr { max($y2, $net_y2) }]]
+  }
+  if { $area eq "" } {
+    return {}
+  }
+  set margin [expr { 2 * [$block getDbUnitsPerMicron] }]
+  set die [$block getDieArea]
+  lassign $area x1 y1 x2 y2
+  set area [list [expr { max([$die xMin], $x1 - $margin) }] [expr { max([$die yMin], $y1 - $margin) }] \
+    [expr { min([$die xMax], $x2 + $margin) }] [expr { min([$die yMax], $y2 + $margin) }]]
+
+  set lowest [[[[ord::get_db] getTech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set snapshots {}
+  set extensions {}
+  set tabu {}
+  for { set round 0 } { $round <= $rounds } { incr round } {
+    set start [clock seconds]
+    set markers [eco_run_checker $folder $area $round]
+    puts "ECO: corner repair round $round, checker found [llength $markers] markers in\
+      [expr { [clock seconds] - $start }] s"
+    dict for { key count } [eco_marker_counts $markers $changed] {
+      puts [format "ECO:   %4d %s" $count $key]
+    }
+    if { $round == 0 } {
+      set first {}
+      foreach marker $markers {
+        dict set first [lrange $marker 0 2] 1
+      }
+    }
+    if { $round == $rounds } {
+      break
+    }
+
+    # Take back each drawn-out end that a new marker other than corner
+    # spacing lies within 60 nm of, on the same net and layer
+    set undo {}
+    foreach marker $markers {
+      lassign $marker rule layer marker_box names
+      if { $rule eq "Corner Spacing" || [dict exists $first [lrange $marker 0 2]] } {
+        continue
+      }
+      lassign $marker_box bx1 by1 bx2 by2
+      foreach extension $extensions {
+        lassign $extension key name extension_layer points
+        lassign $points px1 py1 px2 py2
+        if { $name in $names && $extension_layer eq $layer && max($px1, $px2) + 60 >= $bx1 \
+            && min($px1, $px2) - 60 <= $bx2 && max($py1, $py2) + 60 >= $by1 && min($py1, $py2) - 60 <= $by2 } {
+          dict set undo $key 1
+          dict set tabu $key 1
+          puts "ECO:   taken back: $name on $layer for [lindex $key 2], $rule at $marker_box"
+        }
+      }
+    }
+    if { [dict size $undo] > 0 } {
+      set kept {}
+      set restore {}
+      foreach extension $extensions {
+        if { [dict exists $undo [lindex $extension 0]] } {
+          dict set restore [lindex $extension 1] 1
+        } else {
+          lappend kept $extension
+        }
+      }
+      foreach name [dict keys $restore] {
+        set net [eco_find_net $name]
+        odb::dbWire_destroy [$net getWire]
+        [odb::dbWire_create $net] append [[dict get $snapshots $name] getWire]
+        foreach extension $kept {
+          if { [lindex $extension 1] eq $name } {
+            eco_add_path $net [lindex $extension 2] [lindex $extension 3]
+          }
+        }
+      }
+      set extensions $kept
+    }
+
+    # Draw out an end at each corner-spacing marker of a changed net: the
+    # changed net's first, else the other net's; never below the lowest
+    # routing layer, since B0 keeps M1
+    set added 0
+    foreach marker $markers {
+      lassign $marker rule layer marker_box names
+      set level [[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel]
+      if { $rule ne "Corner Spacing" || $level < $lowest } {
+        continue
+      }
+      set ours [lmap name $names { expr { [dict exists $changed $name] ? $name : [continue] } }]
+      if { [llength $ours] == 0 } {
+        continue
+      }
+      set others [lmap name $names { expr { $name in $ours ? [continue] : $name } }]
+      foreach name [concat $ours $others] {
+        set key [list $name $layer $marker_box]
+        set net [eco_find_net $name]
+        if { [dict exists $tabu $key] || $net eq "NULL" || [$net getWire] eq "NULL" } {
+          continue
+        }
+        set points [eco_end_extension $net $layer $marker_box $overlap]
+        if { $points eq "" } {
+          continue
+        }
+        if { ![dict exists $snapshots $name] } {
+          set snapshot [odb::dbNet_create $block "eco_snapshot_[dict size $snapshots]"]
+          [odb::dbWire_create $snapshot] append [$net getWire]
+          dict set snapshots $name $snapshot
+        }
+        eco_add_path $net $layer $points
+        lappend extensions [list $key $name $layer $points]
+        puts "ECO:   drawn out: $name on $layer, path $points, for the marker at $marker_box"
+        incr added
+        break
+      }
+    }
+    if { $added == 0 && [dict size $undo] == 0 } {
+      break
+    }
+  }
+  dict for { name snapshot } $snapshots {
+    odb::dbNet_destroy $snapshot
+  }
+  set left 0
+  foreach marker $markers {
+    lassign $marker rule layer marker_box names
+    foreach name $names {
+      if { [dict exists $changed $name] } {
+        incr left
+        break
+      }
+    }
+  }
+  puts "ECO: corner repair kept [llength $extensions] drawn-out ends; $left markers on changed nets left"
+  return $extensions
 }
 
 # Count the wire segments and patches below a layer on some nets
