@@ -344,10 +344,15 @@ The design is not signed off yet. The README's table of targets gives the
 figures measured so far against each target, and ``signoff/pending`` lists
 the misses that sign-off runs have shown. These points affect integration:
 
-* B0's views come from layouts that are not signed off. The B0 lane and the
-  B0 top have corner-spacing conflicts between their new wires and A0's
-  wires, so B0 is not yet a product, although it meets timing at 900 MHz.
-  ``make handoff HANDOFF_STEPPINGS=a0`` writes A0's views alone.
+* B0's top-level views come from a layout that is not signed off yet: the
+  B0 lane signs off (run B8), but the B0 top's sign-off and its XOR against
+  A0 at M1 and below were not finished on run B8's layout, so B0 is not yet
+  a product, although it meets timing at 900 MHz. ``make handoff
+  HANDOFF_STEPPINGS=a0`` writes A0's views alone.
+* The permute unit's views changed with run F11 (two hold cells on scan
+  inputs in faster threshold flavours, the same footprint): views written
+  before it differ on the setup and hold arcs of ``scan_in[1]`` and
+  ``scan_in[2]``, by 82 and 47 ps of setup in the flow's timing.
 * The LEF covers the keep-out like the rest of the block, with obstructions on
   M1 to M9, so your placement and routing tools must be told that the sensor
   and monitor may sit there. The plan does not say how they reach their

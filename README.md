@@ -19,27 +19,24 @@ north edge, the top's own logic above the permute unit, and the keep-out
 west of it. The partitions show as their abstracts.*
 
 **Status.** Every A0 level gives `SIGNOFF PASS` in a run of its own: the
-lane (run F4s, rebuilt in R1), the permute/reduce unit (run F7, rebuilt in
-R1) and the top (run F10, 29 checks, setup +24.8 ps, hold +5.2 ps, static
-IR drop 1.11%). The top's first full run failed DRC on one V7
-enclosure marker at a clipped grid strap; a grid ECO stage now draws such
-strap ends out (two on the top, none in the partitions), and the repeated
-run passed. The design is not signed off: flat timing of the three levels,
-one of the project's own checks, misses setup by 29.6 ps at the slow corner
-in the functional mode on a scan input of the permute unit, and the
-release run has not been made. B0: both layouts are built by make from A0's routed
-databases, with 26 spares in the lane and 22 in the top, no cell moved or
-resized. The B0 top (run B4) passes 26 sign-off checks, among them
-equivalence and the gate-level tests, and setup (+25.4 ps worst, +51.0 ps
-on the changed paths, from 75.4 ps short on run F9's settings) once the
-stale pending row for the old miss is removed. Its GDS XOR against A0
-finds 6 differences on M1, so it is not yet metal-only. It is open on corner spacing
-between its new wires and A0's wires, as the lane, and on `levels`, since
-the B0 lane has no passing run. The B0 lane gives `SIGNOFF OPEN` on
-36 corner-spacing conflicts between its new wires and A0's wires, which
-three repair attempts (B2, B3, B5) have not removed. The release run is
-`make signoff` from a clean checkout, then `signoff run --release`. Every
-open item stands in `signoff/pending` with its figure and cause.
+lane (run F4s, rebuilt in R1), the permute/reduce unit (run F11, 27 checks,
+after a setup-margin ECO on its scan inputs) and the top (run F10, 29
+checks, setup +24.8 ps, hold +5.2 ps, static IR drop 1.11%). Flat timing of
+the three levels together, one of the project's own checks, now passes in
+both modes at both corners (functional mode at the slow corner +0.7 ps,
+from -29.6 ps at F10). The B0 lane gives `SIGNOFF PASS` for the first time
+(run B8, 29 checks): its new wires' line ends are drawn out of their
+corner-spacing conflicts with A0's wires after routing, the fourth attempt
+at that fault and the first to remove it. The B0 top was made again the
+same way (run B8): the router's checker finds no corner-spacing conflict on
+its changed nets, and the pins whose A0 via stood out of them keep that
+via. The B0 top's own sign-off was not repeated on that layout in the
+working build. The design is not signed off: the release run (`make
+signoff` from a clean checkout, then `signoff run --release`) was started
+in this working session from an empty build folder and had not finished
+when the session's results were landed; the top's sign-off has not yet run
+on the F11 permute unit, nor the B0 top's on run B8's layout. Every open
+item stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -69,7 +66,7 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.9 / +11.0 ps, permute +2.2 / +6.9 ps, top +24.8 / +5.2 ps; flat timing of the three levels together: shift mode passes at both corners, functional mode passes at FF (hold +7 ps) and misses setup by 29.6 ps at SS on a scan input of the permute unit (open) | F4s, F7, F10 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.9 / +11.0 ps, permute +2.2 / +6.9 ps, top +24.8 / +5.2 ps; B0 lane +7.1 / +11.2 ps; flat timing of the three levels together passes in both modes at both corners (functional mode at SS +0.7 ps, at FF hold +7 ps) | F4s, F11, F10, B8 |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps) | constraints |
 | Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 22.6 ps, permute 32.0 ps (plan: at most 30; missed) | E1, F4s, F7 |
 | Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,108 (+64%), top 5,563 (-44%); routed: lane 39,103, permute 34,989, top 10,818 cells with scan, spares, tree and hold buffers (taps not counted at the top) | S1, F4s, F7, F10 |
@@ -85,7 +82,7 @@ Each figure names the run that produced it (records in [runs/](runs/README.rst))
 | Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%, permute 0.89%, top 1.04% VDD and 1.11% VSS at sign-off with the bumps' feed points (with the worst partition's own drop, 1.93% VDD and 1.79% VSS against 3%) | F4s, F7, F10 |
 | Scan chains | at most 600 flops | lane 8 (longest 531), permute 4 (449), top 3 of its own (longest 325, one on `aclk`); the shift simulation passes through every chain of each routed level, all 39 at the top | F4s, F7, F10 |
 | Spares | 3% of cell area, groups 15 um apart | lane 3.20%, permute 3.76%, top 3.98% of the routed cell area, groups at most 13.4 um apart (the top's over its own logic area only) | F4s, F7, F10 |
-| DRC, LVS | no error | every level: router 0, DRC and LVS pass (the deck runs on a sample of windows; the top's 325 of 1,624); B0: corner spacing open in the lane and the top | F4s, F7, F10, B4 |
+| DRC, LVS | no error | every level: router 0, DRC and LVS pass (the deck runs on a sample of windows; the top's 325 of 1,624); B0 lane: DRC, routing and LVS pass; B0 top: no corner-spacing marker on its changed nets in the router's checker, sign-off not yet run on that layout | F4s, F11, F10, B8 |
 | Coverage | 90% lines and branches | top 99.6% / 99.2%, lane 100% / 100%, permute 100% / 100% | B1, CI |
 | Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20; lane 30/30 and 19/20; permute 30/30 and 6/6 with its own bench, now the level's bench | B1 |
 
@@ -103,7 +100,8 @@ Closed:
 - The lane (F4s): `SIGNOFF PASS`, 28 checks; the slew ECO is part of
   `make eco-LEVEL` and routes through the router's missing access points
   by clearing the nets it names.
-- The permute unit (F7): `SIGNOFF PASS`, 27 checks. Its detailed route
+- The permute unit (F7, and F11 after its scan-input ECO): `SIGNOFF
+  PASS`, 27 checks. Its detailed route
   converges in five iterations (17,936, 4,993, 4,349, 157, 0) at a placement
   density near its utilization with a thinner grid (P5), and its hold repair
   took 5 minutes and 1,460 buffers instead of 72 minutes and 4,599 (H1).
@@ -113,9 +111,15 @@ Closed:
   hold (+5.2 ps), slew at every pin, static IR drop (1.04% VDD, 1.11% VSS
   against 2.0%), gate-level simulation of all 12 tests, equivalence, the
   RTL match, mutants, DRC, LVS, routing and `levels`. The scan shift through all 39 chains, the four-state reset
-  check and the target check pass on it. Flat timing passes in shift mode
-  at both corners and in the functional mode at the fast corner (hold
-  +7 ps). The pair-conflict paths keep their 160 ps reserve for B0.
+  check and the target check pass on it. The pair-conflict paths keep
+  their 160 ps reserve for B0.
+- Flat timing of the three levels (F11): passes in both modes at both
+  corners, for A0. Its last miss, 29.6 ps of setup on two scan inputs of
+  the permute unit, came from the top's port buffer and wire, which the
+  unit's input budget does not hold, behind 200 ps hold cells with 74 to
+  91 ps of hold slack; a scripted stage (`eco_input.tcl`, part of `make
+  eco-LEVEL`) now keeps 80 ps of setup slack on those inputs by threshold
+  swaps, and the unit still signs off with the same figures.
 - Causes of the top's earlier failures, each fixed in the repository: the
   grid (T3), a Yosys fault on a bit select of a register-array word, which
   made the netlists grant load writes one slot early (G1), the partition
@@ -130,54 +134,46 @@ Closed:
   (B4), where the top's earlier settings left it 75.4 ps short (B2, F10).
   The ECO finds copies of a conflict gate that timing repair cloned and
   changes them too (B4).
+- B0 lane (B8): `SIGNOFF PASS`, 29 checks, among them equivalence, the B0
+  bench at gate level, `frozen`, DRC and routing. After routing, the ECO
+  draws each new line end that the router's checker finds in a
+  corner-spacing conflict with an A0 wire out past the other end, in rounds
+  of the checker, and takes back any that brings a new marker (36 conflicts
+  to 0 in three rounds; the top's 19 to 0 in one). Pins whose A0 via stood
+  out of them are routed with their shapes above M1 as obstructions, so
+  that via comes back. The spare count, the XOR at M1 and below, the scan
+  shift and the four-state reset check pass on the B0 lane.
 - B0: the patches in `eco/`, `make rtl-b0`, B0 test cases and the exhaustive
   narrowing and read-step tests for both steppings, run in CI; the spare
   count and GDS XOR checks with their bad-input runs (`tests/eco_checks/`).
 - `make handoff` writes the views of both steppings; it was run on the
   databases of runs F4s, F7, F10, B2 and B4.
 
-Open (each in `signoff/pending` with its figure):
+Open (each in `signoff/pending` with its figure, where sign-off or an own
+check judges it):
 
-- B0 lane: `SIGNOFF OPEN` on 36 corner-to-corner spacing conflicts between
-  its new wires and A0's wires. The router does not apply that rule against
-  the held nets, which the ECO holds as special wiring. Three attempts to
-  repair them have missed: keep-outs from the router's own checker (B2),
-  repair rounds that route both nets of each conflict again (B3), and the
-  neighbours shown to the router as regular wires (B5), where the router
-  stops on end-of-line markers against the held wiring that the real
-  layout does not have (36 conflicts down to 7, 69 router violations). The
-  B0 lane stays run B2's layout. Not tried: moving the new wires' line ends
-  outside the router. The B0 lane's sign-off is run R1's, on a build of the
-  same inputs made earlier on the same day; it was not repeated on the
-  rebuild that the B0 top now uses.
-- B0 top (B4): the GDS XOR against A0 finds 6 differences on M1 in the
-  issue logic, where the change sits, so the B0 top is not yet metal-only;
-  every other layer at M1 and below matches. Each difference is a VIA12's
-  M1 enclosure on an XNOR2x1 input pin of a changed net (three A0 vias
-  moved away, three new ones). That master's pins have shapes above M1, so
-  the ECO leaves them free of a via-place restriction, and the router moved
-  their vias; such pins must keep their A0 via or take one inside the M1
-  pin shape (not done yet).
-- B0 top (B4): sign-off is open on the same corner-spacing conflicts as the
-  lane (routing check Corner_Spacing M2 2, M3 16; DRC M2.S.6 7, M3.S.6 25 in
-  the deck's sampled windows) and on `levels`. Its full run also failed
-  `slack` on the pending row for the old setup miss, which sign-off found
-  empty; the row is removed, and `--only slack` then passes (30 of 30).
-- Flat timing in the functional mode at the slow corner misses setup by
-  29.6 ps (F10; F9: 42.6 ps) on `scan_in[36]` into a scan input of the
-  permute unit, through a hold-delay cell of 243 ps inside it. The top
-  refers that input's delay to its own port registers, whose clock arrives
-  167 ps after the permute unit's flop on this path. The top's sign-off,
-  which times the unit by its view, passes the path, so the view is
-  optimistic there. One cause: the view's setup and hold arcs on the scan
-  inputs are scalars, so they ignore the input slew that the top's net
-  gives the hold-delay cell behind the pin (198.4 ps at the unit's own
-  23 ps slew). How much of the gap this explains was not measured. The
-  three other flat runs pass, for A0 and for B0.
+- The release run: `make signoff` was started from an empty build folder
+  at commit 1d38a97 in a checkout of its own, and that checkout was moved
+  to later commits, which change only the B0 ECO procedures, documents and
+  `signoff/pending`, while its partitions were building. It had not
+  finished when these results were landed, and `signoff run --release` has
+  not been run. Each sign-off above is a run of its own configuration on
+  the databases of the working build.
+- The top's sign-off on the F11 permute unit: the top's GDS was merged
+  again with it, and flat timing passes on it, but the top's own sign-off
+  was last run on run F7's unit (F10).
+- The B0 top (run B8): its sign-off and its GDS XOR against A0 at M1 and
+  below had not finished on this layout when these results were landed
+  (see `xor-vpu_top-b0` in `signoff/pending` and the B6 record). Run B6's
+  XOR, before the pins with an A0 via outside them were held to it, found 3
+  M1 differences (A0 via enclosures gone); run B4's found 6.
 - The top's setup ECO (`eco_setup.tcl`) times without holding `scan_en`,
   so most of its 509 SLVT swaps on F10 went to paths that sign-off does not
   count (SLVT 7.0% against 28%). The ECO's B0 report times the changed
   paths with the flow's 160 ps reserve, not against the period.
+- Flat timing passes with less than 2 ps on two lane inputs in the
+  functional mode at the slow corner (`tcm_ld_valid` into lane 3, +0.7 ps;
+  `tcm_st_ready`, +1.3 ps).
 - The permute unit's port registers lie up to 32.0 ps from the mean clock
   arrival, over the plan's 30 ps; sign-off's own bar passes it.
 - Cell counts: the lane is 23% and the permute unit 64% over the estimates
@@ -188,9 +184,11 @@ Open (each in `signoff/pending` with its figure):
   since sign-off refuses a bench that reaches inside the design.
 - The lane's scan outputs reach 402 ps of slew at their ports in the flow's
   own report, which no check judges (F4s).
-- The release: `make signoff` from a clean checkout and `signoff run
-  --release` were not run. Each sign-off above is a run of its own
-  configuration on the databases that make built.
+- The B0 top's power figure in runs/signoff.csv (18.12 mW, run B4) counts
+  the top and the permute unit only: sign-off counts a partition's power
+  from that partition's own passing run on the same GDS, and the B0 lane had
+  none then (its `levels` item failed for the same reason). With the B0
+  lane's run B8 in place the next run of the B0 top counts the lanes too.
 
 ## Using the repository
 
@@ -223,9 +221,9 @@ Other targets:
 
 | Command | Result |
 |---|---|
-| `make signoff` | every level from this checkout to GDS, sign-off at each level (partitions first) and the project's own checks; hours. A level whose inputs' content matches the record of its last complete build in `build/` is not built again (`scripts/restamp.sh`) |
+| `make signoff` | every level from this checkout to GDS (the two partitions side by side), sign-off at each level (partitions first) and the project's own checks; longer than one eight-hour working session on this machine (stage times in the records of runs R1 and F10). A level whose inputs' content matches the record of its last complete build in `build/` is not built again (`scripts/restamp.sh`) |
 | `make final-LEVEL` | clock tree, routing and GDS of one level under `build/LEVEL/` |
-| `make eco-LEVEL` | setup repair of the routed level by threshold swaps, then slew repair by resizing the drivers of pins near their limit and routing again, written as `6_eco` with its GDS |
+| `make eco-LEVEL` | setup repair of the routed level by threshold swaps, hold swaps where the level asks for them, slew repair by resizing the drivers of pins near their limit and routing again, grid strap ends drawn out to the kit's enclosure, and setup margin on the inputs that the level lists, written as `6_eco` with its GDS |
 | `make rtl-b0` | B0's RTL in `build/b0/rtl`: the frozen RTL with the patches in `eco/` |
 | `make eco-slew-LEVEL` | the slew repair alone, on `6_eco` |
 | `make eco-b0-vpu_lane`, `make eco-b0-vpu_top` | B0's metal-only change as a script on the routed A0 database, written to the flow variant `b0` with its GDS |
