@@ -36,6 +36,10 @@ BASE_LAYERS = [
 ]
 
 
+# Height of the strips that each layer is compared in
+STRIP_UM = 20.0
+
+
 def read(path):
     layout = db.Layout()
     layout.read(path)
@@ -45,11 +49,24 @@ def read(path):
     return layout
 
 
-def flat_region(layout, number, datatype):
+def flat_region(layout, number, datatype, box):
+    """The layer's shapes under the top cell, flattened and clipped to a box"""
     index = layout.find_layer(number, datatype)
     if index is None:
         return db.Region()
-    return db.Region(layout.top_cell().begin_shapes_rec(index))
+    return db.Region(layout.top_cell().begin_shapes_rec_overlapping(index, box)) & db.Region(box)
+
+
+def strips(first, second):
+    """Horizontal strips over both top cells, STRIP_UM high, so that a
+    layer's flat shapes are held one strip at a time (a top's M1 took 25 GB
+    whole)"""
+    whole = first.top_cell().bbox() + second.top_cell().bbox()
+    height = int(STRIP_UM / first.dbu)
+    bottom = whole.bottom
+    while bottom < whole.top:
+        yield db.Box(whole.left, bottom, whole.right, min(bottom + height, whole.top))
+        bottom += height
 
 
 def main():
@@ -76,17 +93,27 @@ def main():
                 known.add((info.layer, info.datatype))
                 layers.append((f"{info.layer}/{info.datatype}", info.layer, info.datatype))
 
-    # XOR each layer over the flattened top cell
+    # XOR each layer over the flattened top cell, a strip at a time. The
+    # shape counts are of the clipped shapes, so a shape across a strip
+    # boundary counts once in each strip.
     print(f"{'layer':<12} {'gds':>7} {'shapes A':>10} {'shapes B':>10} {'xor':>8}")
     failed = []
+    boxes = list(strips(first, second))
     for name, number, datatype in layers:
-        shapes_a = flat_region(first, number, datatype)
-        shapes_b = flat_region(second, number, datatype)
-        difference = shapes_a ^ shapes_b
-        print(f"{name:<12} {number:>3}/{datatype:<3} {shapes_a.count():>10} {shapes_b.count():>10} "
-              f"{difference.count():>8}")
-        if not difference.is_empty():
-            box = difference.bbox().to_dtype(first.dbu)
+        count_a = count_b = count_xor = 0
+        differences = db.Box()
+        for box in boxes:
+            shapes_a = flat_region(first, number, datatype, box)
+            shapes_b = flat_region(second, number, datatype, box)
+            difference = shapes_a ^ shapes_b
+            count_a += shapes_a.count()
+            count_b += shapes_b.count()
+            count_xor += difference.count()
+            if not difference.is_empty():
+                differences += difference.bbox()
+        print(f"{name:<12} {number:>3}/{datatype:<3} {count_a:>10} {count_b:>10} {count_xor:>8}")
+        if count_xor > 0:
+            box = differences.to_dtype(first.dbu)
             print(f"  differences within ({box.left:.3f}, {box.bottom:.3f}) to ({box.right:.3f}, {box.top:.3f}) um")
             failed.append(name)
 
