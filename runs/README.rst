@@ -55,21 +55,23 @@ B2   both         B0 ECO, held nets                                             
 R1   partitions   rebuilt, sign-off    +2.2 (c)             +6.9 (c)   0          0      34,989      4,222     r1_rebuild.rst
 F10  vpu_top      clock tree, B0       +3.5 (d)                        0 (GRT)                                 f10_top_conflict_reserve.rst
                   trial
-B3   vpu_lane     B0 repair rounds,                                                      36                    b3_corner_spacing.rst
+B3   vpu_lane     B0 repair rounds,                                               36                           b3_corner_spacing.rst
                   trial, stopped
 F10  vpu_top      GDS, ECOs, sign-off  +24.8 (e)  0         +5.2 (e)   0          0      10,818      1,669     f10_top_conflict_reserve.rst
 B4   vpu_top      B0 ECO, sign-off     +51.0 (f)                                  0                            b4_b0_top_clone.rst
-B5   vpu_lane     B0 neighbours as                                                       7                     b5_corner_spacing.rst
+B5   vpu_lane     B0 neighbours as                                                7                            b5_corner_spacing.rst
                   regular wires,
                   trial, stopped
 F11  vpu_permute  scan-input margin,   +2.2 (g)             +6.9 (g)   0          0      34,989      4,222     f11_permute_input_margin.rst
                   sign-off, flat
-B6   both         B0 pin vias                                                                                b6_b0_vias_and_corners.rst
+B6   both         B0 pin vias                                                                                  b6_b0_vias_and_corners.rst
 B7   vpu_lane     B0 corner repair,    +7.1                 +11.2                 0                            b6_b0_vias_and_corners.rst
                   sign-off
 B8   both         B0 pin vias kept,    +7.1 (h)             +11.2 (h)             0                            b6_b0_vias_and_corners.rst
                   corner repair,
                   lane sign-off
+RL1  all          release run, in                                                                              rl1_release.rst
+                  progress
 ===  ===========  ===================  =========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
