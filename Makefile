@@ -297,10 +297,14 @@ $(HANDOFF_ALL): handoff-%:
 	  $(call handoff_source,$*,$(lastword $(subst -, ,$*))) $(HANDOFF)/$(subst -,/,$*)
 
 # Every level of both steppings from this checkout to GDS, then sign-off at
-# each level, partitions first, and the project's own checks (scripts/signoff.sh)
+# each level and the project's own checks (scripts/signoff.sh)
 # The two partitions are built side by side, once the lane's synthesis has
 # written the outline that the permute unit's takes its height from. They run
 # as two makes of their own, since the flow's rules are not safe under -j.
+# The top is then built beside the B0 lane and the partitions' sign-off,
+# which need nothing of the top, and do not walk the A0 lane's rules while
+# the top's make does. The B0 lane is made once: the B0 top's make
+# is told not to route it again.
 .PHONY: signoff
 signoff:
 	$(MAKE) synth-vpu_lane
@@ -309,9 +313,20 @@ signoff:
 	  wait $$lane; lane=$$?; \
 	  echo "signoff: lane build exit $$lane (log: $(BUILD)/signoff_vpu_lane.log), permute unit exit $$permute"; \
 	  [ $$lane -eq 0 ] && [ $$permute -eq 0 ]
-	$(MAKE) abstract-vpu_top
+	rm -f $(BUILD)/signoff_partitions.status
+	$(MAKE) abstract-vpu_top > $(BUILD)/signoff_vpu_top.log 2>&1 & top=$$!; \
+	  { $(MAKE) synth-b0-vpu_lane synth-b0-vpu_top && \
+	    $(MAKE) -o eco-vpu_lane eco-b0-vpu_lane && \
+	    $(MAKE) abstract-b0-vpu_lane; b0=$$?; \
+	    bash scripts/signoff.sh partitions; echo $$? > $(BUILD)/signoff_partitions.status; \
+	    echo "signoff: B0 lane build exit $$b0"; [ $$b0 -eq 0 ]; }; b0=$$?; \
+	  wait $$top; top=$$?; \
+	  echo "signoff: top build exit $$top (log: $(BUILD)/signoff_vpu_top.log)"; \
+	  [ $$top -eq 0 ] && [ $$b0 -eq 0 ]
 	$(MAKE) power-sources
-	$(MAKE) synth-b0-vpu_lane synth-b0-vpu_top
-	$(MAKE) eco-b0-vpu_top
+	$(MAKE) -o eco-b0-vpu_lane eco-b0-vpu_top
 	$(MAKE) abstract-b0-vpu_top
-	bash scripts/signoff.sh
+	bash scripts/signoff.sh top; top=$$?; \
+	  partitions=$$(cat $(BUILD)/signoff_partitions.status); \
+	  echo "signoff: partitions' checks exit $$partitions, top's checks exit $$top"; \
+	  [ "$$partitions" = 0 ] && [ $$top -eq 0 ]

@@ -1,16 +1,21 @@
 #!/usr/bin/env bash
 # Sign-off of every level of both steppings and the project's own checks
 #
-# Runs after make has built every level of A0 and B0 to GDS. Sign-off runs
-# at each level, partitions first, then the own checks on the final
-# databases and netlists, each with its bad-input test. Logs are under
-# build/signoff_logs. The last line counts the steps that passed and failed;
-# a step listed in signoff/pending still counts as failed here.
+# Runs after make has built the levels to GDS. "partitions" takes the lane,
+# the permute unit and the B0 lane, which make builds beside the top; "top"
+# takes the A0 and B0 tops and the checks across the hierarchy; "all" (the
+# default) runs both. Logs are under build/signoff_logs. The last line
+# counts the steps that passed and failed; a step listed in signoff/pending
+# still counts as failed here.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+phase=${1:-all}
+case "$phase" in
+    partitions|top|all) ;;
+    *) echo "usage: signoff.sh [partitions|top|all]"; exit 2 ;;
+esac
 logs=build/signoff_logs
-rm -rf "$logs"
 mkdir -p "$logs"
 passed=0
 failed=0
@@ -58,56 +63,73 @@ results() {
     echo "build/$1/results/asap7/$1/${2:-base}"
 }
 
-# Sign-off, partitions first
-signoff_together vpu_lane vpu_permute vpu_lane_b0
-signoff_together vpu_top vpu_top_b0
-
-# Targets that sign-off does not measure, on the final databases
-for level in vpu_lane vpu_permute vpu_top; do
-    step "targets_$level" openroad -exit -no_splash -python scripts/check_targets.py \
-        "$(results "$level")/6_eco.odb" --reports build/signoff
-done
-step targets_bad bash tests/targets/run_bad.sh
-
-# Flat timing across the hierarchy, each stepping, mode and corner
-for stepping in A0 B0; do
-    for mode in func shift; do
-        for corner in slow fast; do
-            step "flat_${stepping}_${mode}_$corner" env FLAT_STEPPING=$stepping FLAT_MODE=$mode \
-                FLAT_CORNER=$corner FLAT_STAGE=final FLAT_BUILD=build FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" \
-                sta -no_splash -exit scripts/flat_timing.tcl
-        done
-    done
-done
-step flat_bad bash tests/flat_timing/run_bad.sh
-
-# Scan shift through every chain, and no unknown control output after reset
-for level in vpu_lane vpu_permute vpu_top; do
-    step "scan_$level" bash tests/scan/run.sh "$level"
-    step "xstate_rtl_$level" bash tests/xstate/run.sh "$level"
-    step "xstate_final_$level" bash tests/xstate/run.sh "$level" final
-done
-step scan_bad bash tests/scan/run_bad.sh vpu_lane
-step xstate_bad bash tests/xstate/run_bad.sh
-
-# B0: scan and reset checks on its netlists
 b0_lane=$(results vpu_lane b0)/6_eco.v
 b0_top=$(results vpu_top b0)/6_eco.v
 permute=$(results vpu_permute)/6_eco.v
-step scan_vpu_lane_b0 env OUT=build/tests/scan/vpu_lane_b0 bash tests/scan/run.sh vpu_lane "$b0_lane"
-step scan_vpu_top_b0 env OUT=build/tests/scan/vpu_top_b0 bash tests/scan/run.sh vpu_top "$b0_top" "$b0_lane" "$permute"
-step xstate_final_vpu_lane_b0 env OUT=build/tests/xstate/vpu_lane_b0 bash tests/xstate/run.sh vpu_lane "$b0_lane"
-step xstate_final_vpu_top_b0 env OUT=build/tests/xstate/vpu_top_b0 bash tests/xstate/run.sh vpu_top "$b0_top" "$b0_lane" "$permute"
 
-# B0: spare gates used against 30, and no change at M1 and below
-for level in vpu_lane vpu_top; do
-    step "spares_$level" env SPARE_A0="$(results "$level")/6_eco.odb" SPARE_B0="$(results "$level" b0)/6_eco.odb" \
+# Partitions: sign-off two at a time, since the top may be building beside them
+if [ "$phase" != top ]; then
+    signoff_together vpu_lane vpu_permute
+    signoff_together vpu_lane_b0
+
+    # Targets that sign-off does not measure, on the final databases
+    for level in vpu_lane vpu_permute; do
+        step "targets_$level" openroad -exit -no_splash -python scripts/check_targets.py \
+            "$(results "$level")/6_eco.odb" --reports build/signoff
+    done
+
+    # Scan shift through every chain, and no unknown control output after reset
+    for level in vpu_lane vpu_permute; do
+        step "scan_$level" bash tests/scan/run.sh "$level"
+        step "xstate_rtl_$level" bash tests/xstate/run.sh "$level"
+        step "xstate_final_$level" bash tests/xstate/run.sh "$level" final
+    done
+    step scan_vpu_lane_b0 env OUT=build/tests/scan/vpu_lane_b0 bash tests/scan/run.sh vpu_lane "$b0_lane"
+    step xstate_final_vpu_lane_b0 env OUT=build/tests/xstate/vpu_lane_b0 bash tests/xstate/run.sh vpu_lane "$b0_lane"
+
+    # B0 lane: spare gates used against 30, and no change at M1 and below
+    step spares_vpu_lane env SPARE_A0="$(results vpu_lane)/6_eco.odb" SPARE_B0="$(results vpu_lane b0)/6_eco.odb" \
         openroad -no_init -exit -threads 1 scripts/count_spares.tcl
-    step "xor_$level" "${PYTHON_EXE:-python3}" scripts/gds_xor.py \
-        "$(results "$level")/6_eco.gds" "$(results "$level" b0)/6_eco.gds"
-done
-step eco_checks_bad bash tests/eco_checks/run_bad.sh
+    step xor_vpu_lane "${PYTHON_EXE:-python3}" scripts/gds_xor.py \
+        "$(results vpu_lane)/6_eco.gds" "$(results vpu_lane b0)/6_eco.gds"
+fi
 
-echo "signoff: failed: ${failures[*]:-none}"
-echo "signoff: $passed passed, $failed failed"
+# The tops, and the checks across the hierarchy
+if [ "$phase" != partitions ]; then
+    signoff_together vpu_top vpu_top_b0
+
+    step targets_vpu_top openroad -exit -no_splash -python scripts/check_targets.py \
+        "$(results vpu_top)/6_eco.odb" --reports build/signoff
+    step targets_bad bash tests/targets/run_bad.sh
+
+    # Flat timing across the hierarchy, each stepping, mode and corner
+    for stepping in A0 B0; do
+        for mode in func shift; do
+            for corner in slow fast; do
+                step "flat_${stepping}_${mode}_$corner" env FLAT_STEPPING=$stepping FLAT_MODE=$mode \
+                    FLAT_CORNER=$corner FLAT_STAGE=final FLAT_BUILD=build FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" \
+                    sta -no_splash -exit scripts/flat_timing.tcl
+            done
+        done
+    done
+    step flat_bad bash tests/flat_timing/run_bad.sh
+
+    step scan_vpu_top bash tests/scan/run.sh vpu_top
+    step xstate_rtl_vpu_top bash tests/xstate/run.sh vpu_top
+    step xstate_final_vpu_top bash tests/xstate/run.sh vpu_top final
+    step scan_bad bash tests/scan/run_bad.sh vpu_lane
+    step xstate_bad bash tests/xstate/run_bad.sh
+
+    step scan_vpu_top_b0 env OUT=build/tests/scan/vpu_top_b0 bash tests/scan/run.sh vpu_top "$b0_top" "$b0_lane" "$permute"
+    step xstate_final_vpu_top_b0 env OUT=build/tests/xstate/vpu_top_b0 bash tests/xstate/run.sh vpu_top "$b0_top" "$b0_lane" "$permute"
+
+    step spares_vpu_top env SPARE_A0="$(results vpu_top)/6_eco.odb" SPARE_B0="$(results vpu_top b0)/6_eco.odb" \
+        openroad -no_init -exit -threads 1 scripts/count_spares.tcl
+    step xor_vpu_top "${PYTHON_EXE:-python3}" scripts/gds_xor.py \
+        "$(results vpu_top)/6_eco.gds" "$(results vpu_top b0)/6_eco.gds"
+    step eco_checks_bad bash tests/eco_checks/run_bad.sh
+fi
+
+echo "signoff ($phase): failed: ${failures[*]:-none}"
+echo "signoff ($phase): $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -221,7 +221,7 @@ Other targets:
 
 | Command | Result |
 |---|---|
-| `make signoff` | every level from this checkout to GDS (the two partitions side by side), sign-off at each level (partitions first) and the project's own checks; longer than one eight-hour working session on this machine (stage times in the records of runs R1 and F10). A level whose inputs' content matches the record of its last complete build in `build/` is not built again (`scripts/restamp.sh`) |
+| `make signoff` | every level from this checkout to GDS (the two partitions side by side, then the top beside the B0 lane and the partitions' sign-off and checks), then the B0 top, the tops' sign-off and the checks across the hierarchy; longer than one eight-hour working session on this machine (stage times in the records of runs R1 and F10). A level whose inputs' content matches the record of its last complete build in `build/` is not built again (`scripts/restamp.sh`) |
 | `make final-LEVEL` | clock tree, routing and GDS of one level under `build/LEVEL/` |
 | `make eco-LEVEL` | setup repair of the routed level by threshold swaps, hold swaps where the level asks for them, slew repair by resizing the drivers of pins near their limit and routing again, grid strap ends drawn out to the kit's enclosure, and setup margin on the inputs that the level lists, written as `6_eco` with its GDS |
 | `make rtl-b0` | B0's RTL in `build/b0/rtl`: the frozen RTL with the patches in `eco/` |
