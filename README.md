@@ -215,7 +215,8 @@ level. The spare-count and GDS XOR checks of the B0 stepping run outside CI
 Its last line counts the steps that passed and failed. A miss of the
 project's own checks that stands in `signoff/pending` (keys without a colon)
 is reported as open. Runs from a clean clone took 16 to 20 minutes on this
-machine's 15 cores, and 54 minutes while a sign-off run's DRC shared it.
+machine's 15 cores, 54 minutes while a sign-off run's DRC shared it, and 7
+minutes at commit 76bdce4 beside the placement of two levels.
 
 Other targets:
 
