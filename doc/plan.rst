@@ -427,7 +427,9 @@ SRAMs' supply pins on M4.
 Port budgets
 ------------
 
-Port budgets count from the mean clock arrival at the registers.
+Port budgets count from the mean clock arrival at the registers. Every
+register on a port path of a level must lie within 30 ps of that mean at
+every corner, so that the budget holds at each of them.
 
 =================================================  ================  =========
 Ports                                              Delay             Clock

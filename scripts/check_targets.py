@@ -27,6 +27,7 @@ SPARE_GATES = {
 }
 IR_LIMIT_PCT = {"vpu_lane": 1.0, "vpu_permute": 1.0, "vpu_top": 2.0}
 IR_RAIL_PCT = 3.0
+PORT_SKEW_PS = 30.0
 PARTITIONS = ["vpu_lane", "vpu_permute"]
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL"}
 
@@ -208,18 +209,15 @@ def spares():
     report("spares", not faults, detail + ("" if not faults else "; " + "; ".join(faults[:6])))
 
 
-# Read the static drop of each rail from a level's sign-off report
-def sign_off_drops(name):
+# Read a level's sign-off report, made on the databases as they stand
+def sign_off_report(name, what):
     path = os.path.join(arguments.reports, name, "report.json")
     if not os.path.isfile(path):
-        raise RuntimeError(f"{path} is missing, so the IR drop of {name} is not known")
+        raise RuntimeError(f"{path} is missing, so the {what} of {name} is not known")
     with open(path) as stream:
         data = json.load(stream)
     if data.get("name") != name:
         raise RuntimeError(f"{path} is the report of {data.get('name')}")
-    result = data.get("checks", {}).get("ir")
-    if result is None:
-        raise RuntimeError(f"{path} has no ir check (the run left it out)")
     databases = [file for file in data.get("inputs", {}) if file.endswith(".odb")]
     if not databases:
         raise RuntimeError(f"{path} names no database among its inputs")
@@ -229,6 +227,16 @@ def sign_off_drops(name):
         with open(file, "rb") as stream:
             if hashlib.sha256(stream.read()).hexdigest() != data["inputs"][file]:
                 raise RuntimeError(f"{file} has changed since the run of {path}")
+    return data, f"{path} (of {', '.join(databases)})"
+
+
+# Read the static drop of each rail from a level's sign-off report
+def sign_off_drops(name):
+    data, source = sign_off_report(name, "IR drop")
+    path = os.path.join(arguments.reports, name, "report.json")
+    result = data.get("checks", {}).get("ir")
+    if result is None:
+        raise RuntimeError(f"{path} has no ir check (the run left it out)")
     drops = {}
     for item in result.get("items", []):
         rail = re.match(r"^drop/(.+)$", item.get("name", ""))
@@ -240,7 +248,7 @@ def sign_off_drops(name):
         drops[rail.group(1)] = float(value.group(1))
     if not drops:
         raise RuntimeError(f"{path} gives no drop for any rail (ir status {result.get('status')})")
-    return drops, f"{path} (of {', '.join(databases)})"
+    return drops, source
 
 
 # Hold each level's drop to its share, and the top plus a partition to the rail's budget
@@ -270,6 +278,25 @@ def ir_drop():
     report("ir_drop", not faults, detail + ("" if not faults else "; " + "; ".join(faults)))
 
 
+# Hold the port registers to the plan's bound around the mean clock arrival,
+# which sign-off measures against a wider bar of its own
+def port_skew():
+    data, source = sign_off_report(level, "port-register skew")
+    value = data.get("figures", {}).get("port_skew_ns")
+    if value is None:
+        raise RuntimeError(f"{source} has no port_skew_ns figure (the run left out the clocks check)")
+    worst = ""
+    items = data.get("checks", {}).get("clocks", {}).get("items", [])
+    for item in items:
+        found = re.match(r"^\s*([-+]?\d+(\.\d*)?) ns .*?, (\S+) at ", item.get("text", ""))
+        if item.get("name", "").startswith("port_skew/") and found and abs(float(found.group(1)) - value) < 1e-6:
+            worst = f" at {found.group(3)} ({item['name']})"
+            break
+    skew_ps = value * 1000.0
+    detail = f"{skew_ps:.1f} ps from the mean clock arrival{worst} (at most {PORT_SKEW_PS:.0f}); from {source}"
+    report("port_skew", skew_ps <= PORT_SKEW_PS, detail)
+
+
 # Read the database
 parser = argparse.ArgumentParser(description="Check a level's database against the specification's targets")
 parser.add_argument("database")
@@ -291,6 +318,7 @@ check("slvt", slvt)
 check("scan_chains", floorplan.scan_chains)
 check("spares", spares)
 check("ir_drop", ir_drop)
+check("port_skew", port_skew)
 
 results = floorplan.results
 failed = results.count(False)

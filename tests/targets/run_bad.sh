@@ -80,14 +80,14 @@ make_case "$permute" utilization_good permute_at_target
 run_check permute_placed "$work/permute_placed.odb" "$work/reports_good"
 run_check permute_at_target "$work/permute_at_target.odb" "$work/reports_good"
 run_check top_good "$work/top_good.odb" "$work/reports_good"
-for item in aspect pin_sides slvt scan_chains spares ir_drop; do
+for item in aspect pin_sides slvt scan_chains spares ir_drop port_skew; do
     expect_pass lane_good $item
 done
 expect_pass permute_at_target utilization
-for item in slvt ir_drop; do
+for item in slvt ir_drop port_skew; do
     expect_pass permute_placed $item
 done
-for item in aspect channels keep_out pin_sides slvt scan_chains spares ir_drop; do
+for item in aspect channels keep_out pin_sides slvt scan_chains spares ir_drop port_skew; do
     expect_pass top_good $item
 done
 
@@ -135,6 +135,12 @@ python3 tests/targets/make_reports.py "$work/reports_stale" \
 cp "$lane" "$work/lane_changed.odb"
 run_check lane_ir_stale "$work/lane_good.odb" "$work/reports_stale"
 expect_fail lane_ir_stale ir_drop "has changed since the run"
+
+# Port registers farther from the mean clock arrival than the plan allows
+REPORT_PORT_SKEW_NS=0.0351 python3 tests/targets/make_reports.py "$work/reports_skew" \
+    vpu_lane "$work/lane_good.odb" 0.80 0.60
+run_check lane_port_skew "$work/lane_good.odb" "$work/reports_skew"
+expect_fail lane_port_skew port_skew "35\.1 ps from the mean clock arrival at case_reg/CLK"
 
 if [ "$failures" -ne 0 ]; then
     echo "targets_bad: $failures expectations failed (logs in $work)"

@@ -175,7 +175,9 @@ check judges it):
   functional mode at the slow corner (`tcm_ld_valid` into lane 3, +0.7 ps;
   `tcm_st_ready`, +1.3 ps).
 - The permute unit's port registers lie up to 32.0 ps from the mean clock
-  arrival, over the plan's 30 ps; sign-off's own bar passes it.
+  arrival, over the plan's 30 ps; sign-off's own bar (55.6 ps) passes it,
+  and the project's target check, which now reads the figure from sign-off's
+  report, lists it as open.
 - Cell counts: the lane is 23% and the permute unit 64% over the estimates
   with the sizing parameter set. No function was padded or cut.
 - One lane control mutant survives (`lane_dot.v:81`). The claim that no legal
