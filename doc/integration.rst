@@ -340,19 +340,16 @@ stepping             a record of the stepping, since the ID register is the same
 Open items
 ----------
 
-The design is not signed off yet. The README's table of targets gives the
-figures measured so far against each target, and ``signoff/pending`` lists
-the misses that sign-off runs have shown. These points affect integration:
+Every level of both steppings signs off (the release run RL1). The
+README's table of targets gives the figures measured against each target,
+and ``signoff/pending`` lists what is still open. These points affect
+integration:
 
-* B0's top-level views come from a layout that is not signed off yet: the
-  B0 lane signs off (run B8), but the B0 top's sign-off and its XOR against
-  A0 at M1 and below were not finished on run B8's layout, so B0 is not yet
-  a product, although it meets timing at 900 MHz. ``make handoff
-  HANDOFF_STEPPINGS=a0`` writes A0's views alone.
-* The permute unit's views changed with run F11 (two hold cells on scan
-  inputs in faster threshold flavours, the same footprint): views written
-  before it differ on the setup and hold arcs of ``scan_in[1]`` and
-  ``scan_in[2]``, by 82 and 47 ps of setup in the flow's timing.
+* The permute unit's port registers lie up to 32.0 ps from the mean clock
+  arrival, against the plan's 30 ps. Its port budgets count from that mean,
+  so the budget table holds at that register only within 32 ps. Flat
+  timing of the top, which times every register at its own clock arrival,
+  passes.
 * The LEF covers the keep-out like the rest of the block, with obstructions on
   M1 to M9, so your placement and routing tools must be told that the sensor
   and monitor may sit there. The plan does not say how they reach their

@@ -70,8 +70,10 @@ B7   vpu_lane     B0 corner repair,    +7.1                 +11.2               
 B8   both         B0 pin vias kept,    +7.1 (h)             +11.2 (h)             0                            b6_b0_vias_and_corners.rst
                   corner repair,
                   lane sign-off
-RL1  all          release run, in                                                                              rl1_release.rst
-                  progress
+RL1  all          release run: make    +24.8 (i)  0         +5.2 (i)   0          0      10,818      1,669     rl1_release.rst
+                  signoff from an
+                  empty build,
+                  --release
 ===  ===========  ===================  =========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
@@ -121,6 +123,11 @@ from -29.6 ps).
 (h) B7's and B8's figures are the B0 lane's sign-off; B8's is
 ``SIGNOFF PASS``, the B0 lane's first. Their DRC column counts the router
 checker's markers on changed nets after the corner repair.
+
+(i) RL1's figures are the top's ``--release`` sign-off; every level of
+both steppings was built again from an empty build folder and repeated the
+figures of runs F4s, F11, F10 and B8 (the record is in runs/signoff.csv).
+Its cells and area are counted as F10's, see (e).
 
 Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
 slow corner and hold at the fast corner, from each level's own run:

@@ -74,8 +74,8 @@ vpu_top_b0,excepted_endpoints,0
 vpu_top_b0,exceptions,2
 vpu_top_b0,hold_slack_ns,0.004958
 vpu_top_b0,period_ns,1.111
-vpu_top_b0,power_mw,18.12
-vpu_top_b0,setup_slack_ns,0.0254
+vpu_top_b0,power_mw,256.516
+vpu_top_b0,setup_slack_ns,0.025263
 vpu_top_b0,synth_cells,5582
 vpu_top_b0,timed_endpoints,8378
-vpu_top_b0,wire_length_um,254288
+vpu_top_b0,wire_length_um,254290

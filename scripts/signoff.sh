@@ -94,9 +94,10 @@ if [ "$phase" != top ]; then
         "$(results vpu_lane)/6_eco.gds" "$(results vpu_lane b0)/6_eco.gds"
 fi
 
-# The tops, and the checks across the hierarchy
+# The tops one at a time: side by side they passed 47 GB and one was killed
 if [ "$phase" != partitions ]; then
-    signoff_together vpu_top vpu_top_b0
+    signoff_together vpu_top
+    signoff_together vpu_top_b0
 
     step targets_vpu_top openroad -exit -no_splash -python scripts/check_targets.py \
         "$(results vpu_top)/6_eco.odb" --reports build/signoff

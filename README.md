@@ -13,30 +13,28 @@ registers.
 
 ![vpu_top after routing](runs/img/vpu_top_final.png)
 
-*`vpu_top` routed (run F10): lanes 0 to 3 and the permute unit along the
+*`vpu_top` routed (run F10, drawn pixel for pixel the same from the release run RL1): lanes 0 to 3 and the permute unit along the
 south edge, the lanes' permute ports in the channels and along the row's
 north edge, the top's own logic above the permute unit, and the keep-out
 west of it. The partitions show as their abstracts.*
 
-**Status.** Every A0 level gives `SIGNOFF PASS` in a run of its own: the
-lane (run F4s, rebuilt in R1), the permute/reduce unit (run F11, 27 checks,
-after a setup-margin ECO on its scan inputs) and the top (run F10, 29
-checks, setup +24.8 ps, hold +5.2 ps, static IR drop 1.11%). Flat timing of
-the three levels together, one of the project's own checks, now passes in
-both modes at both corners (functional mode at the slow corner +0.7 ps,
-from -29.6 ps at F10). The B0 lane gives `SIGNOFF PASS` for the first time
-(run B8, 29 checks): its new wires' line ends are drawn out of their
-corner-spacing conflicts with A0's wires after routing, the fourth attempt
-at that fault and the first to remove it. The B0 top was made again the
-same way (run B8): the router's checker finds no corner-spacing conflict on
-its changed nets, and the pins whose A0 via stood out of them keep that
-via. The B0 top's own sign-off was not repeated on that layout in the
-working build. The design is not signed off: the release run (`make
-signoff` from a clean checkout, then `signoff run --release`) was started
-in this working session from an empty build folder and had not finished
-when the session's results were landed; the top's sign-off has not yet run
-on the F11 permute unit, nor the B0 top's on run B8's layout. Every open
-item stands in `signoff/pending` with its figure and cause.
+**Status.** The release run RL1 built every level of both steppings from
+an empty build folder with `make signoff` (commit 3393a6f; started at
+76bdce4, and no level's input differs between them) and then ran `signoff
+run --release` for each configuration. It gives `SIGNOFF PASS` at the lane
+(29 checks), the permute/reduce unit (28), the top (30; setup +24.8 ps,
+hold +5.2 ps, static IR drop 1.11%), the B0 lane (30) and the B0 top
+(31; setup +25.3 ps, hold +5.0 ps). The project's own checks pass on the same build: flat timing of the
+three levels in both modes at both corners for both steppings (A0
+functional mode at the slow corner +0.68 ps), the scan shift through every
+chain, the four-state reset check, the spare counts and the GDS XOR of A0
+and B0 at M1 and below for the lane and the top. One item of the project's
+target check stays open: the permute unit's port registers lie up to 32.0
+ps from the mean clock arrival, against the plan's 30 ps (sign-off's own
+bar, 55.6 ps, passes it). It stands in `signoff/pending`. Release 1.0 is
+the build of run RL1, with that miss listed: every level signs off, but the
+design as a whole is not signed off while one of the project's own checks
+has an open item.
 
 ## RTL freeze
 
@@ -62,27 +60,27 @@ layout on the first pass (43% in the lane, 16% in the permute unit).
 
 ## Targets and results
 
-Each figure names the run that produced it (records in [runs/](runs/README.rst)).
+Each figure names the run that produced it (records in [runs/](runs/README.rst)). The release run RL1 repeated the figures of runs F4s, F11, F10 and B8 where it measured them.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.9 / +11.0 ps, permute +2.2 / +6.9 ps, top +24.8 / +5.2 ps; B0 lane +7.1 / +11.2 ps; flat timing of the three levels together passes in both modes at both corners (functional mode at SS +0.7 ps, at FF hold +7 ps) | F4s, F11, F10, B8 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup / hold: lane +6.9 / +11.0 ps, permute +2.2 / +6.9 ps, top +24.8 / +5.2 ps; B0 lane +7.1 / +11.2 ps, B0 top +25.3 / +5.0 ps; flat timing of the three levels together passes in both modes at both corners for both steppings (A0 functional mode at SS +0.68 ps, B0 +1.5 ps; hold at FF +7 ps) | RL1 (as F4s, F11, F10, B8) |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps) | constraints |
-| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 22.6 ps, permute 32.0 ps (plan: at most 30; missed) | E1, F4s, F7 |
+| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 22.6 ps, permute 32.0 ps, top 17.7 ps (plan: at most 30; the permute unit's missed) | E1, RL1 |
 | Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,108 (+64%), top 5,563 (-44%); routed: lane 39,103, permute 34,989, top 10,818 cells with scan, spares, tree and hold buffers (taps not counted at the top) | S1, F4s, F7, F10 |
 | MULTS_PER_LANE | 8 or 16, nearest the lane estimate | 8: lane 24,927 cells, against 27,143 with 16 | S1 |
 | Sustained INT8 MACs per cycle | at least 30.4 (locked goal) | 31.43 | bench `+test=workload` |
 | MAC utilization | at least 95% | 98.21% | bench `+test=workload` |
-| Utilization | lanes 48%, permute 50% | lane 47.8%, permute 50.1% routed | F4s, F7 |
+| Utilization | lanes 48%, permute 50% | lane 47.8%, permute 50.1% routed | RL1 |
 | Channels between partitions | at most 12 um | 11.6 um; global route with no overflow | F6 |
 | Aspect | top about 2:1, lanes 1:1.3 portrait | top 555.6 x 280.8 um (1.98:1), lane 109.35 x 142.56 um (1:1.30) | F4, F6 |
 | Outline (locked goal) | lane at most 15,600, permute 9,700, top 157,000 um2 | lane 15,589, permute 9,392, top 156,014 um2 | F4s, F7, F10 |
 | Routing layers | partitions M6, top M7, M8 and M9 power | lane and permute routed on M2 to M6, top on M2 to M7, M8 and M9 only in the grid | F4s, F7, F6 |
-| SLVT | at most 28% of cells | lane 1.0%, permute 3.0%, top 7.0% routed, after their setup ECOs | F4s, F7, F10 |
-| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%, permute 0.89%, top 1.04% VDD and 1.11% VSS at sign-off with the bumps' feed points (with the worst partition's own drop, 1.93% VDD and 1.79% VSS against 3%) | F4s, F7, F10 |
-| Scan chains | at most 600 flops | lane 8 (longest 531), permute 4 (449), top 3 of its own (longest 325, one on `aclk`); the shift simulation passes through every chain of each routed level, all 39 at the top | F4s, F7, F10 |
-| Spares | 3% of cell area, groups 15 um apart | lane 3.20%, permute 3.76%, top 3.98% of the routed cell area, groups at most 13.4 um apart (the top's over its own logic area only) | F4s, F7, F10 |
-| DRC, LVS | no error | every level: router 0, DRC and LVS pass (the deck runs on a sample of windows; the top's 325 of 1,624); B0 lane: DRC, routing and LVS pass; B0 top: no corner-spacing marker on its changed nets in the router's checker, sign-off not yet run on that layout | F4s, F11, F10, B8 |
+| SLVT | at most 28% of cells | lane 1.0%, permute 3.0%, top 7.0% routed, after their setup ECOs | RL1 |
+| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%, permute 0.89%, top 1.04% VDD and 1.11% VSS at sign-off with the bumps' feed points (with the worst partition's own drop, 1.93% VDD and 1.79% VSS against 3%) | RL1 (as F4s, F7, F10) |
+| Scan chains | at most 600 flops | lane 8 (longest 531), permute 4 (449), top 3 of its own (longest 325, one on `aclk`); the shift simulation passes through every chain of each routed level, all 39 at the top, in both steppings | RL1 |
+| Spares | 3% of cell area, groups 15 um apart | lane 3.20%, permute 3.76%, top 3.98% of the routed cell area, groups at most 13.4 um apart (the top's over its own logic area only); B0 uses 26 in each lane and 22 in the top, against 30 | RL1 |
+| DRC, LVS | no error | every level of both steppings: router 0, DRC and LVS pass (the deck runs on a sample of windows; the top's 325 of 1,624); the B0 top's corner-spacing conflicts are gone | RL1 |
 | Coverage | 90% lines and branches | top 99.6% / 99.2%, lane 100% / 100%, permute 100% / 100% | B1, CI |
 | Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20; lane 30/30 and 19/20; permute 30/30 and 6/6 with its own bench, now the level's bench | B1 |
 
@@ -97,24 +95,29 @@ Closed:
 - The reference model (`model/`, both steppings), the RTL (`rtl/`, frozen at
   bdb7f8a with the two changes above) and the self-checking testbench
   (`tb/vpu_tb.sv`, `+stepping=B0` for B0), which passes at every level.
-- The lane (F4s): `SIGNOFF PASS`, 28 checks; the slew ECO is part of
-  `make eco-LEVEL` and routes through the router's missing access points
-  by clearing the nets it names.
-- The permute unit (F7, and F11 after its scan-input ECO): `SIGNOFF
-  PASS`, 27 checks. Its detailed route
-  converges in five iterations (17,936, 4,993, 4,349, 157, 0) at a placement
-  density near its utilization with a thinner grid (P5), and its hold repair
-  took 5 minutes and 1,460 buffers instead of 72 minutes and 4,599 (H1).
-- On both partitions the project's own target check, the scan shift through
-  every chain and the four-state reset check pass.
-- The top (F10): `SIGNOFF PASS`, 29 checks, among them setup (+24.8 ps),
-  hold (+5.2 ps), slew at every pin, static IR drop (1.04% VDD, 1.11% VSS
-  against 2.0%), gate-level simulation of all 12 tests, equivalence, the
-  RTL match, mutants, DRC, LVS, routing and `levels`. The scan shift through all 39 chains, the four-state reset
-  check and the target check pass on it. The pair-conflict paths keep
-  their 160 ps reserve for B0.
-- Flat timing of the three levels (F11): passes in both modes at both
-  corners, for A0. Its last miss, 29.6 ps of setup on two scan inputs of
+- The release run (RL1): `make signoff` from an empty build folder, then
+  `signoff run --release` for each configuration, gives `SIGNOFF PASS` at
+  the lane (29 checks), the permute unit (28), the top (30), the B0 lane
+  (30) and the B0 top (31). Every level repeated its earlier figures:
+  the lane's run F4s, the permute unit's F11, the top's F10 and the B0
+  lane's B8. The lane's slew ECO is part of `make eco-LEVEL` and routes
+  through the router's missing access points by clearing the nets it
+  names.
+- The permute unit's detailed route converges in five iterations (17,936,
+  4,993, 4,349, 157, 0) at a placement density near its utilization with a
+  thinner grid (P5), and its hold repair took 5 minutes and 1,460 buffers
+  instead of 72 minutes and 4,599 (H1).
+- The top's sign-off covers setup (+24.8 ps), hold (+5.2 ps), slew at every
+  pin, static IR drop (1.04% VDD, 1.11% VSS against 2.0%), gate-level
+  simulation of all 12 tests, equivalence, the RTL match, mutants, DRC,
+  LVS, routing and `levels`. The pair-conflict paths keep their 160 ps
+  reserve for B0.
+- The project's own checks on the release build: the scan shift through
+  every chain of each level (all 39 at the top) and the four-state reset
+  check, in both steppings, and the target check, which passes every item
+  at every level but the permute unit's port-register skew (open, below).
+- Flat timing of the three levels (F11, RL1): passes in both modes at both
+  corners, for both steppings. Its last miss, 29.6 ps of setup on two scan inputs of
   the permute unit, came from the top's port buffer and wire, which the
   unit's input budget does not hold, behind 200 ps hold cells with 74 to
   91 ps of hold slack; a scripted stage (`eco_input.tcl`, part of `make
@@ -128,7 +131,8 @@ Closed:
 - B0 is built by make from A0's routed databases (`make eco-b0-vpu_lane`,
   `make eco-b0-vpu_top`): only the changed nets are routed, with every other
   net held (B2). The lane uses 26 spares and the top 22, no cell is moved or
-  resized, and the lane's XOR at M1 and below finds no difference. Both B0
+  resized, and the XOR at M1 and below finds no difference in the lane or
+  the top (RL1; the top's in 32 minutes). Both B0
   layouts pass equivalence with a netlist synthesised from B0's RTL and the
   B0 bench at gate level; the B0 top meets setup on the changed paths
   (B4), where the top's earlier settings left it 75.4 ps short (B2, F10).
@@ -141,39 +145,32 @@ Closed:
   of the checker, and takes back any that brings a new marker (36 conflicts
   to 0 in three rounds; the top's 19 to 0 in one). Pins whose A0 via stood
   out of them are routed with their shapes above M1 as obstructions, so
-  that via comes back. The spare count, the XOR at M1 and below, the scan
-  shift and the four-state reset check pass on the B0 lane.
+  that via comes back. The B0 top was made the same way, and signs off in
+  the release run with `drc`, `routing` and `levels` passing.
 - B0: the patches in `eco/`, `make rtl-b0`, B0 test cases and the exhaustive
   narrowing and read-step tests for both steppings, run in CI; the spare
   count and GDS XOR checks with their bad-input runs (`tests/eco_checks/`).
 - `make handoff` writes the views of both steppings; it was run on the
-  databases of runs F4s, F7, F10, B2 and B4.
+  release run's databases (9 files for each stepping and level).
 
 Open (each in `signoff/pending` with its figure, where sign-off or an own
 check judges it):
 
-- The release run: `make signoff` was started from an empty build folder
-  at commit 1d38a97 in a checkout of its own, and that checkout was moved
-  to later commits, which change only the B0 ECO procedures, documents and
-  `signoff/pending`, while its partitions were building. It had not
-  finished when these results were landed, and `signoff run --release` has
-  not been run. Each sign-off above is a run of its own configuration on
-  the databases of the working build.
-- The top's sign-off on the F11 permute unit: the top's GDS was merged
-  again with it, and flat timing passes on it, but the top's own sign-off
-  was last run on run F7's unit (F10).
-- The B0 top (run B8): its sign-off and its GDS XOR against A0 at M1 and
-  below had not finished on this layout when these results were landed
-  (see `xor-vpu_top-b0` in `signoff/pending` and the B6 record). Run B6's
-  XOR, before the pins with an A0 via outside them were held to it, found 3
-  M1 differences (A0 via enclosures gone); run B4's found 6.
+- The release run's own `make signoff` did not pass on its first pass
+  through the tops: its two top sign-offs ran side by side, ran the
+  machine out of memory, and the A0 top's was killed; the B0 top's failed
+  `record` only, since its power now counts the B0 lanes (256.5 mW, from
+  the 18.12 mW of run B4, which counted the top and the permute unit). The
+  tops now run one after the other, the B0 top's figures were recorded,
+  and both tops were signed off again with `--release` on the same
+  databases. A full `make signoff` with the new order has not yet run.
 - The top's setup ECO (`eco_setup.tcl`) times without holding `scan_en`,
   so most of its 509 SLVT swaps on F10 went to paths that sign-off does not
   count (SLVT 7.0% against 28%). The ECO's B0 report times the changed
   paths with the flow's 160 ps reserve, not against the period.
 - Flat timing passes with less than 2 ps on two lane inputs in the
-  functional mode at the slow corner (`tcm_ld_valid` into lane 3, +0.7 ps;
-  `tcm_st_ready`, +1.3 ps).
+  functional mode at the slow corner (`tcm_ld_valid` into lane 3, +0.68
+  ps in RL1; `tcm_st_ready`, +1.3 ps in F11).
 - The permute unit's port registers lie up to 32.0 ps from the mean clock
   arrival, over the plan's 30 ps; sign-off's own bar (55.6 ps) passes it,
   and the project's target check, which now reads the figure from sign-off's
@@ -186,11 +183,6 @@ check judges it):
   since sign-off refuses a bench that reaches inside the design.
 - The lane's scan outputs reach 402 ps of slew at their ports in the flow's
   own report, which no check judges (F4s).
-- The B0 top's power figure in runs/signoff.csv (18.12 mW, run B4) counts
-  the top and the permute unit only: sign-off counts a partition's power
-  from that partition's own passing run on the same GDS, and the B0 lane had
-  none then (its `levels` item failed for the same reason). With the B0
-  lane's run B8 in place the next run of the B0 top counts the lanes too.
 
 ## Using the repository
 
