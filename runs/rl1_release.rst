@@ -157,6 +157,16 @@ All pass but the two listed in ``signoff/pending``:
   passes every item at the lane and the top, and every item but
   ``port_skew`` at the permute unit.
 
-What was not run: a second full ``make signoff`` with the tops' sign-off
-one after the other, which would take about three more hours on this
-build.
+``scripts/signoff.sh top``, with the tops one after the other, was then run
+again on the same build (18:00 to 19:56 UTC) and passed all 23 of its
+steps, among them both tops' sign-off (``SIGNOFF PASS vpu_top: 30 passed``,
+``SIGNOFF PASS vpu_top_b0: 31 passed``), the target check at the top, all eight flat
+timing runs, the B0 scan and reset checks and the top's GDS XOR::
+
+   signoff (top): failed: none
+   signoff (top): 23 passed, 0 failed
+
+With the partitions' 15 steps from ``make signoff`` above, every step of
+``scripts/signoff.sh`` has passed on this build. What was not run is a
+second whole ``make signoff`` in the new order from an empty build
+folder.

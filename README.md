@@ -162,8 +162,10 @@ check judges it):
   `record` only, since its power now counts the B0 lanes (256.5 mW, from
   the 18.12 mW of run B4, which counted the top and the permute unit). The
   tops now run one after the other, the B0 top's figures were recorded,
-  and both tops were signed off again with `--release` on the same
-  databases. A full `make signoff` with the new order has not yet run.
+  both tops were signed off again with `--release` on the same databases,
+  and `scripts/signoff.sh top` in the new order then passed all 23 of its
+  steps there. A whole `make signoff` in the new order from an empty build
+  folder has not yet run.
 - The top's setup ECO (`eco_setup.tcl`) times without holding `scan_en`,
   so most of its 509 SLVT swaps on F10 went to paths that sign-off does not
   count (SLVT 7.0% against 28%). The ECO's B0 report times the changed
