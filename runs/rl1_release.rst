@@ -158,7 +158,7 @@ All pass but the two listed in ``signoff/pending``:
   ``port_skew`` at the permute unit.
 
 ``scripts/signoff.sh top``, with the tops one after the other, was then run
-again on the same build (18:00 to 19:56 UTC) and passed all 23 of its
+again on the same build (about 17:50 to 19:56 UTC) and passed all 23 of its
 steps, among them both tops' sign-off (``SIGNOFF PASS vpu_top: 30 passed``,
 ``SIGNOFF PASS vpu_top_b0: 31 passed``), the target check at the top, all eight flat
 timing runs, the B0 scan and reset checks and the top's GDS XOR::
