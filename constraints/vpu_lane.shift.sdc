@@ -37,3 +37,10 @@ set_input_delay {*}$clk_mean -max $half [all_inputs -no_clocks]
 set_input_delay {*}$clk_mean -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$clk_mean -max $half [all_outputs]
 set_output_delay {*}$clk_mean -min 0 [all_outputs]
+
+# Minimum delays of inputs that come from the top's registers or a top port,
+# as in the functional mode
+set_input_delay {*}$clk_mean -min 60 [get_ports {rst_n iss_* ldw_*}]
+set_input_delay {*}$clk_mean -min 135 [get_ports tcm_ld_valid]
+set_input_delay {*}$clk_mean -min 90 [get_ports tcm_ld_ready]
+set_input_delay {*}$clk_mean -min 30 [get_ports tcm_st_ready]

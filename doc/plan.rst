@@ -377,8 +377,10 @@ them into the build). Each lane is portrait at 1:1.3 and 48% utilization, the
 permute unit takes the lanes' height at 50%, and the top holds the five
 partitions in its south row with 12 um channels. Utilization counts the
 routed cell area, so the outline allows for the area that scan flops, spares,
-taps, the clock tree and repair add after synthesis: 43% in the lane and 16%
-in the permute unit, as measured on the first routed pass (runs F1 and F2).
+taps, the clock tree and repair add after synthesis: 30% in the lane and 13%
+in the permute unit. Release 1.0 measured 40.7% and 15.1% (run RL1), and
+release 1.1 returns most of the hold buffers in that growth (18.5 and 3.7
+points).
 
 ===============  ==================  ============  ==============================
 Level            Outline (um)        Utilization   Cells (synthesis)
@@ -442,7 +444,7 @@ resets, scan, other                                half the period   own clock
 every port in ``shift``                            5,000 ps          10 ns
 =================================================  ================  =========
 
-Minimum delays are 0. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs
+Minimum delays at the top's ports are 0. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs
 carry 10 fF.
 
 Partition port budgets
@@ -478,6 +480,41 @@ Every port of the permute unit but ``scan_en`` is registered and gets
 722 ps. The 33 ps of setup uncertainty comes out of the inside share.
 ``scan_en`` is not registered and gets half the period, as at the top. In ``shift`` every
 partition port gets half of the 10 ns period.
+
+A partition's minimum input delay is what the top guarantees at the pin: the
+top's shortest path to it at the fast corner, from the launching register's
+clock pin or from a top port, measured against the partition's own
+reference register (the register nearest its mean clock arrival) in flat
+timing, less a 25 ps guard and rounded down to 5 ps. The top's hold buffers
+on the path do not count, since they exist only to meet the partition's
+earlier requirement. Where the path gives nothing, the minimum delay stays
+0. The top's own port budgets are not changed by this. Both modes use the
+same minimum delays, because the paths and the clock tree are the same in
+both. Measured on the routed layouts of release 1.0 (run RL1):
+
+==============================  ======================  ==============
+Partition input                 Shortest path (ps)      Minimum delay
+==============================  ======================  ==============
+lane ``iss_*``, ``ldw_*``,      85.9 (``iss_rd_reg``)   60 ps
+``rst_n``
+lane ``tcm_ld_valid``           161.5                   135 ps
+lane ``tcm_ld_ready``           118.4                   90 ps
+lane ``tcm_st_ready``           58.5                    30 ps
+lane ``tcm_ld_data``            -29.2                   0
+lane ``perm_res``               -18.2                   0
+lane ``scan_in``                -8.4                    0
+permute ``perm_vs1``,           134.0                   105 ps
+``perm_vs2``
+permute ``rst_n``,              144.5                   115 ps
+``perm_valid``, ``perm_op``
+permute ``scan_in``             168.0                   140 ps
+==============================  ======================  ==============
+
+The permute unit's registers clock 65 to 100 ps before the lanes' at the
+fast corner, so the lanes' operands reach it late and its results reach the
+lanes early. A guarantee that the top cannot keep in a later layout shows
+as a hold miss at the partition's pin in the top's own timing, which the
+top's hold repair then pads, and in flat timing.
 
 Scan and test
 -------------

@@ -70,10 +70,29 @@ export SPARE_CELLS = AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R INVx1_ASAP7_75t_R NAND
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_setup.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/prepare_legalization.tcl
+
+# Repair
+# Extraction put pins over the slew limit that repair_design had met on
+# estimated parasitics (runs F5 and F6), hence the margins and the fanout cap.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export MAX_FANOUT = 32
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
+
+# Hold repair
+# The specification's 8 ps of hold uncertainty is in the constraints. With a
+# margin of 20 ps on top, the routed slacks of the lane's padded paths sat at
+# 22 to 35 ps (run H1), and 41% of its hold buffers served paths that met
+# hold without them. 10 ps covers the 4 to 6 ps by which flat timing reads
+# hold inside a partition worse than the partition alone, and the permute
+# unit signed off with +6.9 ps of hold on it (run F7). The hold-delay cells
+# give the delay in less area.
+export HOLD_SLACK_MARGIN = 10
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Layout
 export GDS_ALLOW_EMPTY = fake.*

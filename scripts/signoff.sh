@@ -5,8 +5,9 @@
 # the permute unit and the B0 lane, which make builds beside the top; "top"
 # takes the A0 and B0 tops and the checks across the hierarchy; "all" (the
 # default) runs both. Logs are under build/signoff_logs. The last line
-# counts the steps that passed and failed; a step listed in signoff/pending
-# still counts as failed here.
+# counts the steps that passed and failed. A step whose only misses are rows
+# of signoff/pending exits 0 and passes, and the last line counts those steps
+# again as passed with an open row.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,20 +20,28 @@ logs=build/signoff_logs
 mkdir -p "$logs"
 passed=0
 failed=0
+open_rows=0
 failures=()
+opened=()
 
 # Record the end of one step from its status file
 finish() {
     local name=$1
     if [ "$(cat "$logs/$name.status" 2>/dev/null)" = 0 ]; then
         passed=$((passed + 1))
-        echo "signoff: PASS $name"
+        if grep -qE "^OPEN |: [0-9]+ passed, [1-9][0-9]* open" "$logs/$name.log"; then
+            open_rows=$((open_rows + 1))
+            opened+=("$name")
+            echo "signoff: PASS $name, with an open row of signoff/pending"
+        else
+            echo "signoff: PASS $name"
+        fi
     else
         failed=$((failed + 1))
         failures+=("$name")
         echo "signoff: FAIL $name (log: $logs/$name.log)"
     fi
-    grep -E "^SIGNOFF |^FLAT |^SPARES |^gds_xor|: (PASS|FAIL)" "$logs/$name.log" | tail -n 12 | sed 's/^/    /'
+    grep -E "^SIGNOFF |^FLAT |^SPARES |^gds_xor|^OPEN |: (PASS|FAIL)" "$logs/$name.log" | tail -n 12 | sed 's/^/    /'
 }
 
 # Run one step and record it
@@ -131,6 +140,6 @@ if [ "$phase" != partitions ]; then
     step eco_checks_bad bash tests/eco_checks/run_bad.sh
 fi
 
-echo "signoff ($phase): failed: ${failures[*]:-none}"
-echo "signoff ($phase): $passed passed, $failed failed"
+echo "signoff ($phase): failed: ${failures[*]:-none}; passed with an open row: ${opened[*]:-none}"
+echo "signoff ($phase): $passed passed ($open_rows of them with an open row of signoff/pending), $failed failed"
 [ "$failed" -eq 0 ]

@@ -99,13 +99,8 @@ foreach inst $resized {
 
 # Clear the nets that the router named in an earlier run on this database
 # The router stops on the same pins each time it routes the same layout, an
-# hour in, so those nets are routed afresh from the start. The level's
-# settings list the nets that are known from its earlier runs, so that a
-# fresh build routes as the run that made the layout did.
+# hour in, so those nets are routed afresh from the start.
 set earlier {}
-if { [info exists ::env(ECO_SLEW_CLEAR_NETS)] } {
-  set earlier $::env(ECO_SLEW_CLEAR_NETS)
-}
 set cleared_file $::env(RESULTS_DIR)/eco_slew_cleared_nets.txt
 if { [file exists $cleared_file] } {
   set stream [open $cleared_file]

@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 # so an SRAM never moves behind a clock gate.
 set dbu [$block getDbUnitsPerMicron]
 set srams {}
+set sram_buffers {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst mterm net_name
   dict lappend srams $inst [list $mterm $net_name]
@@ -73,6 +74,7 @@ dict for {inst pins} $srams {
   foreach pin $pins {
     [$inst findITerm [[lindex $pin 0] getName]] connect $sram_net
   }
+  lappend sram_buffers [list $buffer [$inst findITerm [[lindex $pins 0 0] getName]]]
   puts [format "Clocked %s from %s on %s, beside its pins, %.1f um from %s" [$inst getName] \
     [$buffer getName] [$feed getName] [expr { $nearest_distance / double($dbu) }] [$nearest getName]]
 }
@@ -136,6 +138,45 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 puts "Read $::env(CLOCK_TREE_SDC) with propagated clocks"
+
+# Feed each SRAM's clock buffer from higher up the tree while its pins clock
+# more than 10 ps after the registers' mean arrival at the slow corner
+# The two clock pins of an SRAM load the buffer with 50 fF, so on the leaf's
+# feed it clocked the SRAM 46 to 52 ps after the registers that write it, and
+# every write-data pin needed hold buffers for that skew (run H1). A buffer
+# in the tree that drives a clock gate or a port stops the climb.
+proc pin_arrival { iterm } {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  return [expr { 1e12 * [$path arrival] }]
+}
+set target [mean_clock_arrival clk slow]
+foreach entry $sram_buffers {
+  lassign $entry buffer sram_pin
+  for { set climbed 0 } { $climbed < 4 } { incr climbed } {
+    set arrival [pin_arrival $sram_pin]
+    if { $arrival <= $target + 10.0 } {
+      break
+    }
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set driver ""
+    foreach pin [$feed getITerms] {
+      if { [$pin isOutputSignal] } {
+        set driver [$pin getInst]
+      }
+    }
+    if { $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+  }
+  puts [format "SRAM clock: %s fed from %s, %d levels up, %.1f ps against the registers' mean %.1f ps (slow corner)" \
+    [[$sram_pin getInst] getName] [[[$buffer findITerm A] getNet] getName] $climbed [pin_arrival $sram_pin] $target]
+}
 
 # Mark the net behind the buffer just inserted on a clock net as a clock net
 proc mark_clock_buffer { net } {
@@ -212,6 +253,79 @@ if { [info exists ::env(CLOCK_BRANCH_EARLY)] } {
     estimate_parasitics -placement
   }
   puts "Branch balance: $added buffers on [$net getName]"
+  source $::env(CLOCK_TREE_SDC)
+}
+
+# Delay every early gated branch to the latest one
+# With CLOCK_BRANCH_BALANCE set to a window in ps, each clock gate whose
+# registers' mean arrival at the slow corner lies more than that window
+# before the latest gate's mean takes a buffer on its output, a round at a
+# time. The tree builder balances the branches behind clock gates only
+# coarsely: in the permute unit the operand gate's 707 registers, which hold
+# the input ports, came 25 ps after the other gates' and so up to 32 ps after
+# the mean (runs F7 and RL1).
+proc gate_of_register { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net != "NULL" && [llength [$net getBTerms]] == 0 } {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set driver [$pin getInst]
+      }
+    }
+    if { $driver eq "" } {
+      break
+    }
+    if { [regexp {^ICG} [[$driver getMaster] getName]] } {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc gate_means { } {
+  set totals {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if { ![dict exists $corners slow] } {
+        continue
+      }
+      set gate [gate_of_register [sta::sta_to_db_inst [$pin instance]]]
+      if { $gate ne "" } {
+        dict lappend totals [$gate getName] [expr { 1e12 * [dict get $corners slow] }]
+      }
+    }
+  }
+  return [dict map {gate values} $totals { expr { [tcl::mathop::+ {*}$values] / [llength $values] } }]
+}
+
+if { [info exists ::env(CLOCK_BRANCH_BALANCE)] } {
+  set window $::env(CLOCK_BRANCH_BALANCE)
+  set added 0
+  for { set round 0 } { $round < 10 } { incr round } {
+    set means [gate_means]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set early {}
+    dict for {gate mean} $means {
+      puts [format "Branch balance, round %d: %s mean %.1f ps, latest %.1f ps" $round $gate $mean $latest]
+      if { $mean < $latest - $window } {
+        lappend early $gate
+      }
+    }
+    if { [llength $early] == 0 } {
+      break
+    }
+    foreach gate $early {
+      set net [[[$block findInst $gate] findITerm GCLK] getNet]
+      insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -buffer_name branch_delay_${added} -net_name branch_delay_net_${added}
+      mark_clock_buffer $net
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  puts "Branch balance: $added buffers behind [dict size $means] clock gates"
   source $::env(CLOCK_TREE_SDC)
 }
 

@@ -4,8 +4,10 @@
 # A chain keeps to one clock domain: flops are sorted by the clock port that
 # feeds them through any clock gate, and each domain gets chains in
 # proportion to its flops. Within a domain the flops are cut into horizontal
-# slices, one a chain, and each slice is walked in bands of alternating
-# direction. SDFH has only QN, so each stage inverts the shifted data.
+# slices, one a chain. Each slice takes its clock-gating groups one after the
+# other, west to east by their mean position, and walks each group in bands of
+# alternating direction. SDFH has only QN, so each stage inverts the shifted
+# data.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_limit 600
@@ -81,10 +83,34 @@ if { $given > [llength $ports] } {
   utl::error FLW 912 "$flops scan flops need $given chains, but the level has [llength $ports] scan inputs"
 }
 
+# Return the clock gate that drives a flop's clock pin, or the clock port
+# A hop between two flops under different gates needs hold buffers for the
+# skew between their branches (run H1), so each group is walked whole.
+proc clock_group { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] && [regexp {^ICG} [[[$pin getInst] getMaster] getName]] } {
+      return [[$pin getInst] getName]
+    }
+  }
+  return [clock_port [$inst findITerm CLK]]
+}
+
 # Return an instance's centre in database units
 proc centre { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Return the point of the core nearest a port's pin, in database units
+proc port_location { bterm } {
+  set core [$::block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - round(2.0 * $::dbu)) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - round(1.0 * $::dbu)) }]
+  return [list $x $y]
 }
 
 # Order and stitch each domain's chains
@@ -102,15 +128,35 @@ dict for {domain members} $domains {
   for { set chain 0 } { $chain < $chains } { incr chain } {
     set slice [lrange $by_y [expr { $chain * $length }] [expr { ($chain + 1) * $length - 1 }]]
 
-    # Walk the slice in bands, west to east, then east to west
+    # Order the slice's clock-gating groups by their mean position, west to east
+    set groups {}
+    foreach entry $slice {
+      dict lappend groups [clock_group [lindex $entry 2]] $entry
+    }
+    set group_order {}
+    dict for {group entries} $groups {
+      set sum 0
+      foreach entry $entries {
+        incr sum [lindex $entry 1]
+      }
+      lappend group_order [list [expr { $sum / [llength $entries] }] $group]
+    }
+    set group_order [lsort -integer -index 0 $group_order]
+
+    # Walk each group in bands, west to east, then east to west
     set ordered {}
     set slice_low [lindex $slice 0 0]
-    foreach entry $slice {
-      lassign $entry y x inst
-      set band_index [expr { ($y - $slice_low) / $band }]
-      set key [expr { $band_index % 2 ? -$x : $x }]
-      lappend ordered [list $band_index $key $inst]
+    set group_index 0
+    foreach item $group_order {
+      foreach entry [dict get $groups [lindex $item 1]] {
+        lassign $entry y x inst
+        set band_index [expr { ($y - $slice_low) / $band }]
+        set key [expr { $band_index % 2 ? -$x : $x }]
+        lappend ordered [list $group_index $band_index $key $inst]
+      }
+      incr group_index
     }
+    set ordered [lsort -integer -index 2 $ordered]
     set ordered [lsort -integer -index 1 $ordered]
     set ordered [lsort -integer -index 0 $ordered]
 
@@ -124,7 +170,7 @@ dict for {domain members} $domains {
       $input connect $net
     }
     foreach entry $ordered {
-      set inst [lindex $entry 2]
+      set inst [lindex $entry 3]
       [$inst findITerm SI] connect $net
       set net [[$inst findITerm QN] getNet]
       if { $net == "NULL" } {
@@ -146,18 +192,27 @@ dict for {domain members} $domains {
         }
       }
     }
-    # Buffer the chain's end before the port, so that no port shares a
-    # net with the last flop's logic
+    # Buffer the chain's end beside the last flop, so that no port shares a
+    # net with that flop's logic, and again beside the port
+    # With one buffer at the flop, the wire to the port reached 402 ps of
+    # slew at the port (run F4s), which no repair step saw.
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$bit"]
-    set last [lindex $ordered end 2]
+    set last [lindex $ordered end 3]
     $buffer setLocation {*}[$last getLocation]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
+    set wire_net [odb::dbNet_create $block "scan_out_wire_$bit"]
+    [$buffer findITerm Y] connect $wire_net
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_port_buffer_$bit"]
+    lassign [port_location $output] port_x port_y
+    $port_buffer setLocation $port_x $port_y
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $wire_net
     set port_net [odb::dbNet_create $block "scan_out_net_$bit"]
-    [$buffer findITerm Y] connect $port_net
+    [$port_buffer findITerm Y] connect $port_net
     $output connect $port_net
-    puts [format "Scan: chain %d, %s domain, %d flops, scan_in\[%d\] to scan_out\[%d\]" \
-      $port_index $domain [llength $ordered] $bit $bit]
+    puts [format "Scan: chain %d, %s domain, %d flops in %d clock-gating groups, scan_in\[%d\] to scan_out\[%d\]" \
+      $port_index $domain [llength $ordered] [dict size $groups] $bit $bit]
     incr port_index
   }
 }

@@ -24,9 +24,11 @@ export SYNTH_KEEP_MODULES = lane_round
 export OUTLINE_UTILIZATION = 48
 export OUTLINE_ASPECT = 1.3
 export OUTLINE_MIN_HEIGHT = 112.32
-# The first routed lane grew 43% in cell area from synthesis (scan flops,
-# spares, taps, tree, hold buffers), so the outline allows for it.
-export OUTLINE_GROWTH = 43
+# The routed lane of release 1.0 grew 40.7% in cell area from synthesis
+# (scan flops, spares, taps, tree, repair), 18.5 points of it hold buffers
+# (658.5 um2, runs H1 and RL1). With at most a third of those buffers the
+# outline allows 30%.
+export OUTLINE_GROWTH = 30
 # The margin holds the pins and keeps the core on the site, row and M4 track grids.
 export OUTLINE_MARGIN = 2.16
 
@@ -47,9 +49,3 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/prepare_clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/finish_clock_tree.tcl
 export CLOCK_TREE_SDC = $(FLOW_SDC)
-
-# Slew ECO
-# Routing the layout again, the router stops an hour in on DRT-1231 at a pin
-# of this net, which the ECO does not touch (runs F4, F4s and B1), so its
-# wires are cleared before the first attempt.
-export ECO_SLEW_CLEAR_NETS = net8228

@@ -10,8 +10,10 @@ export VERILOG_FILES = $(PROJECT_HOME)/rtl/vpu_permute.v \
 
 # Outline: the lanes' core height, and the width for 50% utilization
 export OUTLINE_UTILIZATION = 50
-# The first permute pass grew 16% in cell area from synthesis by global route.
-export OUTLINE_GROWTH = 16
+# The routed permute unit of release 1.0 grew 15.1% in cell area from
+# synthesis, 3.7 points of it hold buffers (136.8 um2, runs F7 and RL1), most
+# of them on the lane operand inputs, which now have their minimum delay.
+export OUTLINE_GROWTH = 13
 export OUTLINE_MATCH = $(abspath $(WORK_HOME)/../vpu_lane/outline.mk)
 # The margin holds the pins and keeps the core on the site, row and M4 track grids.
 export OUTLINE_MARGIN = 2.16
@@ -25,21 +27,6 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # The second pass used 0.21% of the unit's 1.0% drop, so the M5 and M6 straps
 # stand at twice the lanes' pitch, which frees about 9% of those tracks.
 export PDN_STRAP_PITCH = 4.32 8.64
-
-# Repair
-# Extraction put 17 crossbar pins over the slew limit that repair_design had
-# met on estimated parasitics (run F5), hence the margins and the fanout cap.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
-export MAX_FANOUT = 32
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
-
-# The specification's 8 ps of hold uncertainty is in the constraints, and flat
-# timing read hold inside a partition 4 to 6 ps worse than alone, so 10 ps
-# covers it. The hold-delay cells give the delay in less area.
-export HOLD_SLACK_MARGIN = 10
-export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Flat timing of run F10 read the scan inputs 41 and 60 ps worse than the
 # unit alone (the top's port buffer and wire, which the unit's budget does not
@@ -59,3 +46,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/prepare_clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/finish_clock_tree.tcl
 export CLOCK_TREE_SDC = $(FLOW_SDC)
+export CLOCK_BRANCH_BALANCE = 10

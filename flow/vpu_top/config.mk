@@ -55,10 +55,6 @@ export SPARE_CENTRE_CELLS = $(foreach cell,XNOR2x1 XNOR2x1 NAND2x1 OA21x2,$(cell
 # long nets between partitions, extraction read slews up to 1.36 times the
 # global route's estimate (run F8), so the slew margin is 35%.
 export SLEW_MARGIN = 35
-export CAP_MARGIN = 20
-export MAX_FANOUT = 32
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
 
 # The specification's 8 ps of hold uncertainty is in the constraints, and the
 # repair keeps a margin on top. The hold-delay cells give the delay in less
@@ -66,7 +62,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/design_rules.tcl
 # scan_in paths into the lanes and clk to aclk paths, and missed by 5.6 ps
 # with 10 ps kept; 25 ps covers that loss with 9 ps to spare.
 export HOLD_SLACK_MARGIN = 25
-export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # The slew ECO resizes drivers of pins above this share of the 320 ps limit
 # and routes the whole top again (80 minutes). Run F9's sign-off passed every
 # pin at the limit itself; the flow's worst, 314.9 ps, is behind a lane output,

@@ -36,6 +36,17 @@ the build of run RL1, with that miss listed: every level signs off, but the
 design as a whole is not signed off while one of the project's own checks
 has an open item.
 
+## Releases
+
+| Release | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | feb91b5 | RL1 | first release: every level of both steppings signed off under `--release`, the permute unit's port-register skew open (32.0 ps against 30) |
+
+A checkout of a release's commit rebuilds it with `make signoff`. Release 1.1
+(hold-buffer, leakage and area recovery, and the permute unit's port-register
+skew) is in work on `main`; until its release run, the figures below are
+release 1.0's.
+
 ## RTL freeze
 
 The RTL is frozen at commit bdb7f8a. From here on an RTL change needs a reason
@@ -152,20 +163,16 @@ Closed:
   count and GDS XOR checks with their bad-input runs (`tests/eco_checks/`).
 - `make handoff` writes the views of both steppings; it was run on the
   release run's databases (9 files for each stepping and level).
+- A whole `make signoff` in the new order from a clean checkout of
+  feb91b5 ended with exit 0 in 3 h 59 min, with the permute unit's
+  port-register skew open as listed (release check in the record of run
+  RL1). `scripts/signoff.sh` counts a step whose only misses are rows of
+  `signoff/pending` as passed, and its summary line says how many passed
+  with an open row.
 
 Open (each in `signoff/pending` with its figure, where sign-off or an own
 check judges it):
 
-- The release run's own `make signoff` did not pass on its first pass
-  through the tops: its two top sign-offs ran side by side, ran the
-  machine out of memory, and the A0 top's was killed; the B0 top's failed
-  `record` only, since its power now counts the B0 lanes (256.5 mW, from
-  the 18.12 mW of run B4, which counted the top and the permute unit). The
-  tops now run one after the other, the B0 top's figures were recorded,
-  both tops were signed off again with `--release` on the same databases,
-  and `scripts/signoff.sh top` in the new order then passed all 23 of its
-  steps there. A whole `make signoff` in the new order from an empty build
-  folder has not yet run.
 - The top's setup ECO (`eco_setup.tcl`) times without holding `scan_en`,
   so most of its 509 SLVT swaps on F10 went to paths that sign-off does not
   count (SLVT 7.0% against 28%). The ECO's B0 report times the changed
@@ -218,7 +225,7 @@ Other targets:
 
 | Command | Result |
 |---|---|
-| `make signoff` | every level from this checkout to GDS (the two partitions side by side, then the top beside the B0 lane and the partitions' sign-off and checks), then the B0 top, the tops' sign-off and the checks across the hierarchy; longer than one eight-hour working session on this machine (stage times in the records of runs R1 and F10). A level whose inputs' content matches the record of its last complete build in `build/` is not built again (`scripts/restamp.sh`) |
+| `make signoff` | every level from this checkout to GDS (the two partitions side by side, then the top beside the B0 lane and the partitions' sign-off and checks), then the B0 top, the tops' sign-off and the checks across the hierarchy; 3 h 59 min from a clean checkout of release 1.0 on this machine's 15 cores (the release check in the record of run RL1). A level whose inputs' content matches the record of its last complete build in `build/` is not built again (`scripts/restamp.sh`) |
 | `make final-LEVEL` | clock tree, routing and GDS of one level under `build/LEVEL/` |
 | `make eco-LEVEL` | setup repair of the routed level by threshold swaps, hold swaps where the level asks for them, slew repair by resizing the drivers of pins near their limit and routing again, grid strap ends drawn out to the kit's enclosure, and setup margin on the inputs that the level lists, written as `6_eco` with its GDS |
 | `make rtl-b0` | B0's RTL in `build/b0/rtl`: the frozen RTL with the patches in `eco/` |
