@@ -28,16 +28,16 @@ set clk_mean [at_mean_arrival clk]
 
 # Reset and issue controls
 # Minimum delays of inputs that come from the top's registers or a top port
-# follow the top's shortest path to the pin, less a 25 ps guard.
+# follow the top's own shortest path to the pin, less a 40 ps guard.
 set issue_inputs [get_ports {rst_n iss_* ldw_*}]
 set_input_delay {*}$clk_mean -max 722 $issue_inputs
-set_input_delay {*}$clk_mean -min 60 $issue_inputs
+set_input_delay {*}$clk_mean -min 50 $issue_inputs
 
 # TCM load slice
 set_input_delay {*}$clk_mean -max 645 [get_ports tcm_ld_valid]
-set_input_delay {*}$clk_mean -min 135 [get_ports tcm_ld_valid]
+set_input_delay {*}$clk_mean -min 120 [get_ports tcm_ld_valid]
 set_input_delay {*}$clk_mean -max 722 [get_ports tcm_ld_ready]
-set_input_delay {*}$clk_mean -min 90 [get_ports tcm_ld_ready]
+set_input_delay {*}$clk_mean -min 70 [get_ports tcm_ld_ready]
 set_input_delay {*}$clk_mean -max 545 [get_ports tcm_ld_data]
 set_input_delay {*}$clk_mean -min 0 [get_ports tcm_ld_data]
 
@@ -45,7 +45,7 @@ set_input_delay {*}$clk_mean -min 0 [get_ports tcm_ld_data]
 # tcm_st_ready goes unregistered into the store FIFO pop, so the pop path
 # has only the 356 ps left of the cycle inside the lane.
 set_input_delay {*}$clk_mean -max 755 [get_ports tcm_st_ready]
-set_input_delay {*}$clk_mean -min 30 [get_ports tcm_st_ready]
+set_input_delay {*}$clk_mean -min 20 [get_ports tcm_st_ready]
 set_output_delay {*}$clk_mean -max 545 [get_ports tcm_st_data]
 set_output_delay {*}$clk_mean -min 0 [get_ports tcm_st_data]
 

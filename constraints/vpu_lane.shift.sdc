@@ -40,7 +40,7 @@ set_output_delay {*}$clk_mean -min 0 [all_outputs]
 
 # Minimum delays of inputs that come from the top's registers or a top port,
 # as in the functional mode
-set_input_delay {*}$clk_mean -min 60 [get_ports {rst_n iss_* ldw_*}]
-set_input_delay {*}$clk_mean -min 135 [get_ports tcm_ld_valid]
-set_input_delay {*}$clk_mean -min 90 [get_ports tcm_ld_ready]
-set_input_delay {*}$clk_mean -min 30 [get_ports tcm_st_ready]
+set_input_delay {*}$clk_mean -min 50 [get_ports {rst_n iss_* ldw_*}]
+set_input_delay {*}$clk_mean -min 120 [get_ports tcm_ld_valid]
+set_input_delay {*}$clk_mean -min 70 [get_ports tcm_ld_ready]
+set_input_delay {*}$clk_mean -min 20 [get_ports tcm_st_ready]

@@ -21,14 +21,14 @@ source /opt/signoff/sdc.tcl
 set clk_mean [at_mean_arrival clk]
 
 # Reset and controls
-# Minimum delays of the inputs follow the top's shortest path to the pin from
-# the launching register, less a 25 ps guard.
+# The minimum delay of the controls follows the top's own shortest path to the
+# pin, less a 40 ps guard.
 set_input_delay {*}$clk_mean -max 722 [get_ports {rst_n perm_valid perm_op}]
-set_input_delay {*}$clk_mean -min 115 [get_ports {rst_n perm_valid perm_op}]
+set_input_delay {*}$clk_mean -min 10 [get_ports {rst_n perm_valid perm_op}]
 
 # Lane operands
 set_input_delay {*}$clk_mean -max 722 [get_ports {perm_vs1 perm_vs2}]
-set_input_delay {*}$clk_mean -min 105 [get_ports {perm_vs1 perm_vs2}]
+set_input_delay {*}$clk_mean -min 0 [get_ports {perm_vs1 perm_vs2}]
 
 # Lane results
 set_output_delay {*}$clk_mean -max 722 [get_ports perm_res]
@@ -39,6 +39,6 @@ set clk_half [expr {$clk_period / 2.0}]
 set_input_delay {*}$clk_mean -max $clk_half [get_ports scan_en]
 set_input_delay {*}$clk_mean -min 0 [get_ports scan_en]
 set_input_delay {*}$clk_mean -max 722 [get_ports scan_in]
-set_input_delay {*}$clk_mean -min 140 [get_ports scan_in]
+set_input_delay {*}$clk_mean -min 0 [get_ports scan_in]
 set_output_delay {*}$clk_mean -max 722 [get_ports scan_out]
 set_output_delay {*}$clk_mean -min 0 [get_ports scan_out]

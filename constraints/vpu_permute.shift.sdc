@@ -32,7 +32,5 @@ set_input_delay {*}$clk_mean -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$clk_mean -max $half [all_outputs]
 set_output_delay {*}$clk_mean -min 0 [all_outputs]
 
-# Minimum delays of the inputs, as in the functional mode
-set_input_delay {*}$clk_mean -min 115 [get_ports {rst_n perm_valid perm_op}]
-set_input_delay {*}$clk_mean -min 105 [get_ports {perm_vs1 perm_vs2}]
-set_input_delay {*}$clk_mean -min 140 [get_ports scan_in]
+# Minimum delay of the controls, as in the functional mode
+set_input_delay {*}$clk_mean -min 10 [get_ports {rst_n perm_valid perm_op}]

@@ -2,7 +2,8 @@ Lherzolite-VPU design review
 ============================
 
 The plan was reviewed before design work, against the requirements alone, by
-working concrete cases through it. Each finding below gives the failing case,
+working concrete cases through it. The recovery plan of release 1.1 was
+reviewed the same way before its first run (rows R14 and R15). Each finding below gives the failing case,
 its severity, the fix in the specification (or the reason for none) and the
 test or run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``) and belong to the top-level testbench. Flow runs are recorded
@@ -159,3 +160,36 @@ under ``runs/``.
      - Sign-off timing of the top with those constraints; on the placed top
        the worst fast-corner hold slack from ``aclk`` to ``clk`` fell from
        21.7 to -8.3 ps, left to hold repair after the clock tree
+   * - R14
+     - serious
+     - Every partition input had a minimum delay of 0, although the top's
+       own shortest path to a lane's issue inputs takes at least 93.8 ps at
+       the fast corner (run RL1), so each lane padded them for a path that
+       cannot occur (279 hold buffers a lane). A first derivation in flat
+       timing also counted the skew between the levels' clock trees and the
+       lanes' own clock-to-output delay, which no budget holds: the permute
+       unit's operand inputs read 134 ps, of which 64 ps were tree skew and
+       70 ps the lanes' own path, and a rebuilt top tree could take 35 ps of
+       it from all 704 pins. With a 25 ps guard the top would also have
+       padded pins with less than 36 ps to spare.
+     - A partition's minimum input delay is the top's own shortest path to
+       the pin, from a top port, a top register's clock pin or the
+       launching partition's pin, less 40 ps (plan, section Partition port
+       budgets), the same in both modes. The permute unit's operand inputs
+       stay at 0. The top's own port budgets stay as they are.
+     - Flat timing in both modes at both corners; the top's hold repair at
+       the partitions' pins and the count of the top's hold buffers at those
+       pins in the run record of release 1.1
+   * - R15
+     - minor
+     - Balancing only the permute unit's gated branches to the latest one
+       moves its mean arrival to about 260.5 ps at the slow corner, while
+       its ungated registers, among them the reset register behind
+       ``rst_n``, a port register, stay as early as 233.6 ps, 26.9 ps from
+       the mean against the 30 ps bound.
+     - The balance takes the ungated tree's leaf nets that drive only
+       registers as branches of their own, so that they are delayed with
+       the gated branches.
+     - The port-register skew in sign-off and the target check at every
+       corner on the rebuilt permute unit; the branch means in the clock
+       tree stage's log

@@ -481,40 +481,44 @@ Every port of the permute unit but ``scan_en`` is registered and gets
 ``scan_en`` is not registered and gets half the period, as at the top. In ``shift`` every
 partition port gets half of the 10 ns period.
 
-A partition's minimum input delay is what the top guarantees at the pin: the
-top's shortest path to it at the fast corner, from the launching register's
-clock pin or from a top port, measured against the partition's own
-reference register (the register nearest its mean clock arrival) in flat
-timing, less a 25 ps guard and rounded down to 5 ps. The top's hold buffers
-on the path do not count, since they exist only to meet the partition's
-earlier requirement. Where the path gives nothing, the minimum delay stays
-0. The top's own port budgets are not changed by this. Both modes use the
-same minimum delays, because the paths and the clock tree are the same in
-both. Measured on the routed layouts of release 1.0 (run RL1):
+A partition's minimum input delay is what the top itself guarantees at the
+pin: the top's shortest path to it at the fast corner, from a top port, from
+the clock pin of the top register that launches it, or from the launching
+partition's output pin, less a 40 ps guard and rounded down to 5 ps. The
+top's hold buffers on the path do not count, since they exist only to meet
+the partition's earlier requirement. Where the path gives nothing, the
+minimum delay stays 0. Clock skew between the levels does not count either,
+because the top's tree balances the partitions to its own registers and no
+budget holds it. The guard covers the top's hold margin at a partition pin
+(its constraints add 21 ps of view pessimism to the 8 ps of hold
+uncertainty, and its repair keeps 25 ps) less the partition's own 10 ps, so
+that the top does not pad what the partition no longer pads. The top's own
+port budgets are not changed by this. Both modes use the same minimum
+delays, since the paths and the clock tree are the same in both (the top's
+shortest paths read equal in both modes). Measured on the routed top of
+release 1.0 with the partitions' timing views (run RL1):
 
 ==============================  ======================  ==============
 Partition input                 Shortest path (ps)      Minimum delay
 ==============================  ======================  ==============
-lane ``iss_*``, ``ldw_*``,      85.9 (``iss_rd_reg``)   60 ps
+lane ``iss_*``, ``ldw_*``,      93.8 (``iss_rd_reg``)   50 ps
 ``rst_n``
-lane ``tcm_ld_valid``           161.5                   135 ps
-lane ``tcm_ld_ready``           118.4                   90 ps
-lane ``tcm_st_ready``           58.5                    30 ps
-lane ``tcm_ld_data``            -29.2                   0
-lane ``perm_res``               -18.2                   0
-lane ``scan_in``                -8.4                    0
-permute ``perm_vs1``,           134.0                   105 ps
-``perm_vs2``
-permute ``rst_n``,              144.5                   115 ps
+lane ``tcm_ld_valid``           161.4                   120 ps
+lane ``tcm_ld_ready``           114.7                   70 ps
+lane ``tcm_st_ready``           61.5                    20 ps
+lane ``tcm_ld_data``            9.7                     0
+lane ``perm_res``               0.4                     0
+lane ``scan_in``                17.8                    0
+permute ``rst_n``,              50.7                    10 ps
 ``perm_valid``, ``perm_op``
-permute ``scan_in``             168.0                   140 ps
+permute ``perm_vs1``,           0.2                     0
+``perm_vs2``
+permute ``scan_in``             27.4                    0
 ==============================  ======================  ==============
 
-The permute unit's registers clock 65 to 100 ps before the lanes' at the
-fast corner, so the lanes' operands reach it late and its results reach the
-lanes early. A guarantee that the top cannot keep in a later layout shows
-as a hold miss at the partition's pin in the top's own timing, which the
-top's hold repair then pads, and in flat timing.
+A guarantee that the top cannot keep in a later layout shows as a hold miss
+at the partition's pin in the top's own timing, which the top's hold repair
+then pads, and in flat timing.
 
 Scan and test
 -------------

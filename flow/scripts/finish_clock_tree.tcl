@@ -256,16 +256,18 @@ if { [info exists ::env(CLOCK_BRANCH_EARLY)] } {
   source $::env(CLOCK_TREE_SDC)
 }
 
-# Delay every early gated branch to the latest one
-# With CLOCK_BRANCH_BALANCE set to a window in ps, each clock gate whose
+# Delay every early branch to the latest one
+# With CLOCK_BRANCH_BALANCE set to a window in ps, each branch whose
 # registers' mean arrival at the slow corner lies more than that window
-# before the latest gate's mean takes a buffer on its output, a round at a
-# time. The tree builder balances the branches behind clock gates only
-# coarsely: in the permute unit the operand gate's 707 registers, which hold
-# the input ports, came 25 ps after the other gates' and so up to 32 ps after
-# the mean (runs F7 and RL1).
-proc gate_of_register { inst } {
-  set net [[$inst findITerm CLK] getNet]
+# before the latest branch's mean takes a buffer on its clock net, a round at
+# a time. A branch is a clock gate's output, or a leaf net of the ungated tree
+# that drives only registers. The tree builder balances the branches behind
+# clock gates only coarsely: in the permute unit the operand gate's 707
+# registers, which hold the input ports, came 25 ps after the other gates'
+# and so up to 32 ps after the mean (runs F7 and RL1).
+proc register_branch { inst } {
+  set leaf [[$inst findITerm CLK] getNet]
+  set net $leaf
   while { $net != "NULL" && [llength [$net getBTerms]] == 0 } {
     set driver ""
     foreach pin [$net getITerms] {
@@ -274,50 +276,59 @@ proc gate_of_register { inst } {
       }
     }
     if { $driver eq "" } {
-      break
+      return {}
     }
     if { [regexp {^ICG} [[$driver getMaster] getName]] } {
-      return $driver
+      return [list gate [[$driver findITerm GCLK] getNet]]
     }
     set net [[$driver findITerm A] getNet]
   }
-  return ""
+  foreach pin [$leaf getITerms] {
+    if { [$pin isInputSignal] && [regexp {^ICG} [[[$pin getInst] getMaster] getName]] } {
+      return {}
+    }
+  }
+  return [list leaf $leaf]
 }
 
-proc gate_means { } {
-  set totals {}
+proc branch_means { } {
+  set arrivals {}
+  set nets {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
       if { ![dict exists $corners slow] } {
         continue
       }
-      set gate [gate_of_register [sta::sta_to_db_inst [$pin instance]]]
-      if { $gate ne "" } {
-        dict lappend totals [$gate getName] [expr { 1e12 * [dict get $corners slow] }]
+      set branch [register_branch [sta::sta_to_db_inst [$pin instance]]]
+      if { [llength $branch] == 0 } {
+        continue
       }
+      set name "[lindex $branch 0] [[lindex $branch 1] getName]"
+      dict set nets $name [lindex $branch 1]
+      dict lappend arrivals $name [expr { 1e12 * [dict get $corners slow] }]
     }
   }
-  return [dict map {gate values} $totals { expr { [tcl::mathop::+ {*}$values] / [llength $values] } }]
+  set means [dict map {name values} $arrivals { expr { [tcl::mathop::+ {*}$values] / [llength $values] } }]
+  return [list $means $nets]
 }
 
 if { [info exists ::env(CLOCK_BRANCH_BALANCE)] } {
   set window $::env(CLOCK_BRANCH_BALANCE)
   set added 0
   for { set round 0 } { $round < 10 } { incr round } {
-    set means [gate_means]
+    lassign [branch_means] means nets
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     set early {}
-    dict for {gate mean} $means {
-      puts [format "Branch balance, round %d: %s mean %.1f ps, latest %.1f ps" $round $gate $mean $latest]
+    dict for {name mean} $means {
+      puts [format "Branch balance, round %d: %s mean %.1f ps, latest %.1f ps" $round $name $mean $latest]
       if { $mean < $latest - $window } {
-        lappend early $gate
+        lappend early [dict get $nets $name]
       }
     }
     if { [llength $early] == 0 } {
       break
     }
-    foreach gate $early {
-      set net [[[$block findInst $gate] findITerm GCLK] getNet]
+    foreach net $early {
       insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
         -buffer_name branch_delay_${added} -net_name branch_delay_net_${added}
       mark_clock_buffer $net
@@ -325,7 +336,7 @@ if { [info exists ::env(CLOCK_BRANCH_BALANCE)] } {
     }
     estimate_parasitics -placement
   }
-  puts "Branch balance: $added buffers behind [dict size $means] clock gates"
+  puts "Branch balance: $added buffers on [dict size $means] branches"
   source $::env(CLOCK_TREE_SDC)
 }
 
