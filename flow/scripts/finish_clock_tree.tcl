@@ -146,9 +146,8 @@ puts "Read $::env(CLOCK_TREE_SDC) with propagated clocks"
 # every write-data pin needed hold buffers for that skew (run H1). A buffer
 # in the tree that drives a clock gate or a port stops the climb.
 proc pin_arrival { iterm } {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
-  return [expr { 1e12 * [$path arrival] }]
+  sta::worst_slack_cmd max
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 set target [mean_clock_arrival clk slow]
 foreach entry $sram_buffers {
@@ -181,9 +180,9 @@ foreach entry $sram_buffers {
 # Mark the net behind the buffer just inserted on a clock net as a clock net
 proc mark_clock_buffer { net } {
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
       foreach pin [[$iterm getInst] getITerms] {
-        if { [$pin isOutputSignal] } {
+        if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" } {
           [$pin getNet] setSigType CLOCK
         }
       }
@@ -260,7 +259,8 @@ if { [info exists ::env(CLOCK_BRANCH_EARLY)] } {
 # With CLOCK_BRANCH_BALANCE set to a window in ps, each branch whose
 # registers' mean arrival at the slow corner lies more than that window
 # before the latest branch's mean takes a buffer on its clock net, a round at
-# a time. A branch is a clock gate's output, or a leaf net of the ungated tree
+# a time. The target stays the latest mean before the first buffer, since a
+# buffer can take a branch past it and the others would then chase it. A branch is a clock gate's output, or a leaf net of the ungated tree
 # that drives only registers. The tree builder balances the branches behind
 # clock gates only coarsely: in the permute unit the operand gate's 707
 # registers, which hold the input ports, came 25 ps after the other gates'
@@ -315,12 +315,13 @@ proc branch_means { } {
 if { [info exists ::env(CLOCK_BRANCH_BALANCE)] } {
   set window $::env(CLOCK_BRANCH_BALANCE)
   set added 0
+  lassign [branch_means] means nets
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
   for { set round 0 } { $round < 10 } { incr round } {
     lassign [branch_means] means nets
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
     set early {}
     dict for {name mean} $means {
-      puts [format "Branch balance, round %d: %s mean %.1f ps, latest %.1f ps" $round $name $mean $latest]
+      puts [format "Branch balance, round %d: %s mean %.1f ps, target %.1f ps" $round $name $mean $latest]
       if { $mean < $latest - $window } {
         lappend early [dict get $nets $name]
       }

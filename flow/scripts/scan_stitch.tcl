@@ -104,12 +104,14 @@ proc centre { inst } {
 
 # Return the point of the core nearest a port's pin, in database units
 proc port_location { bterm } {
-  set core [$::block getCoreArea]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
   set box [$bterm getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set x [expr { min(max($x, [$core xMin]), [$core xMax] - round(2.0 * $::dbu)) }]
-  set y [expr { min(max($y, [$core yMin]), [$core yMax] - round(1.0 * $::dbu)) }]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - round(2.0 * $dbu)) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - round(1.0 * $dbu)) }]
   return [list $x $y]
 }
 
