@@ -3,6 +3,30 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_metal.tcl]
 
+# Return the setup slack of each changed path in ps
+proc pair_slack { pairs } {
+  set slack {}
+  dict for { pair nets } $pairs {
+    dict set slack conflict_$pair [eco_slack [dict get $nets loads]]
+    if { [dict exists $nets registers] } {
+      set register_nets [lmap bit [concat {*}[dict get $nets registers]] { lindex $bit 0 }]
+      dict set slack registers_$pair [eco_slack [eco_drivers $register_nets]]
+    }
+  }
+  return $slack
+}
+
+# Return the same slacks against the clock period
+# The reserve is a set_max_delay through the six conflict nets (flow.sdc). It
+# is lifted for this timing and then set again as the layout's constraints
+# give it.
+proc period_slack { pairs reserve } {
+  unset_path_exceptions -setup -through [get_nets u_issue/conflict_*]
+  set slack [pair_slack $pairs]
+  uplevel #0 $reserve
+  return $slack
+}
+
 # Read the routed A0 top and its synthesized netlist
 # A trial (ECO_TRIAL = 1) takes an unrouted stage instead, times it with
 # placement parasitics against the functional constraints alone, wires the
@@ -97,6 +121,24 @@ dict for { path figures } $slack {
   puts "ECO: A0 slack, $path [dict get $figures a0] ps"
 }
 close $report
+
+# Find the reserve in the A0 constraints
+# A trial reads the functional constraints, which have no reserve.
+set reserve ""
+if { !$trial } {
+  set sdc [open [file rootname $base].sdc]
+  set constraints [read $sdc]
+  close $sdc
+  if { ![regexp {set_max_delay(?:[^\n]*\\\n)*[^\n]*} $constraints reserve] } {
+    utl::error FLW 998 "ECO: no set_max_delay for the conflict reserve in [file rootname $base].sdc"
+  }
+  regexp {([0-9.]+)\s*$} $reserve -> max_delay
+  set reserve_ps [expr { [get_property [get_clocks clk] period] - $max_delay }]
+  puts [format "ECO: reserve of %.1f ps on the conflict paths" $reserve_ps]
+
+  # Time the A0 paths against the period
+  set a0_period [period_slack $pairs $reserve]
+}
 
 # Find the free spares
 eco_find_spares
@@ -210,6 +252,17 @@ dict for { path figures } $slack {
   set line [format "%-13s %8s %8s" $path [dict get $figures a0] [dict get $figures b0]]
   puts $report $line
   puts "ECO: slack $line"
+}
+
+# Time the B0 paths against the period
+set b0_period [period_slack $pairs $reserve]
+puts $report ""
+puts $report [format "Setup slack at the slow corner (ps) against the clock period, without the %.1f ps reserve, A0 and B0" \
+  $reserve_ps]
+dict for { path figure } $a0_period {
+  set line [format "%-13s %8s %8s" $path $figure [dict get $b0_period $path]]
+  puts $report $line
+  puts "ECO: slack against the period $line"
 }
 puts $report "Spare gates used: [llength $eco_used]"
 foreach inst $eco_used {
