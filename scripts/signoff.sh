@@ -7,7 +7,8 @@
 # default) runs both. Logs are under build/signoff_logs. The last line
 # counts the steps that passed and failed. A step whose only misses are rows
 # of signoff/pending exits 0 and passes, and the last line counts those steps
-# again as passed with an open row.
+# again as passed with an open row. SIGNOFF_ARGS goes to every sign-off run,
+# for example --record after a change that moves the recorded figures.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -59,7 +60,7 @@ signoff_together() {
     local name
     for name in "$@"; do
         echo "signoff: running signoff_$name"
-        ( signoff run "signoff/$name.toml" > "$logs/signoff_$name.log" 2>&1
+        ( signoff run "signoff/$name.toml" ${SIGNOFF_ARGS:-} > "$logs/signoff_$name.log" 2>&1
           echo $? > "$logs/signoff_$name.status" ) &
     done
     wait
