@@ -520,6 +520,11 @@ A guarantee that the top cannot keep in a later layout shows as a hold miss
 at the partition's pin in the top's own timing, which the top's hold repair
 then pads, and in flat timing.
 
+The partitions' sign-off configurations hold their constraints to these
+minimums (``[[timing.port]]`` entries for the ports above, in both modes), so
+that a constraint with a larger minimum delay than this table fails
+sign-off's constraint check.
+
 Scan and test
 -------------
 

@@ -32,7 +32,7 @@ input_ns = [0.0, 0.545]
 [[timing.port]]
 name = ["tcm_ld_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.645]
+input_ns = [0.12, 0.645]
 
 # TCM store slice, with tcm_st_ready unregistered into the store FIFO pop
 [[timing.port]]
@@ -43,13 +43,47 @@ output_ns = [0.0, 0.545]
 [[timing.port]]
 name = ["tcm_st_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.755]
+input_ns = [0.02, 0.755]
 
 # scan enable, unregistered, with half the period as at the top
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
+
+# Minimum input delays of the ports that the top drives from its own
+# registers or ports: the top's shortest path to the lane's pin at the fast
+# corner less a 40 ps guard (plan, section Partition port budgets). The
+# operand, TCM data and scan inputs keep a minimum of 0.
+[[timing.port]]
+name = ["rst_n", "iss_*", "ldw_*"]
+modes = ["func"]
+input_ns = [0.05, 0.722]
+
+[[timing.port]]
+name = ["tcm_ld_ready"]
+modes = ["func"]
+input_ns = [0.07, 0.722]
+
+[[timing.port]]
+name = ["rst_n", "iss_*", "ldw_*"]
+modes = ["shift"]
+input_pct = [0.5, 50.0]
+
+[[timing.port]]
+name = ["tcm_ld_valid"]
+modes = ["shift"]
+input_pct = [1.2, 50.0]
+
+[[timing.port]]
+name = ["tcm_ld_ready"]
+modes = ["shift"]
+input_pct = [0.7, 50.0]
+
+[[timing.port]]
+name = ["tcm_st_ready"]
+modes = ["shift"]
+input_pct = [0.2, 50.0]
 
 # every other port is registered
 [[timing.port]]

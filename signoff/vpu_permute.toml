@@ -28,6 +28,20 @@ reason = "scan flops and chains are added by the layout flow, and the RTL ties s
 # Port budgets as outside delay, 1,111 ps period. Every port but scan_en is
 # registered and has 722 ps outside (65%), which leaves 389 ps inside.
 
+# Minimum input delays of the controls that the top drives from its own
+# registers: the top's shortest path to the unit's pin at the fast corner
+# less a 40 ps guard (plan, section Partition port budgets). The operand and
+# scan inputs keep a minimum of 0.
+[[timing.port]]
+name = ["rst_n", "perm_valid", "perm_op"]
+modes = ["func"]
+input_ns = [0.01, 0.722]
+
+[[timing.port]]
+name = ["rst_n", "perm_valid", "perm_op"]
+modes = ["shift"]
+input_pct = [0.1, 50.0]
+
 # scan enable, unregistered, with half the period as at the top
 [[timing.port]]
 name = ["scan_en"]
