@@ -18,6 +18,13 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
+# Slew at the ports
+# Cells carry the library's 320 ps limit on their inputs, but a port has no
+# Liberty limit, so without a limit on the design an output port is judged
+# by no check (the lane's scan outputs reached 402 ps, run F4s). This is the
+# library's own limit, as at the top.
+set_max_transition 320 [current_design]
+
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

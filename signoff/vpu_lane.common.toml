@@ -20,6 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow, and the RTL ties scan_out low until then"
 
+# The library's 320 ps slew limit on the whole design, ports included, as
+# the constraints set it
+[timing]
+max_slew_ns = 0.32
+
 # Port budgets as outside delay, 1,111 ps period. A registered port has 722 ps
 # outside (65%), which leaves 389 ps inside.
 

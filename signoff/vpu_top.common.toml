@@ -28,3 +28,8 @@ reason = "the top's own scan flops and chains are added by the layout flow, and 
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot[0]", "s_axil_awprot[1]", "s_axil_awprot[2]", "s_axil_arprot[0]", "s_axil_arprot[1]", "s_axil_arprot[2]"]
 reason = "address bits 1 and 0 are ignored, since every register is a 32-bit word, and AxPROT is ignored (interface, AXI4-Lite registers)"
+
+# The library's 320 ps slew limit on the whole design, ports included, as
+# the constraints set it
+[timing]
+max_slew_ns = 0.32
