@@ -65,8 +65,40 @@ dict for { name inst } $drivers {
   puts "ECO slew: $name $master -> ${bigger}_ASAP7_75t_$flavour"
   $inst swapMaster [$db findMaster ${bigger}_ASAP7_75t_$flavour]
 }
-if { [llength $resized] == 0 } {
-  puts "ECO slew: no driver resized"
+
+# Buffer every input port that still drives a cell other than a buffer
+# The scan stitch joins scan_in to the first flop's SI, and a chain whose
+# first hop needed no hold repair kept the port on the flop itself (the
+# lane's scan_in[2] in run RL2: no buffer at the port, and hold -15 ps at the
+# slow corner at its SI). A hold-delay cell beside the port gives the port its
+# buffer and the hop its delay.
+proc port_point { bterm } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - round(2.0 * $dbu)) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - round(1.0 * $dbu)) }]
+  return [list $x $y]
+}
+set unbuffered_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { ![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]] } {
+      lappend unbuffered_ports $bterm
+      break
+    }
+  }
+}
+
+if { [llength $resized] == 0 && [llength $unbuffered_ports] == 0 } {
+  puts "ECO slew: no driver resized and no port buffered"
   exit 0
 }
 
@@ -74,6 +106,23 @@ if { [llength $resized] == 0 } {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+foreach bterm $unbuffered_ports {
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [$db findMaster HB2xp67_ASAP7_75t_R] "port_buffer_$name"]
+  $buffer setLocation {*}[port_point $bterm]
+  $buffer setPlacementStatus PLACED
+  set load_net [odb::dbNet_create $block "port_buffer_net_$name"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $load_net
+  lappend resized $buffer
+  puts "ECO slew: [$bterm getName] drove [llength $loads] pins without a buffer; [$buffer getName] put beside the port"
+}
 set held {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0 } {
