@@ -176,8 +176,12 @@ under ``runs/``.
        the pin, from a top port, a top register's clock pin or the
        launching partition's pin, less 40 ps (plan, section Partition port
        budgets), the same in both modes. The permute unit's operand inputs
-       stay at 0. The top's own port budgets stay as they are.
-     - Flat timing in both modes at both corners; the top's hold repair at
+       stay at 0. The top's own port budgets stay as they are. The
+       partitions' sign-off configurations hold the constraints to these
+       minimums, since sign-off's constraint check held them to 0 and
+       failed the new constraints (seen in the early check in CI).
+     - Sign-off's constraint check at the partitions (early in CI and at
+       sign-off); flat timing in both modes at both corners; the top's hold repair at
        the partitions' pins and the count of the top's hold buffers at those
        pins in the run record of release 1.1
    * - R15

@@ -173,10 +173,6 @@ Closed:
 Open (each in `signoff/pending` with its figure, where sign-off or an own
 check judges it):
 
-- The top's setup ECO (`eco_setup.tcl`) times without holding `scan_en`,
-  so most of its 509 SLVT swaps on F10 went to paths that sign-off does not
-  count (SLVT 7.0% against 28%). The ECO's B0 report times the changed
-  paths with the flow's 160 ps reserve, not against the period.
 - Flat timing passes with less than 2 ps on two lane inputs in the
   functional mode at the slow corner (`tcm_ld_valid` into lane 3, +0.68
   ps in RL1; `tcm_st_ready`, +1.3 ps in F11).
@@ -190,8 +186,6 @@ check judges it):
   sequence reaches its condition is checked by an assertion bound into every
   bench run of `tests/dot_pass/` in CI; sign-off's own bench cannot hold it,
   since sign-off refuses a bench that reaches inside the design.
-- The lane's scan outputs reach 402 ps of slew at their ports in the flow's
-  own report, which no check judges (F4s).
 
 ## Using the repository
 
