@@ -70,8 +70,9 @@ dict for { name inst } $drivers {
 # The scan stitch joins scan_in to the first flop's SI, and a chain whose
 # first hop needed no hold repair kept the port on the flop itself (the
 # lane's scan_in[2] in run RL2: no buffer at the port, and hold -15 ps at the
-# slow corner at its SI). A hold-delay cell beside the port gives the port its
-# buffer and the hop its delay.
+# slow corner at its SI). A buffer beside the port drives the wire, and a
+# hold-delay cell beside the first load gives the hop its delay. (A
+# hold-delay cell alone at the port drove the wire at 555 ps of slew.)
 proc port_point { bterm } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -110,18 +111,25 @@ foreach bterm $unbuffered_ports {
   set net [$bterm getNet]
   set loads [$net getITerms]
   set name [string map {[ _ ] {}} [$bterm getName]]
-  set buffer [odb::dbInst_create $block [$db findMaster HB2xp67_ASAP7_75t_R] "port_buffer_$name"]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "port_buffer_$name"]
   $buffer setLocation {*}[port_point $bterm]
   $buffer setPlacementStatus PLACED
-  set load_net [odb::dbNet_create $block "port_buffer_net_$name"]
+  set delay [odb::dbInst_create $block [$db findMaster HB1xp67_ASAP7_75t_R] "port_delay_$name"]
+  $delay setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $delay setPlacementStatus PLACED
+  set wire_net [odb::dbNet_create $block "port_buffer_net_$name"]
+  set load_net [odb::dbNet_create $block "port_delay_net_$name"]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $load_net
   }
   [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $load_net
-  lappend resized $buffer
-  puts "ECO slew: [$bterm getName] drove [llength $loads] pins without a buffer; [$buffer getName] put beside the port"
+  [$buffer findITerm Y] connect $wire_net
+  [$delay findITerm A] connect $wire_net
+  [$delay findITerm Y] connect $load_net
+  lappend resized $buffer $delay
+  puts "ECO slew: [$bterm getName] drove [llength $loads] pins without a buffer; [$buffer getName] put beside\
+    the port and [$delay getName] beside [[[lindex $loads 0] getInst] getName]"
 }
 set held {}
 foreach inst [$block getInsts] {
