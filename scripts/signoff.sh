@@ -58,12 +58,14 @@ step() {
 # Run sign-off of several configurations side by side
 signoff_together() {
     local name
+    local pids=()
     for name in "$@"; do
         echo "signoff: running signoff_$name"
         ( signoff run "signoff/$name.toml" ${SIGNOFF_ARGS:-} > "$logs/signoff_$name.log" 2>&1
           echo $? > "$logs/signoff_$name.status" ) &
+        pids+=($!)
     done
-    wait
+    wait "${pids[@]}"
     for name in "$@"; do
         finish "signoff_$name"
     done
@@ -105,7 +107,14 @@ if [ "$phase" != top ]; then
 fi
 
 # The tops one at a time: side by side they passed 47 GB and one was killed
+# The top's GDS XOR (one thread, about half an hour) needs only the two
+# GDS files, so it runs beside the tops' sign-off and is counted at the end.
 if [ "$phase" != partitions ]; then
+    echo "signoff: running xor_vpu_top, beside the tops' sign-off"
+    ( "${PYTHON_EXE:-python3}" scripts/gds_xor.py "$(results vpu_top)/6_eco.gds" "$(results vpu_top b0)/6_eco.gds" \
+        > "$logs/xor_vpu_top.log" 2>&1
+      echo $? > "$logs/xor_vpu_top.status" ) &
+    xor_top=$!
     signoff_together vpu_top
     signoff_together vpu_top_b0
 
@@ -136,8 +145,8 @@ if [ "$phase" != partitions ]; then
 
     step spares_vpu_top env SPARE_A0="$(results vpu_top)/6_eco.odb" SPARE_B0="$(results vpu_top b0)/6_eco.odb" \
         openroad -no_init -exit -threads 1 scripts/count_spares.tcl
-    step xor_vpu_top "${PYTHON_EXE:-python3}" scripts/gds_xor.py \
-        "$(results vpu_top)/6_eco.gds" "$(results vpu_top b0)/6_eco.gds"
+    wait "$xor_top"
+    finish xor_vpu_top
     step eco_checks_bad bash tests/eco_checks/run_bad.sh
 fi
 
