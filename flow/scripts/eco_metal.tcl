@@ -922,6 +922,31 @@ proc eco_copy_master { library master name { demoted {} } } {
 # runs the script again until the list stops growing.
 set eco_metal_file [file normalize [info script]]
 
+# Count the routing violations of a report whose sources include a net that
+# is not among the changed ones, so one held as special wiring
+# A held net is drawn box by box, and the router takes each box end for a
+# line end: run B5 found end-of-line markers between a routed net and held
+# wiring that the checker does not mark once both are regular wires.
+proc eco_held_violations { report nets } {
+  set changed {}
+  foreach net $nets {
+    dict set changed [string map {\\ {}} [$net getName]] 1
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set held 0
+  foreach { match sources } [regexp -all -inline {srcs:([^\n]*)} $text] {
+    foreach source [split [string trim $sources]] {
+      if { [regexp {^net:(.+)$} $source -> name] && ![dict exists $changed [string map {\\ {}} $name]] } {
+        incr held
+        break
+      }
+    }
+  }
+  return $held
+}
+
 proc eco_route { nets report } {
   global eco_metal_file
   set block [ord::get_db_block]
@@ -996,7 +1021,12 @@ proc eco_route { nets report } {
     utl::error FLW 976 "ECO: scratch route failed, see $folder/route.log: [lindex [split [string trim $log] \n] end]"
   }
   if { $violations > 0 } {
-    utl::error FLW 977 "ECO: $violations routing violations, listed in $report"
+    set held_only [eco_held_violations $report $nets]
+    if { $held_only < $violations } {
+      utl::error FLW 977 "ECO: $violations routing violations, listed in $report"
+    }
+    puts "ECO: $violations routing violations, each between a changed net and held A0 wiring; the\
+      router's checker judges them again once every net is a regular wire (corner repair below)"
   }
 
   # Copy the new wires back
@@ -1521,6 +1551,10 @@ proc eco_corner_repair { nets overlap rounds } {
     }
   }
   puts "ECO: corner repair kept [llength $extensions] drawn-out ends; $left markers on changed nets left"
+  if { $left > 0 } {
+    utl::error FLW 998 "ECO: the router's checker leaves $left markers on changed nets, listed in\
+      $folder/markers_$round.rpt"
+  }
   return $extensions
 }
 
