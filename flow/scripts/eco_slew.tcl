@@ -98,6 +98,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Take the cells of every net that an earlier ECO stage left without wires
+# (the hold ECO's delay cells), to be legalized and routed with the rest
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL" } {
+    continue
+  }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [string match hold_eco_* [$inst getName]] && [lsearch -exact $resized $inst] < 0 } {
+      lappend resized $inst
+      puts "ECO slew: [$inst getName] of the hold ECO is legalized and its nets routed"
+    }
+  }
+}
+
 if { [llength $resized] == 0 && [llength $unbuffered_ports] == 0 } {
   puts "ECO slew: no driver resized and no port buffered"
   exit 0
