@@ -1,0 +1,138 @@
+RL2: release 1.1, the release run from a clean checkout
+=======================================================
+
+The release run of release 1.1 is ``make signoff`` in a checkout of its own
+(a work tree of the repository under ``/var/cache``) with an empty build
+folder, at 6 threads a level, with ``SIGNOFF_ARGS=--record`` so that
+sign-off writes the new figures into runs/signoff.csv; then ``signoff run
+--release`` for each configuration. It repeats run R2, whose databases were
+lost, with the changes below.
+
+Starts and changes during the run
+----------------------------------
+
+- A first start at commit 988851f (2026-12-23, 03:07 UTC) was stopped after
+  twelve minutes, in the partitions' clock tree. The project's CI run at
+  the same commit had failed sign-off's early constraint check at both
+  partitions::
+
+     input_delay/func: iss_byp[0], iss_byp[1], iss_byp[2] and 66 more: [0.05, 0.722] ns as written at SS (min at most 0, max at least 0.722)
+
+  The partitions' minimum input delays of release 1.1 (plan, section
+  Partition port budgets) were larger than the sign-off configurations'
+  port budgets, which still held every minimum at 0. The configurations
+  now hold the derived minimums (commit 5c7ec6c). The same start showed
+  why the flow's report and sign-off disagreed on the lane's scan outputs
+  in run F4s: a port has no Liberty slew limit and the partitions'
+  constraints set none on the design, so an output port's slew was judged
+  by no check. The partitions' constraints now set the library's 320 ps on
+  the whole design, as the top's do, and every sign-off configuration
+  requires it (``max_slew_ns``, commit f74f9e1).
+- The run recorded here started at f74f9e1 at 03:19 UTC.
+- The lane's flow final report then showed hold -15.0 ps at the slow
+  corner from ``scan_in[2]`` to its chain's first ``SI``, and a timing run
+  with sign-off's functional constraints at the fast corner -2.75 ps on the
+  same pin: the port drove the flop directly, with no buffer. The scan
+  stitch joins each ``scan_in`` to its chain's first flop, and only chains
+  whose first hop took a hold buffer had one at the port (``scan_in[2]`` and
+  ``scan_in[3]`` had none after placement; ``scan_in[3]`` later took a hold
+  buffer). The slew ECO now buffers every input port that drives anything
+  but a buffer (commit b4688e6). Its first form, one ``HB2xp67`` beside the
+  port, drove the 18 fF wire at 555 ps of slew (its own report); the second
+  puts a ``BUFx4`` beside the port and an ``HB1xp67`` beside the flop
+  (commit 02c4cd9). The make was held (``SIGSTOP``) from 05:13 to 05:55 UTC
+  while the lane's ECO stages ran again from its routed database with
+  ``make abstract-vpu_lane``, then went on. The permute unit's slew ECO had
+  found no unbuffered port, so its result does not depend on the change.
+- The pending list changed at commits cc2e400 to f22de83 (below), before
+  any target check ran. None of these commits changes an input of the
+  permute unit or the top.
+
+Partitions
+----------
+
+The two partitions were built side by side from 03:19 UTC, repeating run
+R2's figures up to the routed database (the same outlines, cell counts at
+placement, hold buffers at the clock tree and detailed-route iterations
+within a few of R2's).
+
+======================  ==========================  ==========================
+Stage                   ``vpu_lane``                ``vpu_permute``
+======================  ==========================  ==========================
+outline (die)           105.516 x 138.240 um        66.204 x 138.240 um
+placement               29,533 cells, 44.1%,        33,514 cells, 49.0%,
+                        setup -2.5 ps               setup -7.9 ps
+clock tree              3.4 min                     11.9 min; branch balance
+                                                    as in R2
+global route            5.3 min; overflow 0;        26.9 min; overflow 0;
+                        setup -4.0 ps only on       setup -1.4 ps
+                        ``scan_en`` into clock-gate
+                        ``SE`` (held at 0 in
+                        sign-off)
+detailed route          46.9 min: 12,933, 2,732,    37.9 min: 17,723, 5,021,
+                        1,900, 56, 8, 8, 0          4,640, 124, 6, 0
+setup ECO               18 min: 17 cells to SLVT,   19 min: 614 to SLVT, then
+                        then 101 back to LVT and    969 back to LVT and 2,770
+                        4,783 LVT to RVT; SLVT      LVT to RVT; SLVT 1.74% to
+                        0.90% to 0.64%; leakage     0.72%; leakage of the
+                        of the standard cells at    standard cells at the
+                        the typical corner 33.04    typical corner 25.23 to
+                        to 27.07 uW                 21.11 uW
+slew ECO                22 pins over 85% of the     11 drivers resized; no
+                        limit, 18 drivers resized;  unbuffered port
+                        ``scan_in[2]`` buffered
+                        (above)
+======================  ==========================  ==========================
+
+The stage times are at 6 threads with the two builds, and later the top,
+side by side. ``flow/scripts/hold_breakdown.tcl`` on the ``6_eco``
+databases, against run H1 (lane, on F4) and RL1 (permute unit):
+
+=================  ============================  ============================
+Class              ``vpu_lane``: H1 -> RL2        ``vpu_permute``: RL1 -> RL2
+=================  ============================  ============================
+SRAM pins          788 -> 221                    0 -> 0
+scan-in hops       6,491 -> 292 (49 of them on   198 in R2 -> 206
+                   hops across clock roots)
+port inputs        1,654 -> 507 (``tcm_ld_data``  659 in R2 -> 680
+                   298, ``perm_res`` 128, issue  (``perm_vs1`` 465,
+                   and load-write ports 62)      ``perm_vs2`` 198)
+register pairs     100 -> 89                     0 -> 0
+total              9,033 / 658.5 um2 ->          1,460 / 136.8 um2 ->
+                   1,109 / 108.6 um2             886 / 86.3 um2
+=================  ============================  ============================
+
+The port buffer and delay cell of the lane's ``scan_in[2]`` are not named
+as hold buffers and are not in the lane's count (2 cells).
+
+Both partitions then passed sign-off with ``--record`` (27 checks at the
+lane, 26 at the permute unit; ``lock`` was not applicable, since the
+checkout had no lock beside it, and was put in place for the release
+runs). The lane: setup +0.9 ps, hold +2.8 ps (both on internal paths: an
+ALU result register at the slow corner, and a scan hop into the
+dot-product unit at the fast corner). The permute unit: setup +5.8 ps, hold
++4.2 ps, and its port registers within 27.7 ps of the mean clock arrival at
+the slow corner (19.5 ps typical, 14.3 ps fast), within the plan's 30 ps.
+
+The project's target check then passed every item at the permute unit, and
+found two misses at the lane that stand as open rows in
+``signoff/pending``:
+
+- port-register skew 44.4 ps at the slow corner (22.6 ps in release 1.0):
+  the lane's ungated registers (the load buffer's 128 data registers and
+  the issue-control registers) arrive 35 to 45 ps after the mean clock
+  arrival, which the gated registers, most of the lane's, set. Sign-off's
+  own bar (55.6 ps) passes it. Which change of release 1.1 moved it was not
+  traced in this run.
+- spare reach: the hold buffer of ``perm_res[66]`` on the east edge of the
+  row band above the SRAM column lies 13.9 um from the nearest spare group,
+  against the 10.6 um that groups 15 um apart give. The 47 groups stand at
+  most 14.8 um apart and hold 3.50% of the cell area.
+
+The measured growth from synthesis to the routed cell area is 26.5% at the
+lane (3,563.0 to 4,507.0 um2) and 14.1% at the permute unit (3,666.8 to
+4,185.0 um2), against the 30% and 13% that sized the outlines. Sized from
+the measured growth, the lane's core would be 1.9% smaller and the permute
+unit's 1.0% larger; both built utilizations lie within the targets'
+3 points (lane 47.5% against 48%, permute unit 51.0% against 50%), and the
+outlines are kept as built.
