@@ -136,3 +136,50 @@ the measured growth, the lane's core would be 1.9% smaller and the permute
 unit's 1.0% larger; both built utilizations lie within the targets'
 3 points (lane 47.5% against 48%, permute unit 51.0% against 50%), and the
 outlines are kept as built.
+
+Top
+---
+
+The top was built from 05:56 UTC on the partitions' views of this run. Its
+outline follows from theirs: die 540.594 x 274.320 um (148,296 um2, against
+156,014 um2 in release 1.0), 12 um channels, aspect 1.97:1. Placement
+8,106 cells at 47.5%; clock tree 3.5 min; global route 6.3 min, overflow 0,
+671 hold buffers in its last pass with hold met by 24.4 ps at the fast
+corner (the flow's margin is 25); detailed route 31.8 min, 3,609, 531, 364,
+5 and 0 violations (7 iterations and 32.0 min in release 1.0).
+
+After the detailed route the flow's final report showed hold -20.5 ps at
+the fast corner from the top's ``scan_in[9]`` through its input buffer into
+lane 0's ``scan_in[6]``. The clock net that feeds lane 0's pin buffer
+(``clknet_1_0_0_clk``, 46 fF) reached that buffer with 257 ps of slew and
+86 ps of wire delay, so lane 0's clock arrived later than the global
+route's estimate, and the few hold paths into lane 0's scan inputs, which
+have no cell of their own to slow, lost their margin. The setup ECO's swaps
+and the hold ECO's faster pin buffer for lane 0 left -9.3 ps in the flow's
+view (-5.2 ps in a timing run with the fast corner alone). The hold ECO now
+puts a hold-delay cell, sized from the missing delay up to 10 ps, at each
+endpoint that still misses, and the slew ECO legalizes it and routes its
+nets (commit b043596): five cells on lane 0's ``scan_in[3]`` to
+``scan_in[7]`` (one ``HB1xp67``, three ``HB2xp67``, one ``HB3xp67``). The
+first attempt at this stage was killed by the kernel for want of memory
+while the B0 lane's ECO and two partition sign-offs ran beside it
+(``Out of memory: Killed process 4369 (openroad.bin) ... anon-rss:13410284kB``);
+the top's ECO stages were run again from its routed database alone with
+``make abstract-vpu_top``. The slew ECO's detailed route then went 83, 83,
+2, 2 and 0 violations, and its report gave hold -0.4 ps at the fast corner
+in the flow's view with both corners loaded.
+
+The setup ECO, now timing the functional mode with ``scan_en`` at 0, swapped
+262 cells to SLVT, then gave back 312 to LVT and 2,765 LVT to RVT: SLVT
+2.64% to 2.16% of 10,498 cells (7.0% in release 1.0), leakage of the top's
+standard cells at the typical corner 13.89 to 8.26 uW in the flow's figure.
+
+``hold_breakdown.tcl`` on the top's ``6_eco``: 1,813 hold buffers, 165.4
+um2 (2,232 and 205.0 um2 in run RL1): ``tcm_ld_data`` to the lanes' pins 788
+(1,097 in RL1), ``perm_res`` from the permute unit into the lanes 263 (329),
+scan-in hops 561 (562), the top's own ports 183 and register pairs 6. No
+hold buffer stands at the lanes' issue-control or load-write pins or at the
+permute unit's control pins, whose minimum input delays release 1.1 raised
+(review row R14): the top's own paths to them are long enough. The five
+hold-delay cells of the hold ECO are named ``hold_eco_N`` and are not in
+the count.

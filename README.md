@@ -44,8 +44,44 @@ has an open item.
 
 A checkout of a release's commit rebuilds it with `make signoff`. Release 1.1
 (hold-buffer, leakage and area recovery, and the permute unit's port-register
-skew) is in work on `main`; until its release run, the figures below are
-release 1.0's.
+skew) is in work on `main`. Its release run RL2 (below) has built and signed
+off the A0 lane and permute unit under `--release`, but not yet the B0
+stepping, so release 1.0 stays the current release, and the targets table
+further down gives release 1.0's figures.
+
+## Release 1.1 in work: run RL2 against release 1.0
+
+Run RL2 is `make signoff` from a clean checkout of `main` (record in
+[runs/rl2_release.rst](runs/rl2_release.rst)), with scripted fixes made
+during the run and the stages after them run again by hand, as the record
+says. Figures are sign-off's unless the row says otherwise; "1.0" is run
+RL1 (hold buffers from run H1 for the lane).
+
+| Figure | `vpu_lane` 1.0 | `vpu_lane` RL2 | `vpu_permute` 1.0 | `vpu_permute` RL2 |
+|---|---|---|---|---|
+| placed cells | 39,103 | 31,629 | 34,989 | 34,665 |
+| hold buffers (`hold_breakdown.tcl`) | 9,033 (658.5 um2) | 1,109 (108.6 um2) | 1,460 (136.8 um2) | 886 (86.3 um2) |
+| SLVT share (target check) | 1.0% | 0.6% | 3.0% | 0.7% |
+| leakage at the typical corner | 1.068 mW (with the SRAMs) | 1.061 mW (standard cells 27.07 uW, flow's figure) | 0.0314 mW | 0.0205 mW |
+| total power | 59.59 mW | 59.04 mW | 13.95 mW | 13.67 mW |
+| cell area | 5,014 um2 | 4,507 um2 | 4,222 um2 | 4,185 um2 |
+| die area | 15,589 um2 (109.35 x 142.56) | 14,587 um2 (105.52 x 138.24) | 9,392 um2 (65.88 x 142.56) | 9,152 um2 (66.20 x 138.24) |
+| utilization | 47.8% | 47.5% | 50.1% | 51.0% |
+| setup / hold slack | +6.9 / +11.0 ps | +0.9 / +2.8 ps | +2.2 / +6.9 ps | +5.8 / +4.2 ps |
+| port-register skew (plan: 30 ps) | 22.6 ps | 44.4 ps (open) | 32.0 ps (open) | 27.7 ps |
+| static IR drop | 0.48% | 0.48% | 0.89% | 0.32% |
+| detailed-route iterations | 7 (13,779 to 0) | 7 (12,933 to 0) | 5 (17,936 to 0) | 6 (17,723 to 0) |
+| detailed-route time | 37.4 min | 46.9 min | 32.9 min | 37.9 min |
+| `--release` | PASS, 29 checks | PASS, 29 checks | PASS, 28 checks | PASS, 28 checks |
+
+The lane's hold buffers fell to 12% of release 1.0's (the aim was at most
+3,000). Two of the project's own target items at the lane now miss and
+stand in `signoff/pending`: its port registers lie up to 44.4 ps from the
+mean clock arrival (the ungated load-buffer and issue registers are late,
+cause not yet traced), and one hold buffer lies 13.9 um from the nearest
+spare group against 10.6 um. The permute unit's port-register skew, open in
+release 1.0, now passes (27.7 ps). The top and the B0 stepping are in the
+record of run RL2.
 
 ## RTL freeze
 
