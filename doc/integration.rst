@@ -173,9 +173,12 @@ clocks propagated. With ideal clocks the budgets count from the clock edge.
 Physical data
 -------------
 
-The top is 555.606 x 280.800 um (plan, section Floorplan). The outline is
-derived from synthesis by ``flow/scripts/outline.tcl`` and is fixed at RTL
-freeze (commit bdb7f8a). It is the same in both steppings. Every signal pin is
+The top is 540.594 x 274.320 um from release 1.1 on (plan, section
+Floorplan; 555.606 x 280.800 um in release 1.0). The outline is derived from
+synthesis and the partitions' outlines by ``flow/scripts/outline.tcl``, and
+is the same in both steppings. Release 1.1 made the partitions and with them
+the top smaller; the pins keep their edges and order, and their exact
+positions are in the LEF of the release. Every signal pin is
 on M5, on the north and south edges. The east and west edges have no pins.
 
 =======  ===============================================================

@@ -74,6 +74,12 @@ RL1  all          release run: make    +24.8 (i)  0         +5.2 (i)   0        
                   signoff from an
                   empty build,
                   --release
+R2   partitions   release 1.1, routed, +4.9 (j)             +6.5 (j)   0          0      31,790                r2_recovery_trial.rst
+                  ECOs, lost
+RL2  all          release 1.1 run:     +0.9 (k)   0         +2.8 (k)   0          0      31,629      4,507     rl2_release.rst
+                  make signoff, ECO
+                  fixes, --release
+                  (A0 partitions)
 ===  ===========  ===================  =========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
@@ -128,6 +134,16 @@ checker's markers on changed nets after the corner repair.
 both steppings was built again from an empty build folder and repeated the
 figures of runs F4s, F11, F10 and B8 (the record is in runs/signoff.csv).
 Its cells and area are counted as F10's, see (e).
+
+(j) R2's figures are the lane's flow report on its routed database (6_final),
+read while the run went on; its build folder was lost with the machine, and
+sign-off never ran on it. Cells are the lane's routed cells in the flow's
+final report; its cell area was not read.
+
+(k) RL2's figures are the lane's sign-off (``--release``); the permute unit
+gave setup +5.8 ps and hold +4.2 ps. Cells and area are the lane's routed
+cells and cell area from sign-off. The top's and the B0 stepping's figures
+are in the record.
 
 Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
 slow corner and hold at the fast corner, from each level's own run:

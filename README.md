@@ -18,23 +18,21 @@ south edge, the lanes' permute ports in the channels and along the row's
 north edge, the top's own logic above the permute unit, and the keep-out
 west of it. The partitions show as their abstracts.*
 
-**Status.** The release run RL1 built every level of both steppings from
-an empty build folder with `make signoff` (commit 3393a6f; started at
-76bdce4, and no level's input differs between them) and then ran `signoff
-run --release` for each configuration. It gives `SIGNOFF PASS` at the lane
-(29 checks), the permute/reduce unit (28), the top (30; setup +24.8 ps,
-hold +5.2 ps, static IR drop 1.11%), the B0 lane (30) and the B0 top
-(31; setup +25.3 ps, hold +5.0 ps). The project's own checks pass on the same build: flat timing of the
-three levels in both modes at both corners for both steppings (A0
-functional mode at the slow corner +0.68 ps), the scan shift through every
-chain, the four-state reset check, the spare counts and the GDS XOR of A0
-and B0 at M1 and below for the lane and the top. One item of the project's
-target check stays open: the permute unit's port registers lie up to 32.0
-ps from the mean clock arrival, against the plan's 30 ps (sign-off's own
-bar, 55.6 ps, passes it). It stands in `signoff/pending`. Release 1.0 is
-the build of run RL1, with that miss listed: every level signs off, but the
-design as a whole is not signed off while one of the project's own checks
-has an open item.
+**Status.** Release 1.0 (run RL1, commit feb91b5) is the current release:
+every level of both steppings signs off under `signoff run --release`, with
+one item of the project's own target check open (the permute unit's port
+registers up to 32.0 ps from the mean clock arrival, against the plan's
+30 ps). Release 1.1, the first recovery pass after it, is in work on `main`.
+Its release run RL2 has built every A0 level from a clean checkout: the
+lane and the permute unit give `SIGNOFF PASS` under `--release` (29 and 28
+checks), with the lane's hold buffers down from 9,033 to 1,109, the
+permute unit's port-register skew closed (27.7 ps) and both outlines
+smaller. The A0 top's sign-off and the B0 stepping are not finished: the
+B0 lane's ECO leaves 6 pins of one spare-to-spare net over the 320 ps slew
+limit, and the B0 top has not been made from the new databases. Two target
+items of the rebuilt lane miss (port-register skew 44.4 ps, one hold buffer
+13.9 um from a spare group) and stand in `signoff/pending`, as does the B0
+lane's slew. The section on run RL2 below and its record give the figures.
 
 ## Releases
 
@@ -95,19 +93,21 @@ from a report, a review or a failing test. Two have been made since:
 
 ## Outlines
 
-The outlines below follow from the
-utilization targets and the growth measured between synthesis and the routed
-layout on the first pass (43% in the lane, 16% in the permute unit).
+The outlines follow from the utilization targets and the growth between
+synthesis and the routed layout. Release 1.1 sizes them from release 1.0's
+measured growth (40.7% in the lane, 15.1% in the permute unit, run RL1) less
+the hold buffers that it returns: 30% and 13%. Run RL2 measured 26.5% and
+14.1%, and its routed utilizations lie within the targets' 3 points.
 
-| Level | Cells (synthesis) | Cell area | SRAM area | Outline (die) | From |
-|---|---|---|---|---|---|
-| `vpu_lane` | 26,999 and 8 SRAMs | 3,563.0 um2 | 1,872.6 um2 | 109.35 x 142.56 um | 48% of 143% of the cells plus the SRAMs, at 1:1.3 |
-| `vpu_permute` | 31,107 | 3,666.8 um2 | none | 65.88 x 142.56 um | 50% of 116% of the cells, at the lanes' height |
-| `vpu_top` | 5,563 of its own | 723.5 um2 | inside the lanes | 555.61 x 280.80 um | the partition row with 12 um channels, at 2:1 |
+| Level | Cells (synthesis) | Cell area | SRAM area | Outline (die), release 1.1 | Release 1.0 | From |
+|---|---|---|---|---|---|---|
+| `vpu_lane` | 26,999 and 8 SRAMs | 3,563.0 um2 | 1,872.6 um2 | 105.516 x 138.240 um | 109.35 x 142.56 um | 48% of 130% of the cells plus the SRAMs, at 1:1.3 |
+| `vpu_permute` | 31,107 | 3,666.8 um2 | none | 66.204 x 138.240 um | 65.88 x 142.56 um | 50% of 113% of the cells, at the lanes' height |
+| `vpu_top` | 5,563 of its own | 726.3 um2 | inside the lanes | 540.594 x 274.320 um | 555.61 x 280.80 um | the partition row with 12 um channels, at 2:1 |
 
 ## Targets and results
 
-Each figure names the run that produced it (records in [runs/](runs/README.rst)). The release run RL1 repeated the figures of runs F4s, F11, F10 and B8 where it measured them.
+Release 1.0's figures. Each figure names the run that produced it (records in [runs/](runs/README.rst)). The release run RL1 repeated the figures of runs F4s, F11, F10 and B8 where it measured them. Release 1.1's run RL2 is compared with them in the section above.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
@@ -212,10 +212,35 @@ check judges it):
 - Flat timing passes with less than 2 ps on two lane inputs in the
   functional mode at the slow corner (`tcm_ld_valid` into lane 3, +0.68
   ps in RL1; `tcm_st_ready`, +1.3 ps in F11).
-- The permute unit's port registers lie up to 32.0 ps from the mean clock
-  arrival, over the plan's 30 ps; sign-off's own bar (55.6 ps) passes it,
-  and the project's target check, which now reads the figure from sign-off's
-  report, lists it as open.
+- Release 1.0 only: the permute unit's port registers lie up to 32.0 ps from
+  the mean clock arrival, over the plan's 30 ps (27.7 ps in run RL2, so the
+  row has left `signoff/pending` on `main`).
+- Release 1.1 (run RL2): the rebuilt lane's port registers lie up to 44.4 ps
+  from the mean clock arrival (22.6 ps in 1.0): the ungated load-buffer and
+  issue registers arrive 35 to 45 ps after the mean that the gated
+  registers set. Sign-off's own bar (55.6 ps) passes it. The cause within
+  release 1.1's changes is not traced yet.
+- Release 1.1 (run RL2): one hold buffer of the lane (`perm_res[66]`, on the
+  east edge of the band above the SRAMs) lies 13.9 um from the nearest spare
+  group, against the 10.6 um that groups 15 um apart give.
+- Release 1.1 (run RL2): the B0 lane's ECO leaves one net from a `NOR4xp25`
+  spare to an `AND4` spare about 25 um away at 365 ps of slew at the slow
+  corner (6 pins over 320 ps), so the B0 lane does not sign off; the B0 top
+  was not made from the new databases, and `make handoff` was not run on
+  them.
+- Release 1.1 (run RL2): the lane signs off with little margin (setup +0.9
+  ps, hold +2.8 ps, both on internal paths), against +6.9 and +11.0 ps in
+  1.0. Flat timing across the levels, which read hold 4 to 6 ps worse inside
+  a block on an earlier design of this kind, is in the record of run RL2.
+- Release 1.1: the SRAM clock feed of the lane's bank 3 climbs two levels
+  and reaches its SRAMs 49 to 56 ps before the registers' mean at the slow
+  corner (banks 0 to 2 within 23 ps); the lane's SRAM write-data pins take
+  221 hold buffers.
+- Release 1.0's note that most of the top's 509 SLVT swaps (F10) served
+  paths that sign-off does not count is withdrawn: timed with `scan_en` at
+  0, as sign-off times it, the setup ECO still made 522 swaps in a trial on
+  F10's database, and 262 on run RL2's top, where it then gave 312 SLVT
+  cells back to LVT.
 - Cell counts: the lane is 23% and the permute unit 64% over the estimates
   with the sizing parameter set. No function was padded or cut.
 - One lane control mutant survives (`lane_dot.v:81`). The claim that no legal
