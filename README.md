@@ -72,14 +72,34 @@ RL1 (hold buffers from run H1 for the lane).
 | detailed-route time | 37.4 min | 46.9 min | 32.9 min | 37.9 min |
 | `--release` | PASS, 29 checks | PASS, 29 checks | PASS, 28 checks | PASS, 28 checks |
 
-The lane's hold buffers fell to 12% of release 1.0's (the aim was at most
-3,000). Two of the project's own target items at the lane now miss and
-stand in `signoff/pending`: its port registers lie up to 44.4 ps from the
-mean clock arrival (the ungated load-buffer and issue registers are late,
-cause not yet traced), and one hold buffer lies 13.9 um from the nearest
-spare group against 10.6 um. The permute unit's port-register skew, open in
-release 1.0, now passes (27.7 ps). The top and the B0 stepping are in the
-record of run RL2.
+| Figure | `vpu_top` 1.0 | `vpu_top` RL2 |
+|---|---|---|
+| placed cells (its own) | 10,818 | 10,503 |
+| hold buffers (`hold_breakdown.tcl`) | 2,232 (205.0 um2) | 1,813 (165.4 um2), and 5 hold-delay cells of the hold ECO |
+| SLVT share (target check) | 7.0% | 2.2% |
+| leakage at the typical corner (its own cells) | 0.0204 mW | 0.0090 mW |
+| total power (with the partitions) | 256.45 mW | 253.85 mW |
+| cell area (its own) | 1,323 um2 | 1,300 um2 |
+| die area | 156,014 um2 (555.61 x 280.80) | 148,296 um2 (540.594 x 274.320) |
+| setup / hold slack | +24.8 / +5.2 ps | +19.9 / +6.3 ps |
+| port-register skew | 17.7 ps | 21.6 ps |
+| static IR drop, top alone | 1.04% VDD, 1.11% VSS | 1.21% VDD, 1.12% VSS |
+| detailed-route iterations, time | 7 (3,381 to 0), 32.0 min | 5 (3,609 to 0), 31.8 min |
+| flat timing, A0, functional mode, slow corner | +0.68 ps | -30.9 ps (`tcm_st_ready` into lane 3; open) |
+| flat timing, A0, hold at the fast corner | +7 ps | +3 ps |
+| sign-off | PASS, 30 checks (`--release`) | PASS, 29 checks (`--record`); `--release` in the record |
+
+The lane's hold buffers fell to 12% of release 1.0's, within the aim of
+3,000 (the four lanes, the permute unit and the top together: from 39,824
+to 7,135). The permute unit's port-register skew, open in release 1.0, now
+passes (27.7 ps), and the top passes all nine items of the target check.
+Still open on `main`, each listed below and in `signoff/pending` where a
+check judges it: two target items at the lane (port-register skew 44.4 ps,
+cause not yet traced; one hold buffer 13.9 um from the nearest spare group
+against 10.6 um), flat timing of the A0 levels in the functional mode at
+the slow corner (-30.9 ps from `tcm_st_ready` into lane 3), and the B0
+stepping (the B0 lane's slew on one spare-to-spare net; the B0 top not
+made).
 
 ## RTL freeze
 
@@ -209,9 +229,16 @@ Closed:
 Open (each in `signoff/pending` with its figure, where sign-off or an own
 check judges it):
 
-- Flat timing passes with less than 2 ps on two lane inputs in the
-  functional mode at the slow corner (`tcm_ld_valid` into lane 3, +0.68
-  ps in RL1; `tcm_st_ready`, +1.3 ps in F11).
+- Flat timing passed with less than 2 ps on two lane inputs in the
+  functional mode at the slow corner in release 1.0 (`tcm_ld_valid` into
+  lane 3, +0.68 ps in RL1; `tcm_st_ready`, +1.3 ps in F11). In run RL2 it
+  fails there: `tcm_st_ready` into lane 3's store FIFO count misses setup
+  by 30.9 ps (into lanes 2 and 1: +7 and +18 ps). The top's wire from the
+  centre pin to lane 3 takes 262 ps through four buffers, the clock to lane
+  3's pin buffer 127 ps on its own wire, and inside the lane the path
+  carries a hold-delay cell of 119 ps at the slow corner. The other three
+  flat runs of A0 pass (functional hold +3 ps at the fast corner; shift
+  mode +4.0 ns setup and +3 ps hold); the B0 runs were not made.
 - Release 1.0 only: the permute unit's port registers lie up to 32.0 ps from
   the mean clock arrival, over the plan's 30 ps (27.7 ps in run RL2, so the
   row has left `signoff/pending` on `main`).
