@@ -234,8 +234,8 @@ check judges it):
   lane 3, +0.68 ps in RL1; `tcm_st_ready`, +1.3 ps in F11). In run RL2 it
   fails there: `tcm_st_ready` into lane 3's store FIFO count misses setup
   by 30.9 ps (into lanes 2 and 1: +7 and +18 ps). The top's wire from the
-  centre pin to lane 3 takes 262 ps through four buffers, the clock to lane
-  3's pin buffer 127 ps on its own wire, and inside the lane the path
+  centre pin to lane 3 takes 262 ps through four buffers, the clock's last
+  stage, through lane 3's pin buffer, 127 ps, and inside the lane the path
   carries a hold-delay cell of 119 ps at the slow corner. The other three
   flat runs of A0 pass (functional hold +3 ps at the fast corner; shift
   mode +4.0 ns setup and +3 ps hold); the B0 runs were not made.
