@@ -183,3 +183,96 @@ permute unit's control pins, whose minimum input delays release 1.1 raised
 (review row R14): the top's own paths to them are long enough. The five
 hold-delay cells of the hold ECO are named ``hold_eco_N`` and are not in
 the count.
+
+B0 lane
+-------
+
+The B0 lane's ECO chose the same 26 spares as in release 1.0's count (7
+NOR4, 8 AND4, 4 NAND3, 4 OA21, 3 AND2), and its scratch route of the 111
+changed nets (37 minutes at 6 threads, the A0 nets held as special wiring)
+stopped with 6 end-of-line keep-out markers on M2, each between a changed
+net and a held A0 net::
+
+   [ERROR FLW-0977] ECO: 6 routing violations, listed in .../eco_b0_lane_drc.rpt
+
+Run B5 had found that such markers come from the held wiring itself (a held
+net is drawn box by box, and each box end is a line end to the rule), and
+that the router's checker does not mark them once both nets are regular
+wires. The ECO now goes on when every marker of the scratch route has a
+held net on one side, and the corner repair's checker, with every net a
+regular wire, judges them; the ECO fails if that checker leaves any marker
+on a changed net (commit b34944e). The counting procedure was tried on this
+run's marker report with the two neighbours taken as changed nets too, and
+then counted 0 of the 6 as held, so that the ECO stops as before. With the
+change, the corner repair drew out 52 line ends in one round and left 0
+markers on changed nets; no instance moved, no wire below M2 was drawn,
+and the changed paths kept 58.0 ps of setup slack at the least (the ECO's
+own report; accumulator bit 3, 121.1 ps in A0).
+
+Sign-off of the B0 lane (``--record``) then failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 6 pins over; worst spare_02_07_AND4x1/D 0.3651 ns (at most 0.32), spare_03_04_NOR4xp25/Y 0.365 ns (at most 0.32)
+   SIGNOFF FAIL vpu_lane_b0 (not signed off): 28 passed; failed: electrical
+
+A ``NOR4xp25`` spare drives an ``AND4`` spare about 25 um away: the ECO takes
+for each new gate the free spare nearest to its own inputs and loads, and in
+the smaller outline the two nearest lie apart. This stands in
+``signoff/pending``; its fix (a stronger spare, or the second gate chosen
+near the first) was not made in this run. The B0 lane's own checks pass:
+the spare count (26 against 30), the GDS XOR at M1 and below (23 layers in
+62 s), the scan shift through its eight chains and the four-state reset
+check on its netlist.
+
+Top sign-off and the checks across the hierarchy
+-------------------------------------------------
+
+The A0 top's sign-off with ``--record``, alone on the machine but for the
+flat-timing runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS vpu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=253.85 period_ns=1.111 setup_slack_ns=0.019896 hold_slack_ns=0.006297 timed_endpoints=8378 ...
+
+Static IR drop of the top 1.213% VDD and 1.117% VSS, with the worst
+partition's own 1.697% and 1.588% against 3%; its port registers within
+21.6 ps of the mean. The target check passes all nine items at the top.
+
+Flat timing of the A0 levels (``scripts/flat_timing.tcl``):
+
+=======  ======  ==============  =============  ===================================
+Mode     Corner  Setup (ns)      Hold (ns)      Worst setup path
+=======  ======  ==============  =============  ===================================
+func     slow    -0.031 (FAIL)   +0.029         ``tcm_st_ready`` into lane 3
+func     fast    +0.228          +0.003
+shift    slow    +3.999          +0.029
+shift    fast    +4.378          +0.003
+=======  ======  ==============  =============  ===================================
+
+The failing path: the top's port budget puts ``tcm_st_ready`` at 555 ps
+after the mean clock arrival; the top's input buffer and three repeaters
+take it to lane 3's pin in another 262 ps, and inside the lane an input
+buffer, an ``OR3``, a 119 ps ``HB4xp67`` hold-delay cell, an ``OAI21`` and
+an ``AND4`` take it to the store FIFO's ``count_q[3]``, while the clock's
+last stage to lane 3 (through its pin buffer) takes 127 ps. Into lanes 2
+and 1 the same path passes by 7 and 18 ps. Each level passes alone against
+its own budget, so the miss lies in how the lane's 755 ps outside budget and
+the top's wire to the far lane add up; it stands in ``signoff/pending``.
+
+The scan shift through all 39 chains of the top with the partitions, and the
+four-state reset check on the top's RTL and netlist, pass.
+
+Not run in RL2
+--------------
+
+- The B0 top (``make eco-b0-vpu_top``), its sign-off, its flat timing in
+  both modes at both corners, its scan and reset checks, the top's spare
+  count and GDS XOR, and ``make handoff``: the B0 top is made from the B0
+  lane, which does not sign off.
+- ``scripts/signoff.sh top`` as a whole: its A0 steps were run one by one
+  as listed above, with the same commands, beside the top's sign-off.
+- The bad-input runs of the project's checks (``tests/*/run_bad.sh``),
+  which CI and earlier runs cover, were not repeated on this build.
