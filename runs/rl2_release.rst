@@ -187,8 +187,8 @@ the count.
 B0 lane
 -------
 
-The B0 lane's ECO chose the same 26 spares as in release 1.0's count (7
-NOR4, 8 AND4, 4 NAND3, 4 OA21, 3 AND2), and its scratch route of the 111
+The B0 lane's ECO took 26 spares, as many as in release 1.0 (7 NOR4, 8
+AND4, 4 NAND3, 4 OA21, 3 AND2), and its scratch route of the 111
 changed nets (37 minutes at 6 threads, the A0 nets held as special wiring)
 stopped with 6 end-of-line keep-out markers on M2, each between a changed
 net and a held A0 net::
@@ -274,5 +274,8 @@ Not run in RL2
   lane, which does not sign off.
 - ``scripts/signoff.sh top`` as a whole: its A0 steps were run one by one
   as listed above, with the same commands, beside the top's sign-off.
-- The bad-input runs of the project's checks (``tests/*/run_bad.sh``),
-  which CI and earlier runs cover, were not repeated on this build.
+- The bad-input runs of the project's checks (``tests/*/run_bad.sh``) were
+  not repeated on this build.
+- ``make signoff`` itself ran from 03:19 to 06:59 UTC and ended with exit 2
+  once the top was built, since the B0 lane's ECO had failed; the later
+  stages of its rule were run by hand as above.
