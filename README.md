@@ -155,6 +155,25 @@ Release 1.0's figures. Each figure names the run that produced it (records in [r
 
 Closed:
 
+- Release 1.1 on `main` (run RL2): the lane takes the closure settings
+  (hold margin 10 ps with the kit's hold-delay cells, slew and capacitance
+  margins, fanout limit 32, no named-net slew ECO), scan chains ordered by
+  clock-gating group within each slice, the SRAMs' clock fed from the
+  register tree, and the partitions' minimum input delays derived from the
+  top's own paths (review row R14), which their sign-off configurations now
+  hold. The lane routes without naming a net, with 1,109 hold buffers; the
+  permute unit's branch balance (review row R15) brings its port registers
+  within 27.7 ps of the mean at every corner. The partitions' constraints set
+  the library's 320 ps slew limit on the whole design, so sign-off now
+  judges the ports too: the lane's scan outputs at 402 ps in F4s were seen
+  only by the flow's report because a port has no Liberty limit. The setup
+  ECO times the functional mode as sign-off does and gives back SLVT and LVT
+  cells that the counted paths do not need (SLVT lane 0.6%, permute 0.7%,
+  top 2.2%). The slew ECO buffers any input port left on a cell other than a
+  buffer, and the top's hold ECO puts hold-delay cells where swaps cannot
+  mend a path. The A0 lane and permute unit give `SIGNOFF PASS` under
+  `--release`, and the A0 top with `--record`.
+
 - The specification ([doc/plan.rst](doc/plan.rst)) and the interface
   ([doc/interface.rst](doc/interface.rst)) for both steppings, the integration
   notes ([doc/integration.rst](doc/integration.rst)) and the review table
