@@ -276,8 +276,8 @@ check judges it):
   them.
 - Release 1.1 (run RL2): the lane signs off with little margin (setup +0.9
   ps, hold +2.8 ps, both on internal paths), against +6.9 and +11.0 ps in
-  1.0. Flat timing across the levels, which read hold 4 to 6 ps worse inside
-  a block on an earlier design of this kind, is in the record of run RL2.
+  1.0. Flat timing across the levels reads hold +3 ps at the fast corner
+  in run RL2, in both modes.
 - Release 1.1: the SRAM clock feed of the lane's bank 3 climbs two levels
   and reaches its SRAMs 49 to 56 ps before the registers' mean at the slow
   corner (banks 0 to 2 within 23 ps); the lane's SRAM write-data pins take
