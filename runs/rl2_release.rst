@@ -237,6 +237,14 @@ flat-timing runs:
    SIGNOFF PASS vpu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    figures: ... power_mw=253.85 period_ns=1.111 setup_slack_ns=0.019896 hold_slack_ns=0.006297 timed_endpoints=8378 ...
 
+Its ``--release`` run on the same databases, with the lock in place beside
+the checkout, then passed::
+
+   SIGNOFF PASS vpu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+as had the lane's and the permute unit's (``SIGNOFF PASS vpu_lane: 29
+passed``, ``SIGNOFF PASS vpu_permute: 28 passed``).
+
 Static IR drop of the top 1.213% VDD and 1.117% VSS, with the worst
 partition's own 1.697% and 1.588% against 3%; its port registers within
 21.6 ps of the mean. The target check passes all nine items at the top.

@@ -24,10 +24,10 @@ one item of the project's own target check open (the permute unit's port
 registers up to 32.0 ps from the mean clock arrival, against the plan's
 30 ps). Release 1.1, the first recovery pass after it, is in work on `main`.
 Its release run RL2 has built every A0 level from a clean checkout: the
-lane and the permute unit give `SIGNOFF PASS` under `--release` (29 and 28
-checks), with the lane's hold buffers down from 9,033 to 1,109, the
+lane, the permute unit and the top give `SIGNOFF PASS` under `--release`
+(29, 28 and 30 checks), with the lane's hold buffers down from 9,033 to 1,109, the
 permute unit's port-register skew closed (27.7 ps) and both outlines
-smaller. The A0 top's sign-off and the B0 stepping are not finished: the
+smaller. The B0 stepping is not finished: the
 B0 lane's ECO leaves 6 pins of one spare-to-spare net over the 320 ps slew
 limit, and the B0 top has not been made from the new databases. Two target
 items of the rebuilt lane miss (port-register skew 44.4 ps, one hold buffer
@@ -42,9 +42,8 @@ lane's slew. The section on run RL2 below and its record give the figures.
 
 A checkout of a release's commit rebuilds it with `make signoff`. Release 1.1
 (hold-buffer, leakage and area recovery, and the permute unit's port-register
-skew) is in work on `main`. Its release run RL2 (below) has built and signed
-off the A0 lane and permute unit under `--release`, but not yet the B0
-stepping, so release 1.0 stays the current release, and the targets table
+skew) is in work on `main`. Its release run RL2 (below) has built every A0
+level and signed it off under `--release`, but not yet the B0 stepping, so release 1.0 stays the current release, and the targets table
 further down gives release 1.0's figures.
 
 ## Release 1.1 in work: run RL2 against release 1.0
@@ -87,7 +86,7 @@ RL1 (hold buffers from run H1 for the lane).
 | detailed-route iterations, time | 7 (3,381 to 0), 32.0 min | 5 (3,609 to 0), 31.8 min |
 | flat timing, A0, functional mode, slow corner | +0.68 ps | -30.9 ps (`tcm_st_ready` into lane 3; open) |
 | flat timing, A0, hold at the fast corner | +7 ps | +3 ps |
-| sign-off | PASS, 30 checks (`--release`) | PASS, 29 checks (`--record`); `--release` in the record |
+| sign-off | PASS, 30 checks (`--release`) | PASS, 30 checks (`--release`) |
 
 The lane's hold buffers fell to 12% of release 1.0's, within the aim of
 3,000 (the four lanes, the permute unit and the top together: from 39,824
@@ -171,8 +170,8 @@ Closed:
   cells that the counted paths do not need (SLVT lane 0.6%, permute 0.7%,
   top 2.2%). The slew ECO buffers any input port left on a cell other than a
   buffer, and the top's hold ECO puts hold-delay cells where swaps cannot
-  mend a path. The A0 lane and permute unit give `SIGNOFF PASS` under
-  `--release`, and the A0 top with `--record`.
+  mend a path. The A0 lane, permute unit and top give `SIGNOFF PASS` under
+  `--release`.
 
 - The specification ([doc/plan.rst](doc/plan.rst)) and the interface
   ([doc/interface.rst](doc/interface.rst)) for both steppings, the integration
