@@ -31,8 +31,9 @@ smaller. The B0 stepping is not finished: the
 B0 lane's ECO leaves 6 pins of one spare-to-spare net over the 320 ps slew
 limit, and the B0 top has not been made from the new databases. Two target
 items of the rebuilt lane miss (port-register skew 44.4 ps, one hold buffer
-13.9 um from a spare group) and stand in `signoff/pending`, as does the B0
-lane's slew. The section on run RL2 below and its record give the figures.
+13.9 um from a spare group), and flat timing of the A0 levels misses setup
+by 30.9 ps in the functional mode at the slow corner (`tcm_st_ready` into
+lane 3); these stand in `signoff/pending`, as does the B0 lane's slew. The section on run RL2 below and its record give the figures.
 
 ## Releases
 
