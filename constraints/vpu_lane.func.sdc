@@ -13,10 +13,16 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Register file SRAMs
-# The SRAM has only a typical view, so its arcs take 10% of derate in place
-# of a slow and a fast corner.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+# The SRAM has a typical view only. Its slow and fast corners stand on the
+# kit's own spread between corners, taken from DFFHQNx1's SS, TT and FF views
+# by scripts/sram_corners.py (generated lines, checked against it by
+# tests/sram_corners): delays late by the slow corner's ratio and early by
+# the fast one's, setup and hold checks by their largest ratio. Each bounds
+# both corners, so timing that rests on them is an estimate.
+set_timing_derate -early -cell_delay 0.70 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.52 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_check 2.01 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_check 1.50 [get_lib_cells */fakeregfile_64x64]
 
 # Slew at the ports
 # Cells carry the library's 320 ps limit on their inputs, but a port has no
@@ -50,9 +56,12 @@ set_input_delay {*}$clk_mean -min 0 [get_ports tcm_ld_data]
 
 # TCM store slice
 # tcm_st_ready goes unregistered into the store FIFO pop, so the pop path
-# has only the 356 ps left of the cycle inside the lane.
+# has only the 356 ps left of the cycle inside the lane. Its minimum delay
+# lies above the top's shortest path, so that the top pads the branches to
+# the near lanes and the far lane's path, long in the top, carries no hold
+# delay in the lane (plan, section Partition port budgets).
 set_input_delay {*}$clk_mean -max 755 [get_ports tcm_st_ready]
-set_input_delay {*}$clk_mean -min 20 [get_ports tcm_st_ready]
+set_input_delay {*}$clk_mean -min 120 [get_ports tcm_st_ready]
 set_output_delay {*}$clk_mean -max 545 [get_ports tcm_st_data]
 set_output_delay {*}$clk_mean -min 0 [get_ports tcm_st_data]
 

@@ -18,9 +18,17 @@ if { [llength $partition_clock_pins] > 0 } {
 }
 
 # Scan enable
-# Hold scan_en at 1 for the whole mode, so that every flop takes its scan
-# input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Hold the scan flops' enables at 1 for the whole mode, so that every flop
+# takes its scan input. scan_en itself stays free: OpenSTA passes no clock
+# edge through a clock gate whose test enable is a constant 1, which would
+# leave every register behind a gate untimed. The gates pass the clock in
+# this mode all the same, since scan_en drives their test enables, which are
+# timed as gating checks. A netlist from before scan insertion has no scan
+# flops, and nothing is held.
+set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"]
+if { [llength $scan_flops] > 0 } {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
+}
 
 # Variation
 set_timing_derate -early -cell_delay 0.95

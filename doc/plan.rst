@@ -510,7 +510,7 @@ lane ``iss_*``, ``ldw_*``,      93.8 (``iss_rd_reg``)   50 ps
 ``rst_n``
 lane ``tcm_ld_valid``           161.4                   120 ps
 lane ``tcm_ld_ready``           114.7                   70 ps
-lane ``tcm_st_ready``           61.5                    20 ps
+lane ``tcm_st_ready``           61.5                    120 ps (set above)
 lane ``tcm_ld_data``            9.7                     0
 lane ``perm_res``               0.4                     0
 lane ``scan_in``                17.8                    0
@@ -520,6 +520,13 @@ permute ``perm_vs1``,           0.2                     0
 ``perm_vs2``
 permute ``scan_in``             27.4                    0
 ==============================  ======================  ==============
+
+``tcm_st_ready`` is the one minimum set above the shortest path. It runs
+unregistered into the store FIFO pop, and the top's wire to the far lane
+takes most of its cycle, so the lane carries no hold delay on it: the top
+pads its branches to the near lanes instead. With 20 ps, the lane padded
+the pop path with a 119 ps delay cell, and flat timing of release 1.1's
+first layout missed setup into lane 3 by 30.9 ps (run RL2).
 
 A guarantee that the top cannot keep in a later layout shows as a hold miss
 at the partition's pin in the top's own timing, which the top's hold repair

@@ -48,7 +48,7 @@ output_ns = [0.0, 0.545]
 [[timing.port]]
 name = ["tcm_st_ready"]
 modes = ["func"]
-input_ns = [0.02, 0.755]
+input_ns = [0.12, 0.755]
 
 # scan enable, unregistered, with half the period as at the top
 [[timing.port]]
@@ -88,7 +88,7 @@ input_pct = [0.7, 50.0]
 [[timing.port]]
 name = ["tcm_st_ready"]
 modes = ["shift"]
-input_pct = [0.2, 50.0]
+input_pct = [1.2, 50.0]
 
 # every other port is registered
 [[timing.port]]

@@ -1064,6 +1064,19 @@ module vpu_tb;
     start_segment(3);
     cycles(40);
     read_check(STATUS, 32'h0003_0600, OKAY);
+
+    // the held store counts HAZARD_STALLS at every edge, so a CLEAR acting at
+    // edge X leaves a read acting at edge Y the events of edges X+1 to Y-1
+    $display("PHASE %s: CLEAR loses only the event at its own edge", test_name);
+    for (int gap = 0; gap < 3; gap++) begin
+      axi_write(CTRL, 32'h2, 4'hF, write_response, write_edge);
+      repeat (gap) axi_sample();
+      axi_read_now(BUNDLES + 12'h00C, value, read_response, read_edge);
+      if (read_response !== OKAY || value !== 32'(read_edge - write_edge - 1)) begin
+        fail($sformatf("HAZARD_STALLS read at edge %0d after CLEAR at edge %0d gave %0d, expected %0d", read_edge,
+                       write_edge, value, read_edge - write_edge - 1));
+      end
+    end
     store_mode = 0;
     cycles(20);
     read_check(STATUS, 32'h0000_0600, OKAY);
