@@ -60,23 +60,95 @@ set step_x [expr { ($x_high - $x_low) / double($columns) }]
 set step_y [expr { ($y_high - $y_low) / double($rows) }]
 set centre_x [expr { ($x_low + $x_high) / 2.0 }]
 set centre_y [expr { ($y_low + $y_high) / 2.0 }]
+# A grid point on a macro or its halo moves to the nearest point of its own
+# grid cell just outside that box, where the group fits, so that the logic
+# along a macro's edge keeps a group within the grid's reach; a cell that the
+# macros cover whole gets none.
+proc spare_inside { x y boxes } {
+  foreach box $boxes {
+    lassign $box box_x_low box_y_low box_x_high box_y_high
+    if { $x > $box_x_low && $x < $box_x_high && $y > $box_y_low && $y < $box_y_high } {
+      return $box
+    }
+  }
+  return {}
+}
+set clear_x [expr { round(2.0 * $dbu) }]
+set clear_y [expr { round(2.5 * $dbu) }]
 set sites {}
+set moved 0
 for { set column 0 } { $column < $columns } { incr column } {
   for { set row 0 } { $row < $rows } { incr row } {
     set x [expr { round($x_low + ($column + 0.5) * $step_x) }]
     set y [expr { round($y_low + ($row + 0.5) * $step_y) }]
-    set inside 0
-    foreach box $macro_boxes {
+    set box [spare_inside $x $y $macro_boxes]
+    if { $box ne {} } {
       lassign $box box_x_low box_y_low box_x_high box_y_high
-      if { $x > $box_x_low && $x < $box_x_high && $y > $box_y_low && $y < $box_y_high } {
-        set inside 1
+      set cell_x_low [expr { $x_low + $column * $step_x + $clear_x }]
+      set cell_x_high [expr { $x_low + ($column + 1) * $step_x - $clear_x }]
+      set cell_y_low [expr { $y_low + $row * $step_y + $clear_y }]
+      set cell_y_high [expr { $y_low + ($row + 1) * $step_y - $clear_y }]
+      set best {}
+      foreach candidate [list \
+          [list [expr { $box_x_low - $clear_x }] $y] [list [expr { $box_x_high + $clear_x }] $y] \
+          [list $x [expr { $box_y_low - $clear_y }]] [list $x [expr { $box_y_high + $clear_y }]]] {
+        lassign $candidate candidate_x candidate_y
+        if { $candidate_x < $cell_x_low || $candidate_x > $cell_x_high
+             || $candidate_y < $cell_y_low || $candidate_y > $cell_y_high
+             || [spare_inside $candidate_x $candidate_y $macro_boxes] ne {} } {
+          continue
+        }
+        set distance [expr { hypot($candidate_x - $x, $candidate_y - $y) }]
+        if { $best eq {} || $distance < [lindex $best 0] } {
+          set best [list $distance [expr { round($candidate_x) }] [expr { round($candidate_y) }]]
+        }
       }
+      if { $best eq {} } {
+        continue
+      }
+      lassign $best distance x y
+      incr moved
     }
-    if { !$inside } {
-      lappend sites [list [expr { hypot($x - $centre_x, $y - $centre_y) }] $x $y]
-    }
+    lappend sites [list [expr { hypot($x - $centre_x, $y - $centre_y) }] $x $y]
   }
 }
+puts "Spares: $moved grid points moved off a macro's halo to its edge"
+
+# Fill the gaps: any point of the area off the macros that lies farther from
+# every group than half the grid cell's diagonal, the reach of a full grid,
+# gets a group of its own, sampled on a 1 um grid
+set reach [expr { hypot($step_x, $step_y) / 2.0 }]
+set sample [expr { round(1.0 * $dbu) }]
+set added 0
+set uncovered 0
+for { set y [expr { $y_low + $sample / 2 }] } { $y < $y_high } { incr y $sample } {
+  for { set x [expr { $x_low + $sample / 2 }] } { $x < $x_high } { incr x $sample } {
+    if { [spare_inside $x $y $macro_boxes] ne {} } {
+      continue
+    }
+    set near 0
+    foreach site $sites {
+      if { hypot([lindex $site 1] - $x, [lindex $site 2] - $y) <= $reach } {
+        set near 1
+        break
+      }
+    }
+    if { $near } {
+      continue
+    }
+    set site_x [expr { min(max($x, $x_low + $clear_x), $x_high - $clear_x) }]
+    set site_y [expr { min(max($y, $y_low + $clear_y), $y_high - $clear_y) }]
+    if { [spare_inside $site_x $site_y $macro_boxes] ne {}
+         || hypot($site_x - $x, $site_y - $y) > $reach } {
+      incr uncovered
+      continue
+    }
+    lappend sites [list [expr { hypot($site_x - $centre_x, $site_y - $centre_y) }] $site_x $site_y]
+    incr added
+  }
+}
+puts [format "Spares: %d groups added where the grid left points over %.1f um from a group; %d sample points left over" \
+  $added [expr { $reach / $dbu }] $uncovered]
 set sites [lsort -real -index 0 $sites]
 set groups [llength $sites]
 puts [format "Spares: %d groups on a %.1f x %.1f um grid over %.1f x %.1f um" $groups \
