@@ -118,7 +118,7 @@ def logic_area():
     return [box_um(block.getCoreArea())], macros
 
 
-# Check the spares' share, spread, flops and gate mix
+# Check the spares' share, spacing, flops and gate mix
 def spares():
     cells = logic_cells()
     spare_cells = [inst for inst in cells if inst.getName().startswith("spare_")]
@@ -149,25 +149,6 @@ def spares():
         lonely = max(groups, key=lambda group: group["nearest"])
         faults.append(f"the group at {centre(lonely['box'])[0]:.1f} {centre(lonely['box'])[1]:.1f} "
                       f"is {widest:.1f} um from its nearest neighbour")
-
-    # Find the logic cell farthest from any group
-    areas, macros = logic_area()
-    inside = lambda point, box: box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
-    farthest = (0.0, None)
-    outside = 0
-    spare_names = {inst.getName() for inst in spare_cells}
-    for inst in cells:
-        if inst.getName() in spare_names:
-            continue
-        point = centre(box_um(inst.getBBox()))
-        if not any(inside(point, box) for box in areas) or any(inside(point, box) for box in macros):
-            outside += 1
-            continue
-        distance = min(box_distance(point, group["box"]) for group in groups)
-        if distance > farthest[0]:
-            farthest = (distance, inst.getName())
-    if farthest[0] > SPARE_REACH_UM:
-        faults.append(f"{farthest[1]} is {farthest[0]:.1f} um from the nearest group (at most {SPARE_REACH_UM:.1f})")
 
     # Hold the spare flops to a clock and a chain
     owner = floorplan.trace_chains()["owner"]
@@ -202,11 +183,40 @@ def spares():
     detail = (f"{len(usable)} cells and {len(spare_cells) - len(usable)} ties, {spare_area:.1f} um2, "
               f"{share:.2f}% of {cell_area:.0f} um2 "
               f"(at least {SPARE_SHARE_PCT:.0f}%), {len(groups)} groups at most {widest:.1f} um from a neighbour "
-              f"(at most {SPARE_SPACING_UM:.0f}), farthest cell {farthest[0]:.1f} um from a group, "
-              f"{len(flops)} spare flops")
+              f"(at most {SPARE_SPACING_UM:.0f}), {len(flops)} spare flops")
+    report("spares", not faults, detail + ("" if not faults else "; " + "; ".join(faults[:6])))
+
+
+# Check that every logic cell has a spare group within the grid's reach
+def spare_reach():
+    cells = logic_cells()
+    spare_cells = [inst for inst in cells if inst.getName().startswith("spare_")]
+    if not spare_cells:
+        report("spare_reach", False, "the level has no spare cells (no instance named spare_*)")
+        return
+    groups = spare_groups(spare_cells)
+    # Find the logic cell farthest from any group
+    areas, macros = logic_area()
+    inside = lambda point, box: box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+    farthest = (0.0, None)
+    outside = 0
+    spare_names = {inst.getName() for inst in spare_cells}
+    for inst in cells:
+        if inst.getName() in spare_names:
+            continue
+        point = centre(box_um(inst.getBBox()))
+        if not any(inside(point, box) for box in areas) or any(inside(point, box) for box in macros):
+            outside += 1
+            continue
+        distance = min(box_distance(point, group["box"]) for group in groups)
+        if distance > farthest[0]:
+            farthest = (distance, inst.getName())
+    detail = (f"farthest cell {farthest[1]} {farthest[0]:.1f} um from the nearest of {len(groups)} groups "
+              f"(at most {SPARE_REACH_UM:.1f})")
     if outside:
         detail += f", {outside} cells outside the logic area not judged"
-    report("spares", not faults, detail + ("" if not faults else "; " + "; ".join(faults[:6])))
+    report("spare_reach", farthest[0] <= SPARE_REACH_UM, detail)
+
 
 
 # Read a level's sign-off report, made on the databases as they stand
@@ -317,6 +327,7 @@ check("pin_sides", floorplan.pin_sides)
 check("slvt", slvt)
 check("scan_chains", floorplan.scan_chains)
 check("spares", spares)
+check("spare_reach", spare_reach)
 check("ir_drop", ir_drop)
 check("port_skew", port_skew)
 

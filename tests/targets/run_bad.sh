@@ -80,14 +80,14 @@ make_case "$permute" utilization_good permute_at_target
 run_check permute_placed "$work/permute_placed.odb" "$work/reports_good"
 run_check permute_at_target "$work/permute_at_target.odb" "$work/reports_good"
 run_check top_good "$work/top_good.odb" "$work/reports_good"
-for item in aspect pin_sides slvt scan_chains spares ir_drop port_skew; do
+for item in aspect pin_sides slvt scan_chains spares spare_reach ir_drop port_skew; do
     expect_pass lane_good $item
 done
 expect_pass permute_at_target utilization
 for item in slvt ir_drop port_skew; do
     expect_pass permute_placed $item
 done
-for item in aspect channels keep_out pin_sides slvt scan_chains spares ir_drop port_skew; do
+for item in aspect channels keep_out pin_sides slvt scan_chains spares spare_reach ir_drop port_skew; do
     expect_pass top_good $item
 done
 
@@ -109,7 +109,7 @@ permute slvt permute_slvt slvt at most 28
 lane long_chain lane_long_chain scan_chains scan_in\[0\] holds [0-9]+ flops
 lane unchained lane_loose_flop scan_chains flops in no chain: 1 \(
 top mixed_clock top_mixed_clock scan_chains mixes clocks aclk, clk
-lane spare_group lane_group_removed spares um from the nearest group
+lane spare_group lane_group_removed spare_reach um from the nearest of
 lane spare_gates lane_no_nor4 spares lack NOR4
 top spare_gates top_no_xnor2 spares lack XNOR2
 lane spare_flop lane_spare_flop_unclocked spares spare flops without a clock: 1 \(
