@@ -38,9 +38,11 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 
 # Spares: the four groups at the lane centre hold the gates of the rounding
-# change, 16 NOR4, 4 AND4, 4 NAND3 and 4 AND2 in all, with one more of each
+# change, 16 NOR4, 4 AND4, 4 NAND3 and 4 AND2 in all, with one more of each.
+# The NOR4s are the strong flavour, since a NOR4xp25 spare driving an AND4
+# spare about 25 um away reached 365 ps of slew in run RL2's B0 lane.
 export SPARE_CENTRE_GROUPS = 4
-export SPARE_CENTRE_CELLS = $(foreach cell,NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 AND4x1 AND4x1 NAND3xp33 NAND3xp33 AND2x2 AND2x2,$(cell)_ASAP7_75t_R)
+export SPARE_CENTRE_CELLS = $(foreach cell,NOR4xp75 NOR4xp75 NOR4xp75 NOR4xp75 NOR4xp75 AND4x1 AND4x1 NAND3xp33 NAND3xp33 AND2x2 AND2x2,$(cell)_ASAP7_75t_R)
 
 # Clock tree
 # Timing is repaired in POST_CTS_TCL, after the constraints are read again
