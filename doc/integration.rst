@@ -139,15 +139,18 @@ corners, and no corner has separate parasitics. The top's SPEF holds the
 top's nets, and the partitions' nets are in the partitions' SPEF.
 
 The register-file SRAM is the kit's placeholder ``fakeregfile_64x64``. It has
-a typical timing view only, and the lane's constraints derate its arcs by 10%
-at all three corners in place of slow and fast views. It has no layout, and
+a typical timing view only. In place of slow and fast views, the lane's
+constraints scale its delays and checks by the spread that the kit's own flop
+(``DFFHQNx1_ASAP7_75t_R``) shows between its SS, TT and FF views, at every
+corner: delays by 1.52 late and 0.70 early, setup checks by 2.01 and hold
+checks by 1.50. It has no layout, and
 the GDS holds an empty cell in each of its 32 places. The views that rest on
 its timing are estimates:
 
 ===============================  =========  ========================================
 View                             Estimate   Reason
 ===============================  =========  ========================================
-lane Liberty, all corners        yes        SRAM arcs from the typical view, derated
+lane Liberty, all corners        yes        SRAM arcs from the typical view, scaled
 top Liberty, all corners         yes        timed with the lanes' Liberty views
 permute unit Liberty             no         no SRAM
 GDS, LEF, netlist, SPEF, SDC     no         no SRAM timing
@@ -160,7 +163,10 @@ The SDC files are the project's constraints of each mode, combined as
 sign-off reads them, and are the same in both steppings.
 ``LEVEL.func.sdc`` is ``constraints/func_mode.sdc``, which holds ``scan_en``
 at 0, followed by ``constraints/LEVEL.func.sdc``. ``LEVEL.shift.sdc`` is
-``constraints/LEVEL.shift.sdc``, which holds ``scan_en`` at 1. Use them in
+``constraints/LEVEL.shift.sdc``, which holds the ``SE`` pin of every scan flop
+at 1 and leaves ``scan_en`` free. A constant test enable would stop the clock
+at every clock gate in OpenSTA and leave the registers behind the gates
+untimed, so do not hold the ``scan_en`` port itself in shift. Use them in
 place of the flow's ``6_eco.sdc``, which the flow writes from the functional
 file alone and which is not handed off.
 

@@ -1,27 +1,5 @@
 #!/usr/bin/env python3
-"""Stand-in corners of the register file SRAM, from the kit's own spread.
-
-The kit's fakeregfile_64x64 has a typical view only (0.7 V, 25 C). Its slow
-and fast corners are stood in for by the spread that the kit's own flop,
-DFFHQNx1_ASAP7_75t_R (RVT), shows between its SS, TT and FF views:
-
-- cell delays: late by the largest SS/TT ratio of the clock-to-output arcs,
-  early by the smallest FF/TT ratio;
-- setup checks: late by the largest SS/TT or FF/TT ratio of the setup arcs;
-- hold checks: early by the largest SS/TT or FF/TT ratio of the hold arcs
-  whose typical value is positive (a ratio across a change of sign means
-  nothing).
-
-Each factor bounds both corners, so that one set of derates serves the flow,
-which loads both corners at once, and every sign-off corner. Each is rounded
-away from 1.
-
-    python3 scripts/sram_corners.py            print the derate commands
-    python3 scripts/sram_corners.py --check F  fail unless file F holds them
-
-The commands are copied into the lane's constraints of both modes and into
-scripts/flat_timing.tcl; tests/sram_corners/run.sh checks the copies.
-"""
+"""SRAM stand-in corners from the kit's spread"""
 import glob
 import math
 import os
@@ -103,6 +81,12 @@ def arcs(path):
     return found
 
 
+# The fakeregfile has a typical view only. Each factor is the spread of the
+# kit's DFFHQNx1 between its SS, TT and FF views, taken in the direction that
+# bounds both corners, so that one set of derates serves the flow, which
+# loads both corners at once, and each sign-off corner. Hold ratios count
+# only arcs with a positive typical value, since a ratio across a change of
+# sign means nothing.
 def factors():
     folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
     corners = {}
@@ -148,6 +132,7 @@ def commands():
     ]
 
 
+# Print the derates, or check that a constraints file holds them
 def main():
     lines = commands()
     if len(sys.argv) == 3 and sys.argv[1] == "--check":

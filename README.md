@@ -104,12 +104,13 @@ made).
 ## RTL freeze
 
 The RTL is frozen at commit bdb7f8a. From here on an RTL change needs a reason
-from a report, a review or a failing test. Two have been made since:
+from a report, a review or a failing test. Three have been made since:
 
 | Commit | Change | Reason |
 |---|---|---|
 | afd890c | a fourth scan chain in the permute unit, joined to top scan port 38 | its three chains held 599 of 600 flops (run F5) |
 | 7d5d45c | `vpu_issue` reads the load's reservation word whole before taking its bit | Yosys took the bit select from 0, so the top's netlists granted load writes one slot early and four gate-level tests failed (run G1) |
+| b1dc03f | `vpu_counters` loads each counter with its own event at the first `clk` edge of a CLEAR, and counts from the second | the slave's clear register lasts a whole `aclk` cycle, so the counters were cleared at the two `clk` edges after the write's edge and lost those events; the testbench's `axil` phase "CLEAR loses only the event at its own edge" failed in both steppings |
 
 ## Outlines
 
