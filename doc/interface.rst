@@ -77,14 +77,21 @@ beside the issue stage) fills, or while CTRL.HOLD is 1, and it is 0 during
 reset (plan, section Resets). ``bnd_valid`` may rise and fall freely, and the
 other ``bnd_`` inputs are read only at an accepting edge.
 
+A HOLD write carried out at edge X (an ``aclk`` edge) is seen at the next
+``clk`` edge, X+1. A bundle can still be accepted there, and ``bnd_ready`` is 0
+from the cycle after it. Clearing HOLD at edge X lets ``bnd_ready`` rise in the
+cycle after edge X+1.
+
 Load and store beats
 ~~~~~~~~~~~~~~~~~~~~
 
 A load beat is accepted at an edge where ``tcm_ld_valid`` and ``tcm_ld_ready``
-are both 1. ``tcm_ld_ready`` is 1 only while a queued load has no data and the
-lanes' load buffers have space, so a beat never meets a full buffer: while the
-buffers are full, ``tcm_ld_ready`` is 0 and the beat waits. Beats that arrive
-while no load is queued wait in the same way.
+are both 1. ``tcm_ld_ready`` is 1 in the cycle after an edge exactly when,
+after that edge, a queued load has no data and fewer than 4 beats are buffered
+in the lanes. A load leaves that count at its bank write (edge ``c+2`` in the
+plan, section Loads). So a beat never meets a full buffer. A beat offered while
+the buffers are full, or while no load waits for its data, waits for
+``tcm_ld_ready``.
 
 A store beat leaves at an edge where ``tcm_st_valid`` and ``tcm_st_ready`` are
 both 1. ``tcm_st_data`` holds its value while ``tcm_st_valid`` is 1 and
@@ -93,14 +100,17 @@ both 1. ``tcm_st_data`` holds its value while ``tcm_st_valid`` is 1 and
 AXI4-Lite
 ~~~~~~~~~
 
-The slave accepts one write and one read at a time. ``s_axil_awready`` and
-``s_axil_wready`` are registers. The address and data channels can be
-accepted at different edges; the write is carried out at the edge after both
-have been accepted, and ``s_axil_bvalid`` rises in the cycle after that. A new
-write address or data beat is not accepted until the response has been taken.
-``s_axil_arready`` is a register. The register is read at the edge after the
-address is accepted, and ``s_axil_rvalid`` rises in the cycle after that, with
-the data and response held until ``s_axil_rready``.
+The slave accepts one write and one read at a time. The address and data
+channels can be accepted at different edges. The write is carried out at the
+edge after both have been accepted, and ``s_axil_bvalid`` rises in the cycle
+after that. The register is read at the edge after the read address is
+accepted, and ``s_axil_rvalid`` rises in the cycle after that, with the data
+and response held until ``s_axil_rready``.
+
+The readies are registers. Outside ``aresetn``, ``s_axil_awready`` and
+``s_axil_wready`` are 1 while the slave holds no address or data of their
+channel and no write response, and ``s_axil_arready`` is 1 while it holds no
+read address and no read response.
 
 Only full-word accesses are defined. A write with ``s_axil_wstrb`` not all
 ones changes only the bytes whose strobes are 1. Address bits 1 and 0 are
@@ -135,11 +145,13 @@ count in the ``clk`` domain and wrap.
 
 IDLE is 1 when the skid buffer and the issue stage are empty, no operation is
 in flight, the load queue is empty, no load write is pending and every issued
-store has left on ``tcm_st``.
+store has left on ``tcm_st``. An operation that writes a register is in flight
+through cycle 9 of the plan's pipeline table (later by any cycles held in
+issue), whatever its kind. NOP and undefined codes are never in flight.
 
-STATUS and the counters belong to the ``clk`` domain. From the cycle after the
-edge that samples ``rst_n`` low until the readies may rise again, an access to
-them completes with SLVERR and no effect, and a read returns 0.
+STATUS and the counters belong to the ``clk`` domain. An access to them that is
+carried out during a ``clk`` reset completes with SLVERR and read data 0. The
+plan gives those edges (section Resets).
 
 Partition ports
 ---------------

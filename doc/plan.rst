@@ -267,10 +267,8 @@ any of these is true:
    the next 8 write edges. Issue sets the bit of its operation and the table
    shifts every cycle. An operation with ``w`` = 8 finds its edge free, since no
    earlier operation can reach it.
-4. Load priority. The oldest load has spent 4 cycles or more at the head of
-   the load queue with its data present, and the operation writes that load's
-   bank. The count starts in the first cycle in which the load is the oldest
-   and has its data, and restarts when a load is written.
+4. Load priority. The operation writes the bank of the oldest load, from the
+   fifth cycle in which that load is the oldest with its data.
 5. Resources. With 8 multipliers, the bundle's operation is a DOT or NARROW
    and a DOT or NARROW was issued in the previous cycle (the multipliers are
    in their second pass). The load queue holds 16
@@ -281,26 +279,29 @@ A held cycle counts in one counter: HAZARD_STALLS for conditions 1 and 2,
 else WRITE_STALLS for 3 and 4, else none for 5. Each read cycle before the
 last counts in BANK_STALLS. Hazards are checked only in the first read cycle,
 because no other bundle issues while one is in its read cycles, so an older
-write can only finish earlier. A bundle with several read cycles takes no
-bypass source at all, so its first read cycle waits until every register it
-reads can be read from the banks.
+write can only finish earlier. A bundle held in its only read cycle is checked
+again in every held cycle, with ``d`` counted to the cycle in which it issues.
+A bundle with several read cycles takes no bypass source at all, so its first
+read cycle waits until every register it reads can be read from the banks.
 
 Loads
 ~~~~~
 
 Issue puts each load in the load queue (16 entries, in bundle order) in its
-issue cycle. The top raises ``tcm_ld_ready`` only while a queued load has no
-data yet and its count of the lanes' load buffers (beats accepted minus loads
-written) is below 4. Each lane registers its 128-bit slice of the beat and
-pushes it into its load buffer (4 entries) one edge later.
+issue cycle. The top accepts beats for queued loads that have no data yet while
+the lanes' load buffers have space (interface, section Load and store beats).
+Each lane registers its 128-bit slice of the beat and pushes it into its load
+buffer (4 entries) one edge later. A load has its data from the cycle after
+the edge that accepts its beat.
 
 The oldest load with data is written when its bank is free at the edge two
 cycles ahead and no in-flight operation writes its register at or after that
 edge. The top decides in cycle ``c``, the lane registers the command at edge
 ``c+1`` and writes the bank at edge ``c+2`` from its buffer head. The load stays
 in the queue (and holds readers and writers of its register) until the end of
-cycle ``c``. After 4 cycles of waiting with data present, condition 4 holds
-new bundles whose operation writes that bank, so a slot frees within 9 cycles.
+cycle ``c``. Condition 4 holds new bundles whose operation writes its bank, so
+the load is decided at most 10 cycles after the first cycle in which it is the
+oldest with its data, and written two edges later.
 
 Stores
 ~~~~~~
@@ -330,10 +331,11 @@ their own clock. Edge R is the first edge that samples ``rst_n`` low.
   before edge R was due to write after edge R holds an undefined value until
   it is written again, and every other register keeps its contents. The lanes
   stop writing only from edge R+2, so a write due at edge R+1 can still land.
-* Edge E is the first edge that samples ``rst_n`` high again. The readies can
-  rise from the cycle after edge E+2, when every partition has released.
-* From the cycle after edge R until the cycle after edge E+2, an AXI4-Lite
-  access to STATUS or a counter completes with SLVERR and no effect.
+* Edge E is the first edge that samples ``rst_n`` high again. Every partition
+  has released by edge E+2, and ``bnd_ready`` is 1 from the cycle after edge
+  E+2 unless CTRL.HOLD is 1.
+* An AXI4-Lite access to STATUS or a counter that is carried out at edges R+1
+  to E+2 completes with SLVERR and no effect.
 
 While ``aresetn`` is sampled low, ``s_axil_awready``, ``s_axil_wready`` and
 ``s_axil_arready`` are 0 from the cycle after that ``aclk`` edge, pending
