@@ -270,8 +270,9 @@ integration these points matter:
   ``rst_n`` low is discarded, and all in-flight work is dropped, including
   stores not yet sent. Reset the front end and the TCM side with the block,
   or treat those transfers as lost.
-* The readies can rise from the cycle after edge E+2, where edge E is the
-  first edge that samples ``rst_n`` high again. You need no wait of your own.
+* ``bnd_ready`` is 1 from the cycle after edge E+2, where edge E is the first
+  edge that samples ``rst_n`` high again, unless CTRL.HOLD is 1. You need no
+  wait of your own.
 * The vector registers are not reset. A register with a write due after the
   reset edge is undefined until software writes it again.
 * ``aresetn`` alone resets only the AXI4-Lite slave. It clears CTRL, and with

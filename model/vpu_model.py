@@ -334,9 +334,9 @@ class IssueConfig:
     distance_at_slot: bool = False
     # write after write with several read cycles measures from the last read cycle
     waw_at_last: bool = False
-    # the oldest load counts its wait from the later of its data arriving and the older load's write,
-    # rather than from its data arriving
-    wait_from_head: bool = False
+    # the oldest load counts its wait from the later of its data arriving and the older load's write
+    # (the plan's rule), rather than from its data arriving
+    wait_from_head: bool = True
     load_queue_depth: int = 16
     load_buffer_depth: int = 4
     store_credits: int = 8
