@@ -16,6 +16,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # flops, and nothing is held.
 set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"]
 if { [llength $scan_flops] > 0 } {
+    # every scan flop shifts
     set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
 }
 

@@ -27,6 +27,7 @@ if { [llength $partition_clock_pins] > 0 } {
 # flops, and nothing is held.
 set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"]
 if { [llength $scan_flops] > 0 } {
+    # every scan flop shifts
     set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
 }
 
