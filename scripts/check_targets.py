@@ -118,12 +118,19 @@ def logic_area():
     return [box_um(block.getCoreArea())], macros
 
 
-# Check the spares' share, spacing, flops and gate mix
-def spares():
+# List the logic cells and the spares among them, or report that there are none
+def spare_cells_of(item):
     cells = logic_cells()
     spare_cells = [inst for inst in cells if inst.getName().startswith("spare_")]
     if not spare_cells:
-        report("spares", False, "the level has no spare cells (no instance named spare_*)")
+        report(item, False, "the level has no spare cells (no instance named spare_*)")
+    return cells, spare_cells
+
+
+# Check the spares' share, spacing, flops and gate mix
+def spares():
+    cells, spare_cells = spare_cells_of("spares")
+    if not spare_cells:
         return
     faults = []
 
@@ -189,10 +196,8 @@ def spares():
 
 # Check that every logic cell has a spare group within the grid's reach
 def spare_reach():
-    cells = logic_cells()
-    spare_cells = [inst for inst in cells if inst.getName().startswith("spare_")]
+    cells, spare_cells = spare_cells_of("spare_reach")
     if not spare_cells:
-        report("spare_reach", False, "the level has no spare cells (no instance named spare_*)")
         return
     groups = spare_groups(spare_cells)
     # Find the logic cell farthest from any group
