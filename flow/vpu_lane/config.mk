@@ -51,7 +51,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/prepare_clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/finish_clock_tree.tcl
 export CLOCK_TREE_SDC = $(FLOW_SDC)
-# The ungated registers, which hold the load buffer's data and the issue
-# controls at the ports, came 35 to 45 ps after the mean that the gated
-# branches set (run RL2), so early branches are delayed to the latest.
-export CLOCK_BRANCH_BALANCE = 10
+# No branch balance: delaying the gated branches to the ungated port
+# registers raised the mean clock arrival from 279 to 371 ps, while the clock
+# gates themselves stay early, so tcm_st_ready into the store FIFO's head
+# gate missed setup by 16.5 ps (run RL3's first clock tree).
