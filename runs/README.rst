@@ -80,6 +80,10 @@ RL2  all          release 1.1 run:     +0.9 (k)   0         +2.8 (k)   0        
                   make signoff, ECO
                   fixes, --release
                   (A0 partitions)
+RL3  partitions   release 1.1, new     +8.2 (l)   0         +0.4 (l)   0          0      32,025      4,558     rl3_release.rst
+                  layout: CLEAR fix,
+                  shift and SRAM
+                  constraints
 ===  ===========  ===================  =========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
@@ -144,6 +148,11 @@ final report; its cell area was not read.
 gave setup +5.8 ps and hold +4.2 ps. Cells and area are the lane's routed
 cells and cell area from sign-off. The top's and the B0 stepping's figures
 are in the record.
+
+(l) RL3's figures are the lane's sign-off, on the SRAM's stand-in corners from
+the kit's spread (estimates); the permute unit gave setup +5.8 ps and hold
++4.2 ps. Cells and area are the lane's routed cells and cell area from
+sign-off.
 
 Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
 slow corner and hold at the fast corner, from each level's own run:
