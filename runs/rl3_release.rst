@@ -132,6 +132,43 @@ with the lane's report) passes every item but the port-register skew::
    PASS spare_reach: farthest cell hold5043 8.8 um from the nearest of 65 groups (at most 10.6)
    OPEN port_skew: 30.2 ps from the mean clock arrival at u_load_buffer/data_q[113]$_DFF_P_/CLK (port_skew/func/SS/clk) (at most 30)
 
-Not yet run when this record was written: the A0 top, the B0 lane's and the
-B0 top's sign-off, the tops' target checks, flat timing, the scan and
-four-state checks of RL3's databases, and ``make handoff``.
+B0 lane
+-------
+
+The B0 lane's ECO (``make -o eco-vpu_lane eco-b0-vpu_lane``) on RL3's A0
+lane::
+
+   ECO: 26 spare gates used (7 NOR4, 8 AND4, 4 NAND3, 4 OA21, 3 AND2)
+   ECO: corner repair kept 43 drawn-out ends; 0 markers on changed nets left
+   ECO: slack bits_3        109.3     60.5
+
+Its sign-off gives ``SIGNOFF PASS`` with 29 checks (setup +3.4 ps, hold
++0.4 ps). A first run by hand, made before the pending list changed, failed
+``electrical`` only on the stale row for run RL2's slew miss, since no pin
+of the B0 lane is over the 320 ps limit now. The scan shift, the four-state
+check of the final netlist and the spare count pass.
+
+The base-layer XOR (``scripts/gds_xor.py``) fails on M1::
+
+   M1            19/0       553510     553535        1
+     differences within (68.436, 69.298) to (68.454, 69.302) um
+   gds_xor: FAIL differences on M1
+
+The sliver is the M1 enclosure of A0's ``VIA12`` at (68.445, 69.309) um on the
+``L`` pin of ``spare_02_tie_6``, which stood 4 nm out of the pin. Every load
+of its net ``spare_02_tie_net_6`` became an input of the rounding change
+(group 02's two ``AND4``, two ``NAND3`` and ``AND2``), so in B0 the net holds only
+the tie cell's pin. The ECO strips the wiring of every changed net and
+routes again only nets with two pins or more, so the tie pin's via went with
+the rest. Run RL2's B0 lane, with ``NOR4xp25`` spares, left a load on every
+tie net and passed this check. The fix is not made: a lone via on a pin
+leaves an M2 pad whose rules the router has not checked.
+
+Not run
+-------
+
+When this record was written the A0 top was in detailed routing. The A0 and
+B0 tops' sign-off, the tops' target, scan and four-state checks, the top's
+XOR, flat timing of both steppings and ``make handoff`` had not run on RL3's
+databases. The layout pictures of the partitions are
+``img/vpu_lane_rl3.png`` and ``img/vpu_permute_rl3.png``.
