@@ -370,6 +370,19 @@ proc eco_gate { kind inputs net { masters {} } } {
   if { [llength $preferred] > 0 } {
     set candidates $preferred
   }
+
+  # Keep a load on every tie net
+  # A tie net left with only its tie cell's pin is not routed again, so the
+  # A0 via on that pin would go with its wiring and change M1 wherever the
+  # via's M1 stands out of the pin (run RL3). A spare that holds the last
+  # loads of a tie net is taken only when no other spare of the kind is free.
+  set keeping [lmap inst $candidates {
+    if { [eco_last_tie_loads $inst] } { continue }
+    set inst
+  }]
+  if { [llength $keeping] > 0 } {
+    set candidates $keeping
+  }
   lassign [eco_anchor $inputs $net] x y
   set best ""
   set best_distance 0
@@ -413,6 +426,26 @@ proc eco_gate { kind inputs net { masters {} } } {
     [[$best getMaster] getName] \
     [expr { $best_distance / double([$block getDbUnitsPerMicron]) }] [$net getName]]
   return $net
+}
+
+# Tell whether a spare holds every remaining load of one of its tie nets
+proc eco_last_tie_loads { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" || ![string match spare_*_tie_net_* [$net getName]] } {
+      continue
+    }
+    set others 0
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] && [$load getInst] ne $inst } {
+        incr others
+      }
+    }
+    if { $others == 0 } {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Return the driver pins of some nets
