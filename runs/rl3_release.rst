@@ -142,32 +142,44 @@ lane::
    ECO: corner repair kept 43 drawn-out ends; 0 markers on changed nets left
    ECO: slack bits_3        109.3     60.5
 
-Its sign-off gives ``SIGNOFF PASS`` with 29 checks (setup +3.4 ps, hold
-+0.4 ps). A first run by hand, made before the pending list changed, failed
+Its first sign-off gave ``SIGNOFF PASS`` with 29 checks (setup +3.4 ps,
+hold +0.4 ps). A run by hand made before the pending list changed failed
 ``electrical`` only on the stale row for run RL2's slew miss, since no pin
 of the B0 lane is over the 320 ps limit now. The scan shift, the four-state
-check of the final netlist and the spare count pass.
-
-The base-layer XOR (``scripts/gds_xor.py``) fails on M1::
+check of the final netlist and the spare count passed, but the base-layer
+XOR (``scripts/gds_xor.py``) failed on M1::
 
    M1            19/0       553510     553535        1
      differences within (68.436, 69.298) to (68.454, 69.302) um
    gds_xor: FAIL differences on M1
 
-The sliver is the M1 enclosure of A0's ``VIA12`` at (68.445, 69.309) um on the
-``L`` pin of ``spare_02_tie_6``, which stood 4 nm out of the pin. Every load
-of its net ``spare_02_tie_net_6`` became an input of the rounding change
-(group 02's two ``AND4``, two ``NAND3`` and ``AND2``), so in B0 the net holds only
-the tie cell's pin. The ECO strips the wiring of every changed net and
-routes again only nets with two pins or more, so the tie pin's via went with
-the rest. Run RL2's B0 lane, with ``NOR4xp25`` spares, left a load on every
-tie net and passed this check. The fix is not made: a lone via on a pin
-leaves an M2 pad whose rules the router has not checked.
+The sliver was the M1 enclosure of A0's ``VIA12`` at (68.445, 69.309) um on
+the ``L`` pin of ``spare_02_tie_6``, which stood 4 nm out of the pin. Every
+load of its net ``spare_02_tie_net_6`` had become an input of the rounding
+change, so in B0 the net held only the tie cell's pin. The ECO strips the
+wiring of every changed net and routes again only nets with two pins or
+more, so the tie pin's via went with the rest. Run RL2's B0 lane, with
+``NOR4xp25`` spares, had left a load on every tie net.
+
+The ECO now takes a spare that holds the last loads of a tie net only when
+no other spare of its kind is free (commit 818f04d), and the B0 lane was
+made again from the same A0 lane (``make -o eco-vpu_lane eco-b0-vpu_lane``,
+then ``make abstract-b0-vpu_lane``)::
+
+   ECO: 26 spare gates used (7 NOR4, 8 AND4, 4 NAND3, 4 OA21, 3 AND2)
+   ECO: corner repair kept 40 drawn-out ends; 0 markers on changed nets left
+   ECO: slack bits_3        109.3     60.6
+   M1            19/0       553510     553536        0
+   gds_xor: PASS
+
+On that layout the spare count, the scan shift and the four-state check
+pass, and sign-off (``--record``) gives ``SIGNOFF PASS`` with 29 checks (setup
++3.4 ps, hold +0.4 ps, no pin over the slew limit).
 
 Not run
 -------
 
-When this record was written the A0 top was in detailed routing. The A0 and
+At the end of the session the A0 top was in detailed routing. The A0 and
 B0 tops' sign-off, the tops' target, scan and four-state checks, the top's
 XOR, flat timing of both steppings and ``make handoff`` had not run on RL3's
 databases. The layout pictures of the partitions are

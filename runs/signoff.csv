@@ -26,13 +26,13 @@ vpu_lane_b0,core_area_um2,13552.2
 vpu_lane_b0,die_area_um2,14586.5
 vpu_lane_b0,excepted_endpoints,0
 vpu_lane_b0,exceptions,2
-vpu_lane_b0,hold_slack_ns,0.000435
+vpu_lane_b0,hold_slack_ns,0.000393
 vpu_lane_b0,period_ns,1.111
-vpu_lane_b0,power_mw,59.1785
-vpu_lane_b0,setup_slack_ns,0.003412
+vpu_lane_b0,power_mw,59.1787
+vpu_lane_b0,setup_slack_ns,0.003424
 vpu_lane_b0,synth_cells,27019
 vpu_lane_b0,timed_endpoints,18776
-vpu_lane_b0,wire_length_um,252349
+vpu_lane_b0,wire_length_um,252364
 vpu_permute,cell_area_um2,4185
 vpu_permute,core_area_um2,8287.51
 vpu_permute,die_area_um2,9152.04

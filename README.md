@@ -27,11 +27,10 @@ the CTRL.CLEAR fix, the shift constraints that time the registers behind
 clock gates, the SRAM's stand-in corners from the kit's own spread, and a
 `tcm_st_ready` minimum delay that moves its hold padding into the top. In
 RL3 the lane, the permute unit and the B0 lane give `SIGNOFF PASS` (28, 27
-and 29 checks with `--record`), but the B0 lane's GDS differs from A0's on
-M1 by one sliver, which the requirements do not allow, and the A0 top, the
-B0 top and flat timing have not yet been built or run on RL3's partitions.
-Timing figures of the lane, the top and flat timing rest on the SRAM's
-typical view, scaled to the kit's corners, and are estimates.
+and 29 checks with `--record`), and the B0 lane's base layers equal A0's.
+The A0 top, the B0 top and flat timing have not yet been built or run on
+RL3's partitions. Timing figures of the lane, the top and flat timing rest
+on the SRAM's typical view, scaled to the kit's corners, and are estimates.
 
 ## Releases
 
@@ -71,10 +70,12 @@ hold equals their functional hold (+0.4 and +4.2 ps at the fast corner).
 
 The B0 lane, made from RL3's A0 lane by its ECO script, uses 26 spares (7
 `NOR4xp75`, 8 `AND4`, 4 `NAND3`, 4 `OA21`, 3 `AND2`) and gives `SIGNOFF
-PASS` with 29 checks (setup +3.4 ps, hold +0.4 ps, estimates; changed paths
-at least 60.5 ps; `frozen`, equivalence, gate-level simulation, DRC and the
-320 ps slew limit pass). Its scan shift, four-state and spare-count checks
-pass. The base-layer XOR fails on M1 (below).
+PASS` with 29 checks (setup +3.4 ps, hold +0.4 ps, estimates; changed paths at least 60.6 ps;
+`frozen`, equivalence, gate-level simulation, DRC and the 320 ps slew limit
+pass). Its scan shift, four-state, spare-count and base-layer XOR checks
+pass. The ECO takes a spare that holds the last loads of a tie net only
+when no other spare of its kind is free, since a tie net left with only its
+tie cell is not routed again and its pin's A0 via would go with its wiring.
 
 ## RTL freeze
 
@@ -151,8 +152,8 @@ Closed:
 - B0 is built by make from A0's routed databases (`make eco-b0-vpu_lane`,
   `make eco-b0-vpu_top`): only the changed nets are routed, with every other
   net held, and no cell is moved or resized. In release 1.0 (run RL1) the XOR
-  at M1 and below found no difference in either level; run RL3's B0 lane
-  breaks it (open, below). The spare count and GDS XOR checks have their bad-input runs
+  at M1 and below found no difference in either level, and in run RL3 none
+  in the B0 lane. The spare count and GDS XOR checks have their bad-input runs
   (`tests/eco_checks/`).
 - The project's own checks: scan shift through every chain, the four-state
   reset check and the target check, each with a run on a bad input.
@@ -161,17 +162,10 @@ Open (each in `signoff/pending` with its figure, where sign-off or an own
 check judges it):
 
 - Run RL3 has built and signed off the partitions and the B0 lane. The A0
-  top was still in detailed routing when this was written, so the A0 and
+  top was still in detailed routing at the end of this session, so the A0 and
   B0 tops' sign-off, their target, scan and four-state checks, the top's
   XOR, flat timing of both steppings in both modes and `make handoff` have
   not run on RL3's databases. Release 1.1 is not cut.
-- The B0 lane's GDS differs from A0's on M1 by one 18 x 4 nm sliver at
-  (68.44, 69.30) um, so it breaks the rule that nothing in M1 or below
-  changes. Every load of the spare tie net `spare_02_tie_net_6` became an
-  input of the rounding change. The net then holds only its tie cell's pin
-  and is not routed again, and the A0 via on that pin, whose M1 enclosure
-  stood 4 nm out of the pin, went with the net's A0 wiring. The ECO keeps
-  such vias only on the nets that it routes.
 - The lane's port registers lie up to 30.2 ps from the mean clock arrival at
   the slow corner (run RL3, `u_load_buffer/data_q[113]`), against the plan's
   30 ps; sign-off's own bar (55.6 ps) passes it. A branch balance that
@@ -213,8 +207,9 @@ level. The spare-count and GDS XOR checks of the B0 stepping run outside CI
 Its last line counts the steps that passed and failed. A miss of the
 project's own checks that stands in `signoff/pending` (keys without a colon)
 is reported as open. Runs from a clean clone took 16 to 20 minutes on this
-machine's 15 cores, 54 minutes while a sign-off run's DRC shared it, and 7
-minutes at commit 76bdce4 beside the placement of two levels.
+machine's 15 cores, 54 minutes while a sign-off run's DRC shared it, 7
+minutes at commit 76bdce4 beside the placement of two levels, and 23 minutes
+at commit e09ab2a (36 steps) beside two partitions' layout.
 
 Other targets:
 
