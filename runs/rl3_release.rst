@@ -179,7 +179,17 @@ pass, and sign-off (``--record``) gives ``SIGNOFF PASS`` with 29 checks (setup
 Not run
 -------
 
-At the end of the session the A0 top was in detailed routing. The A0 and
+At the end of the session the A0 top was in its ECO stages. Its routed
+layout, timed by the setup ECO in the functional mode with ``scan_en`` at 0
+as sign-off times it, missed setup at the slow corner::
+
+   ECO: before, setup WNS -77.8 ps, TNS -7600.0 ps (slow), hold WNS 1.0 ps (fast)
+   ECO: 461 cells swapped to SLVT
+   ECO: after the swaps, setup WNS -70.7 ps, TNS -950.6 ps (slow), hold WNS 1.0 ps (fast)
+
+Of the swapped cells 212 lie in ``u_counters``, where the CLEAR fix puts a
+load path beside each counter's adder, and 183 in ``u_load_queue``. Run
+RL2's top had +19.9 ps. The paths were not read before the session ended. The A0 and
 B0 tops' sign-off, the tops' target, scan and four-state checks, the top's
 XOR, flat timing of both steppings and ``make handoff`` had not run on RL3's
 databases. The layout pictures of the partitions are

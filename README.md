@@ -161,8 +161,14 @@ Closed:
 Open (each in `signoff/pending` with its figure, where sign-off or an own
 check judges it):
 
+- The A0 top of run RL3 is routed, but the flow's setup ECO, which times the
+  functional mode as sign-off does, reads setup -77.8 ps before its swaps
+  and -70.7 ps after them (TNS -950.6 ps) at the slow corner. Its swaps
+  were on `u_counters` (212 cells, where the CLEAR fix adds a load path at
+  every counter bit) and `u_load_queue` (183). Run RL2's top had +19.9 ps.
+  The worst paths have not been read yet, so the cause is not traced.
 - Run RL3 has built and signed off the partitions and the B0 lane. The A0
-  top was still in detailed routing at the end of this session, so the A0 and
+  top was in its ECO stages at the end of this session, so the A0 and
   B0 tops' sign-off, their target, scan and four-state checks, the top's
   XOR, flat timing of both steppings in both modes and `make handoff` have
   not run on RL3's databases. Release 1.1 is not cut.
