@@ -189,7 +189,20 @@ as sign-off times it, missed setup at the slow corner::
 
 Of the swapped cells 212 lie in ``u_counters``, where the CLEAR fix puts a
 load path beside each counter's adder, and 183 in ``u_load_queue``. Run
-RL2's top had +19.9 ps. The paths were not read before the session ended. The A0 and
+RL2's top had +19.9 ps. A timing run on the top's ``6_eco`` database with
+the same constraints (``report_checks`` at the slow corner) gives the worst
+endpoints::
+
+   u_counters/mac_ops[26]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1389.33 1459.86  -70.54 (VIOLATED)
+   u_counters/mac_ops[31]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1397.79 1467.76  -69.97 (VIOLATED)
+
+The path leaves ``u_skid.stage_q[48]`` at 508 ps, passes the issue logic and
+the pair-conflict gate to the MAC event at 1,188 ps, and then takes 272 ps
+in the counter: the carry of the increment (two ``OR5`` stages), a fanout
+clone and the CLEAR load select (``OAI21``, ``AND3``) before ``D``. The late
+event enters the adder, so the CLEAR fix's select comes on top of the
+carry. Selecting a precomputed increment by the event would take the event
+off the carry. The A0 and
 B0 tops' sign-off, the tops' target, scan and four-state checks, the top's
 XOR, flat timing of both steppings and ``make handoff`` had not run on RL3's
 databases. The layout pictures of the partitions are

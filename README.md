@@ -161,12 +161,14 @@ Closed:
 Open (each in `signoff/pending` with its figure, where sign-off or an own
 check judges it):
 
-- The A0 top of run RL3 is routed, but the flow's setup ECO, which times the
-  functional mode as sign-off does, reads setup -77.8 ps before its swaps
-  and -70.7 ps after them (TNS -950.6 ps) at the slow corner. Its swaps
-  were on `u_counters` (212 cells, where the CLEAR fix adds a load path at
-  every counter bit) and `u_load_queue` (183). Run RL2's top had +19.9 ps.
-  The worst paths have not been read yet, so the cause is not traced.
+- The A0 top of run RL3 is routed, but its functional mode, timed with the
+  flow's views as sign-off times it, misses setup by 70.5 ps at the slow
+  corner (-77.8 ps before the setup ECO's 461 swaps to SLVT; run RL2's top
+  had +19.9 ps). The worst paths run from the skid buffer through issue to
+  the MAC event (1,188 ps) and then through the counter's increment into
+  `u_counters/mac_ops[26]` (two OR5 stages of the carry, then the new
+  CLEAR load select). The late event should select a precomputed
+  increment rather than enter the adder. Sign-off of the top has not run.
 - Run RL3 has built and signed off the partitions and the B0 lane. The A0
   top was in its ECO stages at the end of this session, so the A0 and
   B0 tops' sign-off, their target, scan and four-state checks, the top's
