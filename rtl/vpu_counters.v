@@ -35,6 +35,15 @@ module vpu_counters (
             clear_seen_q <= clear;
     end
 
+    // The events are late in the cycle (the MAC event comes through issue's
+    // pair check), so each counter's increment is made from the counter
+    // alone and the event only selects it.
+    wire [31:0] bundles_inc = bundles + 32'd1;
+    wire [31:0] bank_stalls_inc = bank_stalls + 32'd1;
+    wire [31:0] write_stalls_inc = write_stalls + 32'd1;
+    wire [31:0] hazard_stalls_inc = hazard_stalls + 32'd1;
+    wire [31:0] mac_ops_inc = mac_ops + 32'd1;
+
     always @(posedge clk) begin
         if (!core_rst_n) begin
             bundles <= 32'd0;
@@ -49,11 +58,11 @@ module vpu_counters (
             hazard_stalls <= {31'd0, event_hazard};
             mac_ops <= {31'd0, event_mac};
         end else begin
-            bundles <= bundles + {31'd0, event_bundle};
-            bank_stalls <= bank_stalls + {31'd0, event_bank};
-            write_stalls <= write_stalls + {31'd0, event_write};
-            hazard_stalls <= hazard_stalls + {31'd0, event_hazard};
-            mac_ops <= mac_ops + {31'd0, event_mac};
+            if (event_bundle) bundles <= bundles_inc;
+            if (event_bank) bank_stalls <= bank_stalls_inc;
+            if (event_write) write_stalls <= write_stalls_inc;
+            if (event_hazard) hazard_stalls <= hazard_stalls_inc;
+            if (event_mac) mac_ops <= mac_ops_inc;
         end
     end
 
