@@ -80,13 +80,14 @@ tie cell is not routed again and its pin's A0 via would go with its wiring.
 ## RTL freeze
 
 The RTL is frozen at commit bdb7f8a. From here on an RTL change needs a reason
-from a report, a review or a failing test. Three have been made since:
+from a report, a review or a failing test. Four have been made since:
 
 | Commit | Change | Reason |
 |---|---|---|
 | afd890c | a fourth scan chain in the permute unit, joined to top scan port 38 | its three chains held 599 of 600 flops (run F5) |
 | 7d5d45c | `vpu_issue` reads the load's reservation word whole before taking its bit | Yosys took the bit select from 0, so the top's netlists granted load writes one slot early and four gate-level tests failed (run G1) |
 | b1dc03f | `vpu_counters` loads each counter with its own event at the first `clk` edge of a CLEAR, and counts from the second | the slave's clear register lasts a whole `aclk` cycle, so the counters were cleared at the two `clk` edges after the write's edge and lost those events; the testbench's `axil` phase "CLEAR loses only the event at its own edge" failed in both steppings |
+| 28bb68a | `vpu_counters` makes each counter's increment from the counter alone, and its event selects it | the late MAC event ran through the increment's carry and the CLEAR select, and the A0 top missed setup by 70.5 ps at `u_counters/mac_ops` in the flow's timing (run RL3); a Yosys miter of the old and new module, from all registers at zero, was proven by induction (run once at this commit, not kept as a test), and the testbench passes in both steppings |
 
 ## Outlines
 
