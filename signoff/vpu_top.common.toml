@@ -33,3 +33,10 @@ reason = "address bits 1 and 0 are ignored, since every register is a 32-bit wor
 # the constraints set it
 [timing]
 max_slew_ns = 0.32
+
+# Holds a counted event past bit 14 of the counters, which the top-level
+# testbench does not reach
+[[extra_bench]]
+top = "counters_tb"
+files = ["tests/counters/counters_tb.sv"]
+plusargs = []
