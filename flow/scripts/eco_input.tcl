@@ -5,21 +5,28 @@
 # Flat timing measures that part (run F10: 41 to 60 ps on the permute unit's
 # scan inputs, which its hold repair had given 200 ps hold cells), so the
 # level keeps that much setup slack on the listed inputs. ECO_INPUT_MARGIN
-# holds a port pattern and the margin in ps. On each listed port whose worst
-# path at the slow corner has less slack than the margin, a cell on that path
-# takes the next faster threshold flavour, one cell at a time; a swap is kept only if every path through the cell keeps at
-# least HOLD_SLACK_MARGIN of hold slack at the fast corner, the flow's own
-# hold margin. The flavours share their footprints and pin shapes, so no wire
-# moves, and 6_eco is written again in place.
+# holds one or more port patterns and then the margin in ps. On each listed
+# port whose worst path at the slow corner has less slack than the margin, a
+# cell on that path takes the next faster threshold flavour, one cell at a
+# time; a swap is kept only if every path through the cell keeps at least
+# ECO_INPUT_HOLD_MARGIN of hold slack at the fast corner (the flow's own hold
+# margin, HOLD_SLACK_MARGIN, where the level sets none). The flavours share
+# their footprints and pin shapes, so no wire moves, and 6_eco is written
+# again in place.
 
 # Only levels that set ECO_INPUT_MARGIN take this stage
-if { ![info exists ::env(ECO_INPUT_MARGIN)] || [llength $::env(ECO_INPUT_MARGIN)] != 2 } {
+if { ![info exists ::env(ECO_INPUT_MARGIN)] || [llength $::env(ECO_INPUT_MARGIN)] < 2 } {
   puts "ECO input: not set for this level"
   exit 0
 }
-lassign $::env(ECO_INPUT_MARGIN) pattern margin_ps
+set pattern [lrange $::env(ECO_INPUT_MARGIN) 0 end-1]
+set margin_ps [lindex $::env(ECO_INPUT_MARGIN) end]
 set margin [expr { $margin_ps * 1e-12 }]
-set hold_margin [expr { $::env(HOLD_SLACK_MARGIN) * 1e-12 }]
+set hold_margin_ps $::env(HOLD_SLACK_MARGIN)
+if { [info exists ::env(ECO_INPUT_HOLD_MARGIN)] && $::env(ECO_INPUT_HOLD_MARGIN) ne "" } {
+  set hold_margin_ps $::env(ECO_INPUT_HOLD_MARGIN)
+}
+set hold_margin [expr { $hold_margin_ps * 1e-12 }]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco.odb 6_eco.sdc
@@ -100,8 +107,8 @@ proc cell_hold { db_inst } {
 
 set setup_before [worst $slow max]
 set hold_before [worst $fast min]
-puts [format "ECO input: before, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast); margin %s ps on %s" \
-  $setup_before $hold_before $margin_ps $pattern]
+puts [format "ECO input: before, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast); margin %s ps on %s, hold margin %s ps" \
+  $setup_before $hold_before $margin_ps $pattern $hold_margin_ps]
 set swapped {}
 foreach port [get_ports $pattern] {
   set name [get_full_name $port]
