@@ -84,6 +84,10 @@ RL3  partitions   release 1.1, new     +8.2 (l)   0         +0.4 (l)   0        
                   layout: CLEAR fix,
                   shift and SRAM
                   constraints
+RL4  vpu_top      release 1.1, top     -7.4 (m)   -31.1     +4.9 (m)   0          0      13,481               rl4_release.rst
+                  again: counter
+                  increment, TCM and
+                  scan input ECO
 ===  ===========  ===================  =========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
@@ -153,6 +157,11 @@ are in the record.
 the kit's spread (estimates); the permute unit gave setup +5.8 ps and hold
 +4.2 ps. Cells and area are the lane's routed cells and cell area from
 sign-off.
+
+(m) RL4's figures are the top's flow timing after its setup ECO, with
+``scan_en`` at 0 and with the 160 ps B0 reserve on the pair-conflict
+paths, where the worst path lies (+152.6 ps against the period); its
+sign-off figures are in the record. Cells are the top's own placed cells.
 
 Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
 slow corner and hold at the fast corner, from each level's own run:

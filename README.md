@@ -22,15 +22,18 @@ west of it. The partitions show as their abstracts.*
 every level of both steppings signs off under `signoff run --release`, with
 one item of the project's own target check open (the permute unit's port
 registers up to 32.0 ps from the mean clock arrival, against the plan's
-30 ps). Release 1.1 is in work on `main`. Its layout run RL3 (below) takes
-the CTRL.CLEAR fix, the shift constraints that time the registers behind
-clock gates, the SRAM's stand-in corners from the kit's own spread, and a
-`tcm_st_ready` minimum delay that moves its hold padding into the top. In
-RL3 the lane, the permute unit and the B0 lane give `SIGNOFF PASS` (28, 27
-and 29 checks with `--record`), and the B0 lane's base layers equal A0's.
-The A0 top, the B0 top and flat timing have not yet been built or run on
-RL3's partitions. Timing figures of the lane, the top and flat timing rest
-on the SRAM's typical view, scaled to the kit's corners, and are estimates.
+30 ps). Release 1.1 is in work on `main`. Its layout runs RL3 and RL4
+(below) take the CTRL.CLEAR fix, the shift constraints that time the
+registers behind clock gates, the SRAM's stand-in corners from the kit's own
+spread, a `tcm_st_ready` minimum delay that moves its hold padding into the
+top, the counters' increment selected by the late event, and threshold
+swaps on the top's TCM and scan inputs for flat timing. In RL3 the lane,
+the permute unit and the B0 lane give `SIGNOFF PASS` (28, 27 and 29 checks
+with `--record`), and the B0 lane's base layers equal A0's. RL4 lays out
+the A0 top again on RL3's partitions and makes the B0 top from it; the
+status of its sign-off is in the section on release 1.1 below. Timing
+figures of the lane, the top and flat timing rest on the SRAM's typical
+view, scaled to the kit's corners, and are estimates.
 
 ## Releases
 
@@ -39,8 +42,8 @@ on the SRAM's typical view, scaled to the kit's corners, and are estimates.
 | 1.0 | feb91b5 | RL1 | first release: every level of both steppings signed off under `--release`, the permute unit's port-register skew open (32.0 ps against 30) |
 
 A checkout of a release's commit rebuilds it with `make signoff`. Release 1.1
-is not cut: its run RL3 has not yet signed off every level of both steppings,
-so release 1.0 stays the current release, and the targets table further down
+is not cut: its runs RL3 and RL4 have not yet signed off every level of both
+steppings under `--release`, so release 1.0 stays the current release, and the targets table further down
 gives release 1.0's figures.
 
 ## Release 1.1 in work: run RL3 against release 1.0
@@ -76,6 +79,20 @@ pass). Its scan shift, four-state, spare-count and base-layer XOR checks
 pass. The ECO takes a spare that holds the last loads of a tie net only
 when no other spare of its kind is free, since a tie net left with only its
 tie cell is not routed again and its pin's A0 via would go with its wiring.
+
+Run RL4 (record in [runs/rl4_release.rst](runs/rl4_release.rst)) keeps
+RL3's partitions and B0 lane and lays out the A0 top again after commit
+28bb68a, which lets each counter's late event select a precomputed
+increment. RL3's -70.5 ps at `u_counters/mac_ops[26]` was the flow's
+reading with the 160 ps reserve that it keeps on the pair-conflict paths
+for the B0 change; RL4's flow reads -7.4 ps with the reserve there, that is
++152.6 ps against the period. The top's first sign-off missed setup by
+4.0 ps on `tcm_ld_data` into lane 3, and flat timing then missed by up to
+47 ps on the TCM and scan inputs into the lanes, where the top's paths run
+through chains of hold buffers. The top's input ECO now keeps 80 ps of
+setup slack on every `tcm_*` and `scan_in*` input by threshold swaps (143
+swaps), with 10 ps of hold, and flat timing of the A0 levels in the
+functional mode at the slow corner passes at +6 ps.
 
 ## RTL freeze
 
@@ -138,7 +155,7 @@ Closed:
   notes ([doc/integration.rst](doc/integration.rst)) and the review table
   ([doc/design_review.rst](doc/design_review.rst)).
 - The reference model (`model/`, both steppings), the RTL (`rtl/`, frozen at
-  bdb7f8a with the three changes above) and the self-checking testbench
+  bdb7f8a with the four changes above) and the self-checking testbench
   (`tb/vpu_tb.sv`, `+stepping=B0` for B0), which passes at every level, the
   locked `axil` phase on CTRL.CLEAR included.
 - Constraints: the shift mode of every level holds the scan flops' `SE` pins
@@ -162,19 +179,11 @@ Closed:
 Open (each in `signoff/pending` with its figure, where sign-off or an own
 check judges it):
 
-- The A0 top of run RL3 is routed, but its functional mode, timed with the
-  flow's views as sign-off times it, misses setup by 70.5 ps at the slow
-  corner (-77.8 ps before the setup ECO's 461 swaps to SLVT; run RL2's top
-  had +19.9 ps). The worst paths run from the skid buffer through issue to
-  the MAC event (1,188 ps) and then through the counter's increment into
-  `u_counters/mac_ops[26]` (two OR5 stages of the carry, then the new
-  CLEAR load select). The late event should select a precomputed
-  increment rather than enter the adder. Sign-off of the top has not run.
-- Run RL3 has built and signed off the partitions and the B0 lane. The A0
-  top was in its ECO stages at the end of this session, so the A0 and
-  B0 tops' sign-off, their target, scan and four-state checks, the top's
-  XOR, flat timing of both steppings in both modes and `make handoff` have
-  not run on RL3's databases. Release 1.1 is not cut.
+- Run RL4's sign-off of the A0 and B0 tops, flat timing of both steppings
+  in both modes at both corners, the tops' target, scan, four-state, spare
+  and XOR checks, and `make handoff` are recorded in
+  [runs/rl4_release.rst](runs/rl4_release.rst) as far as they ran in this
+  session. Release 1.1 is not cut.
 - The lane's port registers lie up to 30.2 ps from the mean clock arrival at
   the slow corner (run RL3, `u_load_buffer/data_q[113]`), against the plan's
   30 ps; sign-off's own bar (55.6 ps) passes it. A branch balance that
@@ -209,7 +218,9 @@ four-state reset checks with their deliberately bad inputs, the lane's
 dot-product second-pass assertion in every bench run, and a check that the
 generated test cases of both steppings are current), `signoff run --only
 lock,design,bench,mutants` and `--only coverage` at every level and on B0's
-top (`make rtl-b0`), the lane's flow through global placement with its
+top (`make rtl-b0`; at the top the mutants and coverage also run the
+counters testbench `tests/counters/counters_tb.sv`, which holds a counted
+event past bit 14 of the counters), the lane's flow through global placement with its
 constraint, macro and supply checks, and `signoff run --early` at every
 level. The spare-count and GDS XOR checks of the B0 stepping run outside CI
 (`bash tests/eco_checks/run_bad.sh`), since they need a routed lane.
@@ -226,7 +237,7 @@ Other targets:
 |---|---|
 | `make signoff` | every level from this checkout to GDS (the two partitions side by side, then the top beside the B0 lane and the partitions' sign-off and checks), then the B0 top, the tops' sign-off and the checks across the hierarchy; 3 h 59 min from a clean checkout of release 1.0 on this machine's 15 cores (the release check in the record of run RL1). A level whose inputs' content matches the record of its last complete build in `build/` is not built again (`scripts/restamp.sh`) |
 | `make final-LEVEL` | clock tree, routing and GDS of one level under `build/LEVEL/` |
-| `make eco-LEVEL` | setup repair of the routed level by threshold swaps, hold swaps where the level asks for them, slew repair by resizing the drivers of pins near their limit and routing again, grid strap ends drawn out to the kit's enclosure, and setup margin on the inputs that the level lists, written as `6_eco` with its GDS |
+| `make eco-LEVEL` | setup repair of the routed level by threshold swaps, hold swaps where the level asks for them, slew repair by resizing the drivers of pins near their limit and routing again, grid strap ends drawn out to the kit's enclosure, and setup margin by threshold swaps on the inputs that the level lists (the permute unit's scan inputs, the top's TCM and scan inputs), written as `6_eco` with its GDS |
 | `make rtl-b0` | B0's RTL in `build/b0/rtl`: the frozen RTL with the patches in `eco/` |
 | `make eco-slew-LEVEL` | the slew repair alone, on `6_eco` |
 | `make eco-b0-vpu_lane`, `make eco-b0-vpu_top` | B0's metal-only change as a script on the routed A0 database, written to the flow variant `b0` with its GDS |
