@@ -74,8 +74,8 @@ RL1  all          release run: make    +24.8 (i)  0         +5.2 (i)   0        
                   signoff from an
                   empty build,
                   --release
-R2   partitions   release 1.1, routed, +4.9 (j)             +6.5 (j)   0          0      31,790                r2_recovery_trial.rst
-                  ECOs, lost
+R2   partitions   release 1.1,         +4.9 (j)             +6.5 (j)   0          0      31,790                r2_recovery_trial.rst
+                  routed, ECOs, lost
 RL2  all          release 1.1 run:     +0.9 (k)   0         +2.8 (k)   0          0      31,629      4,507     rl2_release.rst
                   make signoff, ECO
                   fixes, --release
@@ -84,7 +84,7 @@ RL3  partitions   release 1.1, new     +8.2 (l)   0         +0.4 (l)   0        
                   layout: CLEAR fix,
                   shift and SRAM
                   constraints
-RL4  vpu_top      release 1.1, top     -7.4 (m)   -31.1     +4.9 (m)   0          0      13,481               rl4_release.rst
+RL4  vpu_top      release 1.1, top     -7.4 (m)   -31.1     +4.9 (m)   0          0      13,481                rl4_release.rst
                   again: counter
                   increment, TCM and
                   scan input ECO
