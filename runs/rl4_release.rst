@@ -109,8 +109,40 @@ Sign-off
 --------
 
 The A0 top's sign-off (``signoff run signoff/vpu_top.toml --record``) on
-the layout after the last input ECO, read before its DRC had ended, passed
-every other check, ``slack`` with 30 of 30 items and ``mutants`` with the
-counters testbench among its benches. Its DRC, the B0 top's sign-off and
-the checks across the hierarchy were still running when this record was
-written.
+the layout after the last input ECO gives ``SIGNOFF PASS`` with 29 checks::
+
+   setup/func/SS 0.023981 ns (at least 0), u_load_queue/_3959_/QN to u_load_queue/head_q[3]$_SDFFE_PN0P_/D
+   hold/func/FF 0.01034 ns (at least 0), scan_in[7] to u_lane0/scan_in[4]
+   setup/shift/SS 4.0825 ns (at least 0), scan_en to u_permute/scan_en
+   drop/VDD 1.2156 % (at most 2), 8.51 mV at u_lane0 (54.918, 77.064)
+
+==========================  ======================  ======================
+Figure                      ``vpu_top`` 1.0 (RL1)   ``vpu_top`` RL4
+==========================  ======================  ======================
+verdict                     PASS                    PASS, 29 checks
+setup, func, SS             +24.8 ps                +24.0 ps
+hold, func, FF              +5.2 ps                 +10.3 ps
+setup, shift, SS                                    +4.08 ns
+port-register skew (SS)     17.7 ps                 20.4 ps (clk), 2.6 ps
+                                                    (aclk)
+worst slew (SS)                                     306.7 ps (at most 320)
+static IR drop (VDD, VSS)   1.04%, 1.11%            1.22%, 1.12%
+total power (workload, TT)                          254.7 mW, with the
+                                                    partitions' own runs
+==========================  ======================  ======================
+
+Its mutation check ran the counters testbench (commit c667eec) beside the
+locked bench. The DRC deck ran on 308 of the die's 1,540 windows, as
+sign-off draws them.
+
+Flat timing of the A0 levels (``scripts/flat_timing.tcl``), run by the
+steps above beside the B0 top's sign-off:
+
+=======  ======  ==============  =============
+Mode     Corner  Setup (ns)      Hold (ns)
+=======  ======  ==============  =============
+func     slow    +0.006          +0.023
+func     fast    +0.244          +0.000
+=======  ======  ==============  =============
+
+The fast corner's hold prints 0.000 at three decimals and passes.

@@ -92,7 +92,10 @@ for the B0 change; RL4's flow reads -7.4 ps with the reserve there, that is
 through chains of hold buffers. The top's input ECO now keeps 80 ps of
 setup slack on every `tcm_*` and `scan_in*` input by threshold swaps (143
 swaps), with 10 ps of hold, and flat timing of the A0 levels in the
-functional mode at the slow corner passes at +6 ps.
+functional mode passes at both corners (setup +6 ps at the slow corner,
+hold +0.000 ns at the fast). On that layout the A0 top gives `SIGNOFF PASS`
+with 29 checks (setup +24.0 ps, hold +10.3 ps, estimates; IR drop 1.22% and
+1.12%; 254.7 mW on the workload).
 
 ## RTL freeze
 
