@@ -135,14 +135,45 @@ Its mutation check ran the counters testbench (commit c667eec) beside the
 locked bench. The DRC deck ran on 308 of the die's 1,540 windows, as
 sign-off draws them.
 
-Flat timing of the A0 levels (``scripts/flat_timing.tcl``), run by the
-steps above beside the B0 top's sign-off:
+Flat timing of the three levels together (``scripts/flat_timing.tcl``),
+run by the steps above beside the B0 top's sign-off:
 
-=======  ======  ==============  =============
-Mode     Corner  Setup (ns)      Hold (ns)
-=======  ======  ==============  =============
-func     slow    +0.006          +0.023
-func     fast    +0.244          +0.000
-=======  ======  ==============  =============
+========  =======  ======  ==============  =============
+Stepping  Mode     Corner  Setup (ns)      Hold (ns)
+========  =======  ======  ==============  =============
+A0        func     slow    +0.006          +0.023
+A0        func     fast    +0.244          +0.000
+A0        shift    slow    +4.053          +0.023
+A0        shift    fast    +4.403          +0.000
+B0        func     slow    +0.003          +0.023
+B0        func     fast    +0.244          +0.000
+B0        shift    slow    +4.053          +0.023
+========  =======  ======  ==============  =============
 
 The fast corner's hold prints 0.000 at three decimals and passes.
+
+B0 top
+------
+
+The B0 top's ECO (``make -o eco-vpu_top -o eco-b0-vpu_lane eco-b0-vpu_top``,
+then ``make abstract-b0-vpu_top``) on RL4's A0 top::
+
+   ECO: 22 spare gates used (12 XNOR2, 6 NAND2, 4 OA21)
+   ECO: corner repair kept 18 drawn-out ends; 0 markers on changed nets left
+   ECO: slack against the period registers_01      54.5     17.0
+   ECO: slack against the period registers_12      54.5     17.0
+
+The changed paths keep at least 17.0 ps against the period (51.0 ps in run
+B4). The input ECO does not touch them, so the B0 top made after the last
+input ECO gave the same figures. In the B0 top's sign-off (``signoff run
+signoff/vpu_top_b0.toml --record``) ``slack`` passes 30 of 30 items, with
+setup +17.0 ps at the slow corner and hold +10.3 ps at the fast, and
+``frozen``, ``equiv``, ``gatesim`` and ``mutants`` pass.
+
+Not run
+-------
+
+At the end of the session the B0 top's DRC, the last flat-timing run (B0,
+shift, fast corner) and, after them, the tops' target, scan, four-state,
+spare and XOR checks were running or waiting. ``make handoff`` and
+``signoff run --release`` of every level did not run on RL4's databases.

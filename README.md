@@ -182,11 +182,18 @@ Closed:
 Open (each in `signoff/pending` with its figure, where sign-off or an own
 check judges it):
 
-- Run RL4's sign-off of the A0 and B0 tops, flat timing of both steppings
-  in both modes at both corners, the tops' target, scan, four-state, spare
-  and XOR checks, and `make handoff` are recorded in
-  [runs/rl4_release.rst](runs/rl4_release.rst) as far as they ran in this
-  session. Release 1.1 is not cut.
+- Release 1.1 is not cut. Run RL4's results stand in its record: the A0
+  top's `SIGNOFF PASS` (29 checks), the B0 top's sign-off (every check up to
+  and including `routing` passed, with setup +17.0 ps on the changed paths;
+  its DRC was still running at the end of this session), and flat timing of
+  both steppings, of which seven of the eight runs passed before the end of
+  the session. The tops' target, scan, four-state, spare and XOR checks,
+  `make handoff` and `signoff run --release` of every level had not run on
+  RL4's databases.
+- The B0 change leaves 17.0 ps of setup on the changed pair-conflict paths
+  in RL4 (51.0 ps in run B4), less than the 80 ps that the top's flow
+  constraints name for it (`flow/vpu_top/flow.sdc`), since the flow's
+  160 ps reserve read -7.4 ps on RL4's top.
 - The lane's port registers lie up to 30.2 ps from the mean clock arrival at
   the slow corner (run RL3, `u_load_buffer/data_q[113]`), against the plan's
   30 ps; sign-off's own bar (55.6 ps) passes it. A branch balance that
@@ -194,8 +201,8 @@ check judges it):
   from 279 to 371 ps, and the clock gates, which stay early, then missed
   setup from `tcm_st_ready` by 16.5 ps, so the lane has none.
 - The lane signs off with +0.4 ps of hold at the fast corner (an internal
-  path into the dot product), which leaves no room for the 4 to 6 ps by
-  which flat timing has read hold inside a partition worse than alone.
+  path into the dot product). Flat timing of run RL4 prints hold as +0.000
+  ns at the fast corner in both steppings, so it passes with no margin.
 - Cell counts: the lane is 23% and the permute unit 64% over the estimates
   with the sizing parameter set. No function was padded or cut.
 - One lane control mutant survives (`lane_dot.v:81`). The claim that no legal
