@@ -148,7 +148,18 @@ A0        shift    fast    +4.403          +0.000
 B0        func     slow    +0.003          +0.023
 B0        func     fast    +0.244          +0.000
 B0        shift    slow    +4.053          +0.023
+B0        shift    fast    +4.403          +0.000
 ========  =======  ======  ==============  =============
+
+Its bad-input run (``tests/flat_timing/run_bad.sh``) failed on every
+broken input, as it should.
+
+The top's target check (``scripts/check_targets.py``) passes every item,
+among them::
+
+   PASS spares: 448 cells and 84 ties, 51.0 um2, 3.37% of 1516 um2 (at least 3%), 28 groups at most 12.7 um from a neighbour (at most 15), 28 spare flops
+   PASS port_skew: 20.4 ps from the mean clock arrival at u_load_queue/buffered_q[0]$_SDFF_PN0_/CLK (port_skew/func/SS/clk) (at most 30)
+   PASS slvt: 442 of 13481 cells are SLVT, 3.3% (at most 28%)
 
 The fast corner's hold prints 0.000 at three decimals and passes.
 
@@ -173,7 +184,7 @@ setup +17.0 ps at the slow corner and hold +10.3 ps at the fast, and
 Not run
 -------
 
-At the end of the session the B0 top's DRC, the last flat-timing run (B0,
-shift, fast corner) and, after them, the tops' target, scan, four-state,
-spare and XOR checks were running or waiting. ``make handoff`` and
-``signoff run --release`` of every level did not run on RL4's databases.
+At the end of the session the B0 top's DRC and, after the target check,
+the tops' scan, four-state, spare and XOR checks were running or waiting.
+``make handoff`` and ``signoff run --release`` of every level did not run
+on RL4's databases.
