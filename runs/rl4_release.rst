@@ -178,13 +178,19 @@ The changed paths keep at least 17.0 ps against the period (51.0 ps in run
 B4). The input ECO does not touch them, so the B0 top made after the last
 input ECO gave the same figures. In the B0 top's sign-off (``signoff run
 signoff/vpu_top_b0.toml --record``) ``slack`` passes 30 of 30 items, with
-setup +17.0 ps at the slow corner and hold +10.3 ps at the fast, and
-``frozen``, ``equiv``, ``gatesim`` and ``mutants`` pass.
+setup +17.0 ps at the slow corner and hold +10.3 ps at the fast, and it
+gives ``SIGNOFF PASS`` with 30 checks (``frozen``, ``equiv``, ``gatesim``,
+``mutants``, DRC and LVS among them). The base-layer XOR of the A0 and B0
+tops (``scripts/gds_xor.py``, 23 layers in 75 minutes) passes.
+
+The top's scan shift through all its chains, its four-state reset check on
+the RTL and on the final netlist, and the bad-input runs of the target,
+scan and four-state checks pass.
 
 Not run
 -------
 
-At the end of the session the B0 top's DRC and, after the target check,
-the tops' scan, four-state, spare and XOR checks were running or waiting.
-``make handoff`` and ``signoff run --release`` of every level did not run
-on RL4's databases.
+At the end of the session the B0 top's scan shift and four-state check,
+the top's spare count and the ECO checks' bad-input run were running or
+waiting. ``make handoff`` and ``signoff run --release`` of every level did
+not run on RL4's databases.
