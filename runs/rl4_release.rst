@@ -183,14 +183,14 @@ gives ``SIGNOFF PASS`` with 30 checks (``frozen``, ``equiv``, ``gatesim``,
 ``mutants``, DRC and LVS among them). The base-layer XOR of the A0 and B0
 tops (``scripts/gds_xor.py``, 23 layers in 75 minutes) passes.
 
-The top's scan shift through all its chains, its four-state reset check on
-the RTL and on the final netlist, and the bad-input runs of the target,
-scan and four-state checks pass.
+The top's scan shift through all 39 chains and its four-state reset check,
+on the RTL and on the final netlists of both steppings, pass, as do the
+top's spare count (A0 against B0) and the bad-input runs of the target,
+scan and four-state checks.
 
 Not run
 -------
 
-At the end of the session the B0 top's scan shift and four-state check,
-the top's spare count and the ECO checks' bad-input run were running or
-waiting. ``make handoff`` and ``signoff run --release`` of every level did
-not run on RL4's databases.
+At the end of the session the ECO checks' bad-input run was still running.
+``make handoff`` and ``signoff run --release`` of every level did not run
+on RL4's databases.

@@ -186,10 +186,9 @@ check judges it):
   top's `SIGNOFF PASS` (29 checks), the B0 top's `SIGNOFF PASS` (30 checks,
   setup +17.0 ps on the changed paths), the tops' base-layer XOR, flat timing of
   both steppings in both modes at both corners (all eight runs pass), and
-  the top's target, scan-shift and four-state checks (all pass). The B0
-  top's scan and four-state checks, the top's spare count, `make handoff`
-  and `signoff run --release` of every level had not run to their end on
-  RL4's databases.
+  the top's target, scan-shift, four-state and spare-count checks in both
+  steppings (all pass). `make handoff` and `signoff run --release` of every
+  level have not run on RL4's databases.
 - The B0 change leaves 17.0 ps of setup on the changed pair-conflict paths
   in RL4 (51.0 ps in run B4), less than the 80 ps that the top's flow
   constraints name for it (`flow/vpu_top/flow.sdc`), since the flow's
