@@ -68,7 +68,7 @@ File                                 View
 ``LEVEL_typ.lib``                    timing model at the typical corner (TT, 0.70 V, 25 C)
 ``LEVEL_fast.lib``                   timing model at the fast corner (FF, 0.77 V, 0 C)
 ``LEVEL.v``                          netlist
-``LEVEL.spef``                       parasitics, one extraction for all three corners
+``LEVEL.spef``                       parasitics, extracted from the handed-off layout, one for all three corners
 ``LEVEL.func.sdc``                   constraints of the functional mode
 ``LEVEL.shift.sdc``                  constraints of scan shift
 ===================================  ======================================================

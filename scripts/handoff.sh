@@ -19,7 +19,6 @@ database=$results/6_eco.odb
 views=(
     "$results/6_eco.gds $level.gds $layout_target"
     "$results/6_eco.v $level.v $layout_target"
-    "$results/6_eco.spef $level.spef $layout_target"
     "$results/$level.lef $level.lef $abstract_target"
 )
 for corner in slow typ fast; do
@@ -61,6 +60,23 @@ for view in "${views[@]}"; do
     cp "$source" "$output/$name" || exit 1
     echo "handoff: wrote $output/$name from $source"
 done
+
+# Extract the parasitics from the database itself
+# The input ECO swaps thresholds after the flow's last extraction, so the
+# flow's SPEF names some drivers by their old masters.
+rcx_rules=${RCX_RULES:-$FLOW_HOME/platforms/asap7/rcx_patterns.rules}
+echo "handoff: extracting $output/$level.spef from $database"
+openroad -exit -no_splash -threads 4 <<TCL > "$output/extract.log" 2>&1
+read_db $database
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $output/$level.spef
+TCL
+if [ $? -ne 0 ] || ! grep -q '^\*D_NET' "$output/$level.spef" 2>/dev/null; then
+    echo "handoff: FAIL $stepping $level, no SPEF extracted (log: $output/extract.log)"
+    exit 1
+fi
+rm "$output/extract.log"
+echo "handoff: wrote $output/$level.spef"
 
 # Write the constraints of each mode as sign-off reads them
 # The functional mode holds scan_en at 0 ahead of the level's own file.
