@@ -180,7 +180,7 @@ Port               Dir   Width  Description
 ``iss_rd_reg``     in    24     register of slot ``k`` in bits ``6k+5:6k``
 ``iss_op_valid``   in    1      the last read cycle of a bundle with an operation
 ``iss_op``         in    5      operation code (valid with ``iss_op_valid``)
-``iss_imm``        in    8      immediate
+``iss_imm``        in    8      immediate (valid with ``iss_op_valid``)
 ``iss_vd``         in    6      destination register
 ``iss_byp``        in    9      bypass select of operand slot ``k`` in bits ``3k+2:3k``
 ``iss_st_valid``   in    1      the last read cycle of a bundle with a store

@@ -88,7 +88,7 @@ start function_vpu_top_b0 signoff_step build/ci/logs/signoff_vpu_top_b0.txt \
     signoff/vpu_top_b0.toml --only lock,design,bench,mutants --out build/ci/signoff_vpu_top_b0 -j 2
 start coverage_vpu_top_b0 signoff_step build/ci/logs/coverage_vpu_top_b0.txt \
     signoff/vpu_top_b0.toml --only coverage --out build/ci/coverage_vpu_top_b0 -j 1
-start dot_pass bash tests/dot_pass/run.sh
+start survivors bash tests/survivors/run.sh
 for level in vpu_top vpu_lane vpu_permute; do
     start "function_$level" signoff_step "build/ci/logs/signoff_$level.txt" \
         "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/signoff_$level" -j 2
@@ -139,7 +139,7 @@ start early_vpu_top signoff_step build/ci/logs/early_vpu_top.txt \
 wait_steps early_vpu_lane early_vpu_permute early_vpu_top
 
 wait_steps function_vpu_top function_vpu_lane function_vpu_permute function_vpu_top_b0
-wait_steps coverage_vpu_top coverage_vpu_lane coverage_vpu_permute coverage_vpu_top_b0 dot_pass
+wait_steps coverage_vpu_top coverage_vpu_lane coverage_vpu_permute coverage_vpu_top_b0 survivors
 
 if [ "$failed" -ne 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
