@@ -215,8 +215,8 @@ Keep-out
 A keep-out of 20 x 20 um with a 2 um halo holds the chip's thermal sensor and
 process monitor, which the core's floorplan places there. The 24 x 24 um box is
 centred at 35% of the top's width and 75% of its height, in the north half,
-and for the current outline it runs from (182.462, 198.600) to
-(206.462, 222.600) um. It holds no row, cell, tap or M1 to M4 shape of the
+and for the current outline it runs from (177.208, 193.740) to
+(201.208, 217.740) um. It holds no row, cell, tap or M1 to M4 shape of the
 block, while M5 and the layers above can cross it. The box is drawn by
 ``flow/vpu_top/macros.tcl`` and is the same in both steppings.
 
@@ -350,16 +350,19 @@ stepping             a record of the stepping, since the ID register is the same
 Open items
 ----------
 
-Every level of both steppings signs off (the release run RL1). The
-README's table of targets gives the figures measured against each target,
-and ``signoff/pending`` lists what is still open. These points affect
-integration:
+Every level of both steppings signs off (release 1.1, runs RL3 and RL4).
+The README's table of targets gives the figures measured against each
+target, and ``signoff/pending`` lists what is still open. These points
+affect integration:
 
-* The permute unit's port registers lie up to 32.0 ps from the mean clock
-  arrival, against the plan's 30 ps. Its port budgets count from that mean,
-  so the budget table holds at that register only within 32 ps. Flat
-  timing of the top, which times every register at its own clock arrival,
-  passes.
+* The lane's port registers lie up to 30.2 ps from the mean clock arrival,
+  against the plan's 30 ps. Its port budgets count from that mean, so the
+  budget table holds at that register only within 30.2 ps. Flat timing of
+  the top, which times every register at its own clock arrival, passes.
+* Flat timing of the three levels passes hold at the fast corner with no
+  margin (+0.000 ns at three decimals), and the lane's own hold slack is
+  +0.4 ps, so the block keeps no hold margin beyond the constraints' own
+  uncertainty (8 ps, and 38 ps on the ``clk``-``aclk`` crossings).
 * The LEF covers the keep-out like the rest of the block, with obstructions on
   M1 to M9, so your placement and routing tools must be told that the sensor
   and monitor may sit there. The plan does not say how they reach their

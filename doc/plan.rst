@@ -387,17 +387,17 @@ points).
 ===============  ==================  ============  ==============================
 Level            Outline (um)        Utilization   Cells (synthesis)
 ===============  ==================  ============  ==============================
-``vpu_lane``     105.516 x 138.240   47.5%         26,999 and 8 SRAMs (estimate
+``vpu_lane``     105.516 x 138.240   47.8%         26,999 and 8 SRAMs (estimate
                                      routed        22,000)
 ``vpu_permute``  66.204 x 138.240    51.0%         31,107 (estimate 19,000)
                                      routed
-``vpu_top``      540.594 x 274.320   47.5%         5,563 of its own (estimate
+``vpu_top``      540.594 x 274.320   47.5%         5,567 of its own (estimate
                                      placed        10,000)
 ===============  ==================  ============  ==============================
 
-The outlines are those of release 1.1's build (run RL2); release 1.0's were
-109.35 x 142.56, 65.88 x 142.56 and 555.61 x 280.80 um. That build measured
-26.5% of growth in the lane and 14.1% in the permute unit, against the 30%
+The outlines are those of release 1.1 (runs RL3 and RL4); release 1.0's were
+109.35 x 142.56, 65.88 x 142.56 and 555.61 x 280.80 um. Run RL3 measured
+27.9% of growth in the lane and 14.1% in the permute unit, against the 30%
 and 13% that sized it.
 
 The lane is taller than the SRAM column (four 28 um SRAMs, 112 um), so the

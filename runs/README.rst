@@ -88,6 +88,9 @@ RL4  vpu_top      release 1.1, top     -7.4 (m)   -31.1     +4.9 (m)   0        
                   again: counter
                   increment, TCM and
                   scan input ECO
+RL5  all          release 1.1 checks:  (n)                                                                      rl5_release_checks.rst
+                  --release on RL3
+                  and RL4, handoff
 ===  ===========  ===================  =========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
@@ -162,6 +165,9 @@ sign-off.
 ``scan_en`` at 0 and with the 160 ps B0 reserve on the pair-conflict
 paths, where the worst path lies (+152.6 ps against the period); its
 sign-off figures are in the record. Cells are the top's own placed cells.
+
+(n) RL5 made no layout. Its ``--release`` figures of each level equal those
+of runs RL3 and RL4, and are in the record.
 
 Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
 slow corner and hold at the fast corner, from each level's own run:

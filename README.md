@@ -11,91 +11,73 @@ bypass network, the ALU and an INT8 dot-product unit), the permute/reduce
 partition `vpu_permute`, and the top `vpu_top` with issue and the AXI4-Lite
 registers.
 
-![vpu_top after routing](runs/img/vpu_top_final.png)
+![vpu_top after routing](runs/img/vpu_top_rl4.png)
 
-*`vpu_top` routed (run F10, drawn pixel for pixel the same from the release run RL1): lanes 0 to 3 and the permute unit along the
+*`vpu_top` routed (run RL4): lanes 0 to 3 and the permute unit along the
 south edge, the lanes' permute ports in the channels and along the row's
 north edge, the top's own logic above the permute unit, and the keep-out
 west of it. The partitions show as their abstracts.*
 
-**Status.** Release 1.0 (run RL1, commit feb91b5) is the current release:
-every level of both steppings signs off under `signoff run --release`, with
-one item of the project's own target check open (the permute unit's port
-registers up to 32.0 ps from the mean clock arrival, against the plan's
-30 ps). Release 1.1 is in work on `main`. Its layout runs RL3 and RL4
-(below) take the CTRL.CLEAR fix, the shift constraints that time the
-registers behind clock gates, the SRAM's stand-in corners from the kit's own
-spread, a `tcm_st_ready` minimum delay that moves its hold padding into the
-top, the counters' increment selected by the late event, and threshold
-swaps on the top's TCM and scan inputs for flat timing. In RL3 the lane,
-the permute unit and the B0 lane give `SIGNOFF PASS` (28, 27 and 29 checks
-with `--record`), and the B0 lane's base layers equal A0's. RL4 lays out
-the A0 top again on RL3's partitions and makes the B0 top from it; the
-status of its sign-off is in the section on release 1.1 below. Timing
+**Status.** Release 1.0 (run RL1, commit feb91b5) is the current release.
+Release 1.1 is in its release checks (run RL5). Its layout comes from runs
+RL3 (the partitions and the B0 lane) and RL4 (the A0 and B0 tops). On those
+databases the lane, the permute unit and the B0 lane pass `signoff run
+--release`, and `make handoff` writes the views of both steppings; the
+tops' `--release` runs had not ended at this commit. One item of the
+project's own target check is open: the lane's port registers lie up to
+30.2 ps from the mean clock arrival, against the plan's 30 ps. Timing
 figures of the lane, the top and flat timing rest on the SRAM's typical
 view, scaled to the kit's corners, and are estimates.
 
 ## Releases
 
-| Release | Commit | Run | What changed |
+| Release | Commit | Runs | What changed |
 |---|---|---|---|
 | 1.0 | feb91b5 | RL1 | first release: every level of both steppings signed off under `--release`, the permute unit's port-register skew open (32.0 ps against 30) |
+| 1.1 (not cut) | | RL3, RL4, RL5 | CTRL.CLEAR loses only the event at its own edge; shift constraints time the registers behind clock gates; the SRAM's slow and fast corners follow the kit's own spread; new layout of every level and both steppings; the lane's port-register skew open (30.2 ps against 30) |
 
-A checkout of a release's commit rebuilds it with `make signoff`. Release 1.1
-is not cut: its runs RL3 and RL4 have not yet signed off every level of both
-steppings under `--release`, so release 1.0 stays the current release, and the targets table further down
-gives release 1.0's figures.
+A checkout of a release's commit rebuilds it with `make signoff`. For
+release 1.1 a clean `make signoff` at commit d022a84 rebuilt the lane's
+routed layout (`6_final`) byte for byte equal to run RL3's, and was then
+stopped to free the machine for the release checks (run RL5); the rest of
+that rebuild has not run.
 
-## Release 1.1 in work: run RL3 against release 1.0
+## Release 1.1 against release 1.0
 
-Run RL3 is `make signoff` from a clean checkout of `main` (record in
-[runs/rl3_release.rst](runs/rl3_release.rst)). Figures are sign-off's unless
-the row says otherwise; "1.0" is run RL1. Timing figures of the lane rest on
-the SRAM's stand-in corners and are estimates.
+Figures are sign-off's unless the row says otherwise. Release 1.0 is run
+RL1, and release 1.1 is runs RL3 and RL4 (records in
+[runs/rl3_release.rst](runs/rl3_release.rst) and
+[runs/rl4_release.rst](runs/rl4_release.rst)). Timing figures of the lane
+and the top rest on the SRAM's stand-in corners and are estimates.
 
-| Figure | `vpu_lane` 1.0 | `vpu_lane` RL3 | `vpu_permute` 1.0 | `vpu_permute` RL3 |
-|---|---|---|---|---|
-| placed cells | 39,103 | 32,025 | 34,989 | 34,665 |
-| hold buffers (cells named `hold*` in the netlist) | 9,033 | 809 | 1,460 | 886 |
-| leakage at the typical corner | 1.068 mW (with the SRAMs) | 1.061 mW | 0.0314 mW | 0.0205 mW |
-| total power | 59.59 mW | 59.16 mW | 13.95 mW | 13.67 mW |
-| cell area | 5,014 um2 | 4,558 um2 | 4,222 um2 | 4,185 um2 |
-| die area | 15,589 um2 (109.35 x 142.56) | 14,587 um2 (105.52 x 138.24) | 9,392 um2 (65.88 x 142.56) | 9,152 um2 (66.20 x 138.24) |
-| utilization | 47.8% | 47.8% | 50.1% | 51.0% |
-| setup / hold slack | +6.9 / +11.0 ps | +8.2 / +0.4 ps (estimate) | +2.2 / +6.9 ps | +5.8 / +4.2 ps |
-| port-register skew (plan: 30 ps) | 22.6 ps | 30.2 ps (open) | 32.0 ps (open) | 27.7 ps |
-| static IR drop | 0.48% | 0.48% | 0.89% | 0.32% |
-| sign-off | PASS, 29 checks | PASS, 28 checks and `record` | PASS, 28 checks | PASS, 27 checks and `record` |
+| Figure | `vpu_lane` 1.0 | `vpu_lane` 1.1 | `vpu_permute` 1.0 | `vpu_permute` 1.1 | `vpu_top` 1.0 | `vpu_top` 1.1 |
+|---|---|---|---|---|---|---|
+| placed cells | 39,103 | 32,025 | 34,989 | 34,665 | 10,818 | 13,481 |
+| hold buffers (cells named `hold*`) | 9,033 | 809 | 1,460 | 886 | | 4,729 |
+| cell area (the top without taps) | 5,014 um2 | 4,558 um2 | 4,222 um2 | 4,185 um2 | 1,323 um2 | 1,516 um2 |
+| die area | 15,589 um2 (109.35 x 142.56) | 14,587 um2 (105.52 x 138.24) | 9,392 um2 (65.88 x 142.56) | 9,152 um2 (66.20 x 138.24) | 156,014 um2 (555.61 x 280.80) | 148,296 um2 (540.59 x 274.32) |
+| utilization | 47.8% | 47.8% | 50.1% | 51.0% | | |
+| setup / hold slack | +6.9 / +11.0 ps | +8.2 / +0.4 ps | +2.2 / +6.9 ps | +5.8 / +4.2 ps | +24.8 / +5.2 ps | +24.0 / +10.3 ps |
+| port-register skew (plan: 30 ps) | 22.6 ps | 30.2 ps (open) | 32.0 ps (open) | 27.7 ps | 17.7 ps | 20.4 ps |
+| static IR drop (VDD) | 0.48% | 0.48% | 0.89% | 0.32% | 1.04% | 1.22% |
+| total power | 59.59 mW | 59.16 mW | 13.95 mW | 13.67 mW | 256.45 mW | 254.72 mW |
+| sign-off under `--release` | PASS, 29 checks | PASS, 29 checks (RL5) | PASS, 28 checks | PASS, 28 checks (RL5) | PASS, 30 checks | not ended at this commit |
 
 Both modes are timed at every corner. In `shift` the registers behind clock
 gates now have a clock, and the lane's and the permute unit's shift-mode
 hold equals their functional hold (+0.4 and +4.2 ps at the fast corner).
+The top's hold buffers sit mostly on lane 3's TCM load data and scan
+inputs, which the top's hold repair padded against the lanes' minimum input
+delays. An input ECO then keeps 80 ps of setup slack on every `tcm_*` and
+`scan_in*` input by threshold swaps (143 swaps), with 10 ps of hold, for
+the part of those paths that only flat timing sees.
 
-The B0 lane, made from RL3's A0 lane by its ECO script, uses 26 spares (7
-`NOR4xp75`, 8 `AND4`, 4 `NAND3`, 4 `OA21`, 3 `AND2`) and gives `SIGNOFF
-PASS` with 29 checks (setup +3.4 ps, hold +0.4 ps, estimates; changed paths at least 60.6 ps;
-`frozen`, equivalence, gate-level simulation, DRC and the 320 ps slew limit
-pass). Its scan shift, four-state, spare-count and base-layer XOR checks
-pass. The ECO takes a spare that holds the last loads of a tie net only
-when no other spare of its kind is free, since a tie net left with only its
-tie cell is not routed again and its pin's A0 via would go with its wiring.
-
-Run RL4 (record in [runs/rl4_release.rst](runs/rl4_release.rst)) keeps
-RL3's partitions and B0 lane and lays out the A0 top again after commit
-28bb68a, which lets each counter's late event select a precomputed
-increment. RL3's -70.5 ps at `u_counters/mac_ops[26]` was the flow's
-reading with the 160 ps reserve that it keeps on the pair-conflict paths
-for the B0 change; RL4's flow reads -7.4 ps with the reserve there, that is
-+152.6 ps against the period. The top's first sign-off missed setup by
-4.0 ps on `tcm_ld_data` into lane 3, and flat timing then missed by up to
-47 ps on the TCM and scan inputs into the lanes, where the top's paths run
-through chains of hold buffers. The top's input ECO now keeps 80 ps of
-setup slack on every `tcm_*` and `scan_in*` input by threshold swaps (143
-swaps), with 10 ps of hold, and flat timing of the A0 levels in the
-functional mode passes at both corners (setup +6 ps at the slow corner,
-hold +0.000 ns at the fast). On that layout the A0 top gives `SIGNOFF PASS`
-with 29 checks (setup +24.0 ps, hold +10.3 ps, estimates; IR drop 1.22% and
-1.12%; 254.7 mW on the workload).
+B0 is made from the A0 layouts by its ECO scripts. The B0 lane uses 26
+spares (7 `NOR4xp75`, 8 `AND4`, 4 `NAND3`, 4 `OA21`, 3 `AND2`), with its
+changed paths at least 60.6 ps from the period, and the B0 top 22 (12
+`XNOR2`, 6 `NAND2`, 4 `OA21`), with 17.0 ps. The B0 lane gives setup +3.4
+ps and hold +0.4 ps, the B0 top +17.0 ps and +10.3 ps. Both steppings'
+base layers are equal at M1 and below at both levels.
 
 ## RTL freeze
 
@@ -121,33 +103,33 @@ the hold buffers that it returns: 30% and 13%. Run RL3 measured 27.9% and
 |---|---|---|---|---|---|---|
 | `vpu_lane` | 26,999 and 8 SRAMs | 3,563.0 um2 | 1,872.6 um2 | 105.516 x 138.240 um | 109.35 x 142.56 um | 48% of 130% of the cells plus the SRAMs, at 1:1.3 |
 | `vpu_permute` | 31,107 | 3,666.8 um2 | none | 66.204 x 138.240 um | 65.88 x 142.56 um | 50% of 113% of the cells, at the lanes' height |
-| `vpu_top` | 5,563 of its own | 726.3 um2 | inside the lanes | 540.594 x 274.320 um | 555.61 x 280.80 um | the partition row with 12 um channels, at 2:1 |
+| `vpu_top` | 5,567 of its own | 726.7 um2 | inside the lanes | 540.594 x 274.320 um | 555.61 x 280.80 um | the partition row with 12 um channels, at 2:1 |
 
 ## Targets and results
 
-Release 1.0's figures. Each figure names the run that produced it (records in [runs/](runs/README.rst)). The release run RL1 repeated the figures of runs F4s, F11, F10 and B8 where it measured them. Release 1.1's run RL3 is compared with them in the section above. Timing figures of the lane and the top, and flat timing, rest on the SRAM's typical view (a 10% derate in release 1.0) and are estimates.
+Release 1.1's figures. Each figure names the run that produced it (records in [runs/](runs/README.rst)): RL3 for the partitions and the B0 lane, RL4 for the tops. Timing figures of the lane and the top, and flat timing, rest on the SRAM's typical view, scaled to the kit's corners, and are estimates.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | estimates, on the SRAM's typical view: sign-off setup / hold: lane +6.9 / +11.0 ps, permute +2.2 / +6.9 ps, top +24.8 / +5.2 ps; B0 lane +7.1 / +11.2 ps, B0 top +25.3 / +5.0 ps; flat timing of the three levels together passes in both modes at both corners for both steppings (A0 functional mode at SS +0.68 ps, B0 +1.5 ps; hold at FF +7 ps) | RL1 (as F4s, F11, F10, B8) |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | estimates, on the SRAM's stand-in corners: sign-off setup / hold: lane +8.2 / +0.4 ps, permute +5.8 / +4.2 ps, top +24.0 / +10.3 ps; B0 lane +3.4 / +0.4 ps, B0 top +17.0 / +10.3 ps; flat timing of the three levels together passes in both modes at both corners for both steppings (functional mode at SS: A0 +6 ps, B0 +3 ps; hold at FF +0.000 ns, so with no margin; shift +4.05 ns) | RL3, RL4 |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps) | constraints |
-| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 22.6 ps, permute 32.0 ps, top 17.7 ps (plan: at most 30; the permute unit's missed) | E1, RL1 |
-| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,108 (+64%), top 5,563 (-44%); routed: lane 39,103, permute 34,989, top 10,818 cells with scan, spares, tree and hold buffers (taps not counted at the top) | S1, F4s, F7, F10 |
+| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 30.2 ps, permute 27.7 ps, top 20.4 ps (plan: at most 30; the lane's missed) | E1, RL3, RL4 |
+| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,108 (+64%), top 5,567 (-44%); routed: lane 32,025, permute 34,665, top 13,481 cells with scan, spares, tree and hold buffers (taps not counted at the top) | S1, RL3, RL4 |
 | MULTS_PER_LANE | 8 or 16, nearest the lane estimate | 8: lane 24,927 cells, against 27,143 with 16 | S1 |
 | Sustained INT8 MACs per cycle | at least 30.4 (locked goal) | 31.43 | bench `+test=workload` |
 | MAC utilization | at least 95% | 98.21% | bench `+test=workload` |
-| Utilization | lanes 48%, permute 50% | lane 47.8%, permute 50.1% routed | RL1 |
-| Channels between partitions | at most 12 um | 11.6 um; global route with no overflow | F6 |
-| Aspect | top about 2:1, lanes 1:1.3 portrait | top 555.6 x 280.8 um (1.98:1), lane 109.35 x 142.56 um (1:1.30) | F4, F6 |
-| Outline (locked goal) | lane at most 15,600, permute 9,700, top 157,000 um2 | lane 15,589, permute 9,392, top 156,014 um2 | F4s, F7, F10 |
-| Routing layers | partitions M6, top M7, M8 and M9 power | lane and permute routed on M2 to M6, top on M2 to M7, M8 and M9 only in the grid | F4s, F7, F6 |
-| SLVT | at most 28% of cells | lane 1.0%, permute 3.0%, top 7.0% routed, after their setup ECOs | RL1 |
-| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48%, permute 0.89%, top 1.04% VDD and 1.11% VSS at sign-off with the bumps' feed points (with the worst partition's own drop, 1.93% VDD and 1.79% VSS against 3%) | RL1 (as F4s, F7, F10) |
-| Scan chains | at most 600 flops | lane 8 (longest 531), permute 4 (449), top 3 of its own (longest 325, one on `aclk`); the shift simulation passes through every chain of each routed level, all 39 at the top, in both steppings | RL1 |
-| Spares | 3% of cell area, groups 15 um apart | lane 3.20%, permute 3.76%, top 3.98% of the routed cell area, groups at most 13.4 um apart (the top's over its own logic area only); B0 uses 26 in each lane and 22 in the top, against 30 | RL1 |
-| DRC, LVS | no error | every level of both steppings: router 0, DRC and LVS pass (the deck runs on a sample of windows; the top's 325 of 1,624); the B0 top's corner-spacing conflicts are gone | RL1 |
-| Coverage | 90% lines and branches | top 99.6% / 99.2%, lane 100% / 100%, permute 100% / 100% | B1, CI |
-| Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20; lane 30/30 and 19/20; permute 30/30 and 6/6 with its own bench, now the level's bench | B1 |
+| Utilization | lanes 48%, permute 50% | lane 47.8%, permute 51.0% routed | RL3 |
+| Channels between partitions | at most 12 um | 11.664 to 11.988 um | RL4 |
+| Aspect | top about 2:1, lanes 1:1.3 portrait | top 540.59 x 274.32 um (1.97:1), lane 105.52 x 138.24 um (1:1.31) | RL3, RL4 |
+| Outline (locked goal) | lane at most 15,600, permute 9,700, top 157,000 um2 | lane 14,587, permute 9,152, top 148,296 um2 | RL3, RL4 |
+| Routing layers | partitions M6, top M7, M8 and M9 power | lane and permute routed on M2 to M6, top on M2 to M7, M8 and M9 only in the grid | RL3, RL4 |
+| SLVT | at most 28% of cells | lane 0.4%, permute 0.7%, top 3.3% routed, after their setup ECOs | RL3, RL4 |
+| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48% VDD and 0.47% VSS, permute 0.32% and 0.31%, top 1.22% and 1.12% at sign-off with the bumps' feed points (with the worst partition's own drop, 1.70% VDD and 1.59% VSS against 3%) | RL3, RL4 |
+| Scan chains | at most 600 flops | lane 8 (longest 531), permute 4 (448), top 3 of its own (longest 325, one on `aclk`); the shift simulation passes through every chain of each routed level, all 39 at the top, in both steppings | RL3, RL4 |
+| Spares | 3% of cell area, groups 15 um apart | lane 3.57%, permute 3.81%, top 3.37% of the routed cell area, groups at most 14.5 um apart (the top's over its own logic area only); B0 uses 26 in each lane and 22 in the top, against 30 | RL3, RL4 |
+| DRC, LVS | no error | every level of both steppings: router 0, DRC and LVS pass (the deck runs on a sample of windows: 36 of the lane's 154, 36 of the permute unit's 98, 308 of the top's 1,540) | RL3, RL4 |
+| Coverage | 90% lines and branches | top 99.6% / 99.3%, lane 100% / 100%, permute 100% / 100% | CI at 0c5275e |
+| Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20 in RL4's sign-off, where mutant 95 was set aside (29/30 and 20/20 by the locked bench alone, which binds at a release), 30/30 and 19/20 in CI at 0c5275e, where that mutant's analysis did not finish; lane 30/30 and 19/20; permute 30/30 and 6/6 | RL4, CI |
 
 ## What is closed and what is open
 
@@ -168,46 +150,61 @@ Closed:
   checks (`scripts/sram_corners.py`, checked in CI against every file that
   times the lane). Timing figures of the lane, the top and flat timing rest
   on that stand-in and are estimates.
-- Release 1.0 (run RL1): every level of both steppings signs off under
-  `--release`; `make signoff` from a clean checkout of feb91b5 took 3 h 59 min.
+- Release 1.1's layout (runs RL3 and RL4): every level of both steppings
+  gives `SIGNOFF PASS`, the partitions and the B0 lane also under
+  `--release` (run RL5), and `make handoff` writes the views of both
+  steppings from them. Flat timing passes in all eight runs (A0 and B0,
+  both modes, both corners). Release 1.0 (run RL1): `make signoff` from a
+  clean checkout of feb91b5 took 3 h 59 min.
 - B0 is built by make from A0's routed databases (`make eco-b0-vpu_lane`,
   `make eco-b0-vpu_top`): only the changed nets are routed, with every other
-  net held, and no cell is moved or resized. In release 1.0 (run RL1) the XOR
-  at M1 and below found no difference in either level, and in run RL3 none
-  in the B0 lane. The spare count and GDS XOR checks have their bad-input runs
-  (`tests/eco_checks/`).
+  net held, and no cell is moved or resized. In release 1.1 the XOR at M1
+  and below finds no difference in either level (runs RL3 and RL4). The
+  spare count and GDS XOR checks have their bad-input runs
+  (`tests/eco_checks/`, run on RL3's lane, all cases as expected).
 - The project's own checks: scan shift through every chain, the four-state
   reset check and the target check, each with a run on a bad input.
 
 Open (each in `signoff/pending` with its figure, where sign-off or an own
 check judges it):
 
-- Release 1.1 is not cut. Run RL4's results stand in its record: the A0
-  top's `SIGNOFF PASS` (29 checks), the B0 top's `SIGNOFF PASS` (30 checks,
-  setup +17.0 ps on the changed paths), the tops' base-layer XOR, flat timing of
-  both steppings in both modes at both corners (all eight runs pass), and
-  the top's target, scan-shift, four-state and spare-count checks in both
-  steppings (all pass). `make handoff` and `signoff run --release` of every
-  level have not run on RL4's databases.
+- Release 1.1 is not cut: the tops' `signoff run --release` on RL4's
+  databases had not ended at this commit. RL4's own sign-off of both tops
+  (`--record`) gave `SIGNOFF PASS` with 29 and 30 checks.
+- The lane's port registers lie up to 30.2 ps from the mean clock arrival at
+  the slow corner (run RL3, `u_load_buffer/data_q[113]`), against the plan's
+  30 ps; sign-off's own bar (55.6 ps) passes it. Two attempts have missed:
+  run RL2's tree gave 44.4 ps, and a branch balance that delayed the gated
+  branches to the ungated port registers raised the mean from 279 to
+  371 ps, so that the clock gates, which stay early, missed setup from
+  `tcm_st_ready` by 16.5 ps.
 - The B0 change leaves 17.0 ps of setup on the changed pair-conflict paths
   in RL4 (51.0 ps in run B4), less than the 80 ps that the top's flow
   constraints name for it (`flow/vpu_top/flow.sdc`), since the flow's
   160 ps reserve read -7.4 ps on RL4's top.
-- The lane's port registers lie up to 30.2 ps from the mean clock arrival at
-  the slow corner (run RL3, `u_load_buffer/data_q[113]`), against the plan's
-  30 ps; sign-off's own bar (55.6 ps) passes it. A branch balance that
-  delayed the gated branches to the ungated port registers raised the mean
-  from 279 to 371 ps, and the clock gates, which stay early, then missed
-  setup from `tcm_st_ready` by 16.5 ps, so the lane has none.
 - The lane signs off with +0.4 ps of hold at the fast corner (an internal
   path into the dot product). Flat timing of run RL4 prints hold as +0.000
   ns at the fast corner in both steppings, so it passes with no margin.
+- The counters still spend 240 ps after the MAC event, since synthesis maps
+  their module on its own and takes the event to arrive at time zero (run
+  RL4).
 - Cell counts: the lane is 23% and the permute unit 64% over the estimates
   with the sizing parameter set. No function was padded or cut.
-- One lane control mutant survives (`lane_dot.v:81`). The claim that no legal
-  sequence reaches its condition is checked by an assertion bound into every
-  bench run of `tests/dot_pass/` in CI; sign-off's own bench cannot hold it,
-  since sign-off refuses a bench that reaches inside the design.
+- Two control mutants survive where sign-off's analysis cannot set them
+  aside, and no legal input sequence shows either at the ports. The lane's
+  `lane_dot.v:81` changes the dot product's second pass only when two MAC
+  bundles issue back to back, which the top never does. The top's mutant 95
+  (`vpu_issue.v:341`, `iss_imm` loaded at every edge and not only with an
+  issued bundle) changes only values that the lanes do not use, since a
+  lane takes the immediate in the cycle of `iss_op_valid` and its ALU result
+  register loads only for a valid operation (with `scan_en` at 1 the
+  result's clock gate opens at every edge). In RL4's sign-off the second was
+  set aside by rule, and in CI at 0c5275e its analysis did not finish. Each
+  claim is checked by an assertion bound into every bench run of
+  `tests/survivors/` in CI, and `tests/survivors/run_bad.sh` (outside CI)
+  shows each assertion stopping a broken copy of the RTL. Sign-off's own
+  bench cannot hold them, since sign-off refuses a bench that reaches inside
+  the design.
 
 ## Using the repository
 
@@ -223,8 +220,8 @@ The test command, which CI runs, is:
 
 It runs the project's own tests (the exhaustive read-scheduler and narrowing
 tests for both steppings, the rounding-net, floorplan, scan shift and
-four-state reset checks with their deliberately bad inputs, the lane's
-dot-product second-pass assertion in every bench run, and a check that the
+four-state reset checks with their deliberately bad inputs, the
+assertions behind the two surviving mutants in every bench run, and a check that the
 generated test cases of both steppings are current), `signoff run --only
 lock,design,bench,mutants` and `--only coverage` at every level and on B0's
 top (`make rtl-b0`; at the top the mutants and coverage also run the
