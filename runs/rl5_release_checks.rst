@@ -23,8 +23,10 @@ vpu_permute        PASS, 28 checks              setup +5.84 ps, hold +4.22 ps,
                                                 13.67 mW
 vpu_lane_b0        PASS, 30 checks              setup +3.42 ps, hold +0.39 ps,
                                                 59.18 mW
-vpu_top            not ended at this commit
-vpu_top_b0         not ended at this commit
+vpu_top            PASS, 30 checks              setup +23.98 ps, hold +10.34 ps,
+                                                254.72 mW
+vpu_top_b0         PASS, 31 checks              setup +17.03 ps, hold +10.25 ps,
+                                                254.79 mW
 =================  ===========================  =================================
 
 .. code-block:: text
@@ -32,9 +34,15 @@ vpu_top_b0         not ended at this commit
    SIGNOFF PASS vpu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS vpu_permute: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS vpu_lane_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vpu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vpu_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
 
-``record`` passed in every run that ended: the figures equal those that
-RL3's runs wrote to ``signoff.csv``. ``lock`` passed in every run.
+``record`` passed in every run: the figures equal those that RL3's and
+RL4's runs wrote to ``signoff.csv``. At a release the extra counters bench
+does not count, so the top's mutation check rests on the locked bench
+alone and leaves survivor 18 (``hazard_stalls[13]`` stuck at 0), which
+that bench cannot reach; the check passes, and mutant 95 was set aside by
+rule in both tops' runs. ``lock`` passed in every run.
 
 Hand-off
 --------
