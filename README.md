@@ -32,7 +32,7 @@ and are estimates.
 | Release | Commit | Runs | What changed |
 |---|---|---|---|
 | 1.0 | feb91b5 | RL1 | first release: every level of both steppings signed off under `--release`, the permute unit's port-register skew open (32.0 ps against 30) |
-| 1.1 | the commit that adds this row | RL3, RL4, RL5 | CTRL.CLEAR loses only the event at its own edge; shift constraints time the registers behind clock gates; the SRAM's slow and fast corners follow the kit's own spread; new layout of every level and both steppings; the lane's port-register skew open (30.2 ps against 30) |
+| 1.1 | cc34f12 | RL3, RL4, RL5 | CTRL.CLEAR loses only the event at its own edge; shift constraints time the registers behind clock gates; the SRAM's slow and fast corners follow the kit's own spread; new layout of every level and both steppings; the lane's port-register skew open (30.2 ps against 30) |
 
 A checkout of a release's commit rebuilds it with `make signoff`. For
 release 1.1 a clean `make signoff` at commit d022a84 rebuilt the lane's
