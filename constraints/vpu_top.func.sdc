@@ -10,13 +10,18 @@ create_clock -name aclk -period $aclk_period [get_ports aclk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Hold into the partitions
-# A partition's timing view holds its nominal delays, without the 5% early
-# derate that its own sign-off applies, which is worth about 13 ps at the
-# fast corner, and it assumes a clean clock edge at its pin, worth about 8 ps
-# more (run H2). Paths captured in a partition carry both as uncertainty.
+# Uncertainty into the partitions
+# A partition's timing view holds its nominal delays, without the 5% derates
+# that its own sign-off applies. At the fast corner that loses about 13 ps of
+# hold, and the view's clean clock edge at its pin hides about 8 ps more (run
+# H2). At the slow corner the lost derates cost up to 26.1 ps of setup, taken
+# as 27 ps (run U1), while a slow edge at the pin only delays the capture.
+# Paths captured in a partition carry these on top of the clock's own
+# uncertainty. A pin's own uncertainty replaces the clock's, so both checks
+# are given here.
 set partition_clock_pins [get_pins -quiet {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk u_permute/clk} -filter "is_hierarchical == 0"]
 if { [llength $partition_clock_pins] > 0 } {
+    set_clock_uncertainty -setup [expr {33 + 27}] $partition_clock_pins
     set_clock_uncertainty -hold [expr {8 + 21}] $partition_clock_pins
 }
 

@@ -257,8 +257,11 @@ its two pins. You must therefore deliver every rising edge of ``aclk`` to its
 pin within 30 ps of the coinciding ``clk`` edge at the ``clk`` pin, early or
 late, at every corner (plan, section Clocks). The functional constraints add
 these 30 ps to the uncertainty of each crossing, which gives 63 ps for setup
-and 38 ps for hold. Other paths carry 33 ps for setup and 8 ps for hold, and
-all paths carry 5% derates. In scan shift both clocks run at 10 ns (100 MHz).
+and 38 ps for hold. Other paths carry 33 ps for setup and 8 ps for hold,
+except that the top's constraints give paths captured in a partition 60 ps
+for setup and 29 ps for hold, for the derates and the clock edge that the
+partitions' timing views leave out. All paths carry 5% derates. In scan
+shift both clocks run at 10 ns (100 MHz).
 
 ``rst_n`` (``clk``) and ``aresetn`` (``aclk``) are active low and synchronous.
 The block samples each at the rising edge of its own clock with no

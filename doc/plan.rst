@@ -466,6 +466,12 @@ between them, enough for about 400 um of repeated M5 and M6 routing, while the
 longest partition-to-partition run (lane 0 to the permute unit's north edge) is
 about 250 um.
 
+The top times these paths with the partitions' timing views, which hold
+nominal delays. Its constraints therefore give paths captured in a partition
+27 ps of setup uncertainty beyond the 33 ps, for the 5% derates that the
+views leave out (run U1), and 21 ps beyond the 8 ps of hold uncertainty, for
+the derates and the clock edge at the partition's pin (run H2).
+
 Ports that meet a top-level pin take the top's budget plus 100 ps for the
 wire from the pin, or 200 ps where one centre pin feeds all four lanes.
 

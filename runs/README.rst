@@ -91,6 +91,9 @@ RL4  vpu_top      release 1.1, top     -7.4 (m)   -31.1     +4.9 (m)   0        
 RL5  all          release 1.1 checks:  (n)                                                                      rl5_release_checks.rst
                   --release on RL3
                   and RL4, handoff
+U1   vpu_top      constraints: setup                                                                           u1_pin_uncertainty.rst
+                  uncertainty at the
+                  partitions' pins
 ===  ===========  ===================  =========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's

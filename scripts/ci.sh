@@ -110,6 +110,8 @@ step narrow_bad bash tests/narrow/run_bad.sh
 step round_nets_bad bash tests/round_nets/run_bad.sh
 step sram_corners bash tests/sram_corners/run.sh
 step sram_corners_bad bash tests/sram_corners/run_bad.sh
+step uncertainty tclsh scripts/check_uncertainty.tcl constraints/*.sdc
+step uncertainty_bad bash tests/uncertainty/run_bad.sh
 step cases_current cases_current
 step synth_permute make ci-synth-vpu_permute
 step synth_top make ci-synth-vpu_top

@@ -70,14 +70,17 @@ export ECO_SLEW_SHARE = 1.0
 # Run F9 still missed hold by up to 6.2 ps at sign-off on scan_in paths into
 # lane 0, so the routed layout takes threshold swaps (eco_hold.tcl)
 export ECO_HOLD_SWAPS = 1
-# The TCM and scan inputs reach the lanes through chains of hold buffers.
-# Flat timing of run RL4 read up to 58 ps less setup slack on them than the
-# top did with the lanes' views, whose input checks carry no clock
-# uncertainty (tcm_ld_data[439] into lane 3's load buffer: +11.1 ps at the
-# top, -47.3 ps flat; scan_in[28] into lane 3: -44 ps flat), so the routed
-# layout keeps 80 ps there by threshold swaps (eco_input.tcl). The swaps keep
-# 10 ps of hold: the 25 ps above covers what hold loses from the global
-# route to extraction, which a routed layout has behind it.
+# The TCM and scan inputs reach the lanes through chains of hold buffers. The
+# routed layout keeps 80 ps of setup slack on them by threshold swaps
+# (eco_input.tcl), to cover what flat timing sees beyond the top's timing with
+# the lanes' views. Run RL4 measured 58 ps there (tcm_ld_data[439] into lane
+# 3's load buffer: +11.1 ps at the top, -47.3 ps flat; scan_in[28] into lane
+# 3: -44 ps flat) before the top's constraints gave paths captured in a
+# partition their 60 ps of setup uncertainty (run U1). With it the top would
+# have read -48.9 ps on tcm_ld_data[439], 1.6 ps below flat timing, so the
+# margin is now mostly spare. The swaps keep 10 ps of hold: the 25 ps above
+# covers what hold loses from the global route to extraction, which a routed
+# layout has behind it.
 export ECO_INPUT_MARGIN = tcm_* scan_in* 80
 export ECO_INPUT_HOLD_MARGIN = 10
 

@@ -110,7 +110,7 @@ Release 1.1's figures. Each figure names the run that produced it (records in [r
 | Target | Specified | Measured | Run |
 |---|---|---|---|
 | Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | estimates, on the SRAM's stand-in corners: sign-off setup / hold: lane +8.2 / +0.4 ps, permute +5.8 / +4.2 ps, top +24.0 / +10.3 ps; B0 lane +3.4 / +0.4 ps, B0 top +17.0 / +10.3 ps; flat timing of the three levels together passes in both modes at both corners for both steppings (functional mode at SS: A0 +6 ps, B0 +3 ps; hold at FF +0.000 ns, so with no margin; shift +4.05 ns) | RL3, RL4 |
-| Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps) | constraints |
+| Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps); at the top, paths captured in a partition carry 60 and 29 ps for what the partitions' timing views leave out; every object list has both values (`scripts/check_uncertainty.tcl`) | constraints, U1 |
 | Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 30.2 ps, permute 27.7 ps, top 20.4 ps (plan: at most 30; the lane's missed) | E1, RL3, RL4 |
 | Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,108 (+64%), top 5,567 (-44%); routed: lane 32,025, permute 34,665, top 13,481 cells with scan, spares, tree and hold buffers (taps not counted at the top) | S1, RL3, RL4 |
 | MULTS_PER_LANE | 8 or 16, nearest the lane estimate | 8: lane 24,927 cells, against 27,143 with 16 | S1 |
@@ -160,11 +160,20 @@ Closed:
   spare count and GDS XOR checks have their bad-input runs
   (`tests/eco_checks/`, run on RL3's lane, all cases as expected).
 - The project's own checks: scan shift through every chain, the four-state
-  reset check and the target check, each with a run on a bad input.
+  reset check, the target check and the check that every clock uncertainty
+  of the constraints has both a setup and a hold value, each with a run on
+  a bad input.
 
 Open (each in `signoff/pending` with its figure, where sign-off or an own
 check judges it):
 
+- Release 1.1's tops were laid out and signed off with constraints that gave
+  the partitions' clock pins a hold uncertainty alone, which leaves their
+  setup uncertainty at zero in OpenSTA, so every setup check into a
+  partition at the top ran without the 33 ps (run U1). The constraints now
+  give those pins 60 ps for setup (33 ps and 27 ps for the derates that the
+  views leave out) and 29 ps for hold. No top layout made with them has
+  been signed off yet.
 - Release 1.1 was not rebuilt whole from a clean checkout: that run (RL5)
   was stopped after the lane's routed layout, which equalled RL3's byte for
   byte.
@@ -217,7 +226,8 @@ The test command, which CI runs, is:
 
 It runs the project's own tests (the exhaustive read-scheduler and narrowing
 tests for both steppings, the rounding-net, floorplan, scan shift and
-four-state reset checks with their deliberately bad inputs, the
+four-state reset checks and the clock-uncertainty check of every constraint
+file with their deliberately bad inputs, the
 assertions behind the two surviving mutants in every bench run, and a check that the
 generated test cases of both steppings are current), `signoff run --only
 lock,design,bench,mutants` and `--only coverage` at every level and on B0's
