@@ -67,15 +67,19 @@ lane, global route (estimates)    337       20.91 ps      27.54 ps, ``scan_in[1]
 lane, ``6_final``                 337       19.56 ps      26.09 ps, ``scan_in[1]``
 lane, ``6_eco`` (setup ECO)       337       19.70 ps      34.82 ps, ``scan_en``;
                                                           26.09 ps, ``scan_in[1]``
+lane, ``6_eco`` (all ECOs)        337       19.70 ps      35.11 ps, ``scan_en``;
+                                                          26.20 ps, ``scan_in[1]``
 permute unit, global route        713       19.40 ps      23.28 ps, ``perm_vs1[21]``
 permute unit, ``6_final``         713       19.01 ps      22.97 ps, ``perm_vs1[21]``
+permute unit, ``6_eco``           713       19.01 ps      22.98 ps, ``perm_vs1[21]``
 ================================  ========  ============  ===========================
 
 ``scan_en`` reaches only the clock gates' test enables and the scan flops'
 ``SE`` pins. It is held at 0 in the functional mode and has 10 ns in shift,
 so it binds nothing at the top. After it come ``scan_in[1]`` and the TCM
-load data (``tcm_ld_data[63]`` 25.95 ps), which end at the lane's input
-registers. The pins' setup
+load data (``tcm_ld_data[63]``, 25.95 ps before the slew ECO and 26.12 ps
+after it), which end at the lane's input registers. The constraints' comment
+gives 26.1 ps, the figure before the slew ECO. The pins' setup
 uncertainty is therefore 33 + 27 = 60 ps, one value for all five pins.
 
 The figure agrees with run RL4's comparison of the top's timing and flat
@@ -101,7 +105,5 @@ Changes
 Not checked here
 ----------------
 
-The hold value was not measured again. The lane's ``6_eco`` above is the
-database after its setup and hold ECOs and before its slew ECO, which
-resizes a few drivers and routes the lane again. The layout that the new
+The hold value was not measured again. The layout that the new
 constraints give, and its sign-off, are run RL6.
