@@ -94,6 +94,10 @@ RL5  all          release 1.1 checks:  (n)                                      
 U1   vpu_top      constraints: setup                                                                           u1_pin_uncertainty.rst
                   uncertainty at the
                   partitions' pins
+RL6  all          every level again,   +8.3 (o)   0         +2.2 (o)   0          0      10,489      1,300     rl6_top_uncertainty.rst
+                  the top with the
+                  pins' setup
+                  uncertainty
 ===  ===========  ===================  =========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
@@ -171,6 +175,10 @@ sign-off figures are in the record. Cells are the top's own placed cells.
 
 (n) RL5 made no layout. Its ``--release`` figures of each level equal those
 of runs RL3 and RL4, and are in the record.
+
+(o) RL6's figures are the A0 top's sign-off. Its partitions equal run
+RL3's figures. Cells are from the target check, area is sign-off's cell
+area.
 
 Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
 slow corner and hold at the fast corner, from each level's own run:

@@ -50,18 +50,18 @@ vpu_top,bench_kernel_end_ns,908.243
 vpu_top,bench_kernel_start_ns,473.842
 vpu_top,bench_mac_utilization_pct,98.21
 vpu_top,bench_macs_per_cycle,31.43
-vpu_top,cell_area_um2,1515.82
+vpu_top,cell_area_um2,1299.89
 vpu_top,core_area_um2,144794
 vpu_top,die_area_um2,148296
 vpu_top,excepted_endpoints,0
 vpu_top,exceptions,2
-vpu_top,hold_slack_ns,0.01034
+vpu_top,hold_slack_ns,0.002249
 vpu_top,period_ns,1.111
-vpu_top,power_mw,254.717
-vpu_top,setup_slack_ns,0.023981
+vpu_top,power_mw,254.313
+vpu_top,setup_slack_ns,0.008266
 vpu_top,synth_cells,5567
 vpu_top,timed_endpoints,8387
-vpu_top,wire_length_um,253336
+vpu_top,wire_length_um,250893
 vpu_top_b0,bench_cycles,889
 vpu_top_b0,bench_kernel_end_ns,908.243
 vpu_top_b0,bench_kernel_start_ns,473.842

@@ -23,7 +23,11 @@ RL3 (the partitions and the B0 lane) and RL4 (the A0 and B0 tops), and
 every level of both steppings signs off under `signoff run --release` on
 those databases (run RL5). One item of the project's own target check is
 open: the lane's port registers lie up to 30.2 ps from the mean clock
-arrival, against the plan's 30 ps. Timing figures of the lane, the top and
+arrival, against the plan's 30 ps. Release 1.1's tops were signed off with
+constraints that gave the partitions' clock pins no setup uncertainty (run
+U1). Run RL6 built every level again with the corrected constraints, and its
+A0 top gives `SIGNOFF PASS` in a full `signoff run`; no release has been cut
+from it. Timing figures of the lane, the top and
 flat timing rest on the SRAM's typical view, scaled to the kit's corners,
 and are estimates.
 
@@ -105,13 +109,13 @@ the hold buffers that it returns: 30% and 13%. Run RL3 measured 27.9% and
 
 ## Targets and results
 
-Release 1.1's figures. Each figure names the run that produced it (records in [runs/](runs/README.rst)): RL3 for the partitions and the B0 lane, RL4 for the tops. Timing figures of the lane and the top, and flat timing, rest on the SRAM's typical view, scaled to the kit's corners, and are estimates.
+Release 1.1's figures, with the tops of run RL6 where a row names it, which were laid out again with the corrected constraints. Each figure names the run that produced it (records in [runs/](runs/README.rst)): RL3 for the partitions and the B0 lane, RL4 and RL6 for the tops. Timing figures of the lane and the top, and flat timing, rest on the SRAM's typical view, scaled to the kit's corners, and are estimates.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | estimates, on the SRAM's stand-in corners: sign-off setup / hold: lane +8.2 / +0.4 ps, permute +5.8 / +4.2 ps, top +24.0 / +10.3 ps; B0 lane +3.4 / +0.4 ps, B0 top +17.0 / +10.3 ps; flat timing of the three levels together passes in both modes at both corners for both steppings (functional mode at SS: A0 +6 ps, B0 +3 ps; hold at FF +0.000 ns, so with no margin; shift +4.05 ns) | RL3, RL4 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | estimates, on the SRAM's stand-in corners: sign-off setup / hold: lane +8.2 / +0.4 ps, permute +5.8 / +4.2 ps, top +8.3 / +2.2 ps (RL6; +24.0 / +10.3 ps in RL4 without setup uncertainty into the partitions); B0 lane +3.4 / +0.4 ps, B0 top +17.0 / +10.3 ps (RL4); flat timing of the three levels together passes in both modes at both corners for both steppings (functional mode at SS: A0 +6 ps, B0 +3 ps; hold at FF +0.000 ns, so with no margin; shift +4.04 ns) | RL3, RL4, RL6 |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps); at the top, paths captured in a partition carry 60 and 29 ps for what the partitions' timing views leave out; every object list has both values (`scripts/check_uncertainty.tcl`) | constraints, U1 |
-| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 30.2 ps, permute 27.7 ps, top 20.4 ps (plan: at most 30; the lane's missed) | E1, RL3, RL4 |
+| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 30.2 ps, permute 27.7 ps, top 15.4 ps (plan: at most 30; the lane's missed) | E1, RL3, RL6 |
 | Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,108 (+64%), top 5,567 (-44%); routed: lane 32,025, permute 34,665, top 13,481 cells with scan, spares, tree and hold buffers (taps not counted at the top) | S1, RL3, RL4 |
 | MULTS_PER_LANE | 8 or 16, nearest the lane estimate | 8: lane 24,927 cells, against 27,143 with 16 | S1 |
 | Sustained INT8 MACs per cycle | at least 30.4 (locked goal) | 31.43 | bench `+test=workload` |
@@ -121,8 +125,8 @@ Release 1.1's figures. Each figure names the run that produced it (records in [r
 | Aspect | top about 2:1, lanes 1:1.3 portrait | top 540.59 x 274.32 um (1.97:1), lane 105.52 x 138.24 um (1:1.31) | RL3, RL4 |
 | Outline (locked goal) | lane at most 15,600, permute 9,700, top 157,000 um2 | lane 14,587, permute 9,152, top 148,296 um2 | RL3, RL4 |
 | Routing layers | partitions M6, top M7, M8 and M9 power | lane and permute routed on M2 to M6, top on M2 to M7, M8 and M9 only in the grid | RL3, RL4 |
-| SLVT | at most 28% of cells | lane 0.4%, permute 0.7%, top 3.3% routed, after their setup ECOs | RL3, RL4 |
-| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48% VDD and 0.47% VSS, permute 0.32% and 0.31%, top 1.22% and 1.12% at sign-off with the bumps' feed points (with the worst partition's own drop, 1.70% VDD and 1.59% VSS against 3%) | RL3, RL4 |
+| SLVT | at most 28% of cells | lane 0.4%, permute 0.7%, top 2.9% routed, after their setup ECOs | RL3, RL6 |
+| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48% VDD and 0.47% VSS, permute 0.32% and 0.31%, top 1.22% and 1.12% at sign-off with the bumps' feed points (with the worst partition's own drop, 1.70% VDD and 1.59% VSS against 3%) | RL3, RL6 |
 | Scan chains | at most 600 flops | lane 8 (longest 531), permute 4 (448), top 3 of its own (longest 325, one on `aclk`); the shift simulation passes through every chain of each routed level, all 39 at the top, in both steppings | RL3, RL4 |
 | Spares | 3% of cell area, groups 15 um apart | lane 3.57%, permute 3.81%, top 3.37% of the routed cell area, groups at most 14.5 um apart (the top's over its own logic area only); B0 uses 26 in each lane and 22 in the top, against 30 | RL3, RL4 |
 | DRC, LVS | no error | every level of both steppings: router 0, DRC and LVS pass (the deck runs on a sample of windows: 36 of the lane's 154, 36 of the permute unit's 98, 308 of the top's 1,540) | RL3, RL4 |
@@ -172,8 +176,12 @@ check judges it):
   setup uncertainty at zero in OpenSTA, so every setup check into a
   partition at the top ran without the 33 ps (run U1). The constraints now
   give those pins 60 ps for setup (33 ps and 27 ps for the derates that the
-  views leave out) and 29 ps for hold. No top layout made with them has
-  been signed off yet.
+  views leave out) and 29 ps for hold. Run RL6 built every level again with
+  them: the partitions and the B0 lane sign off under `--release` as before,
+  and the A0 top gives `SIGNOFF PASS` in a full run (setup +8.3 ps, hold
+  +2.2 ps). The B0 top's sign-off on RL6 was still running when this was
+  written. No release has been cut from RL6, and `make handoff` has not been
+  run on it.
 - Release 1.1 was not rebuilt whole from a clean checkout: that run (RL5)
   was stopped after the lane's routed layout, which equalled RL3's byte for
   byte.
