@@ -143,3 +143,5 @@ port-register skew                 20.4 ps             15.4 ps
 =================================  ==================  ================
 
 The sign-off figures were written to ``runs/signoff.csv`` by this run.
+
+The layout picture is ``img/vpu_top_rl6.png`` (``make picture-vpu_top``).

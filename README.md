@@ -11,9 +11,9 @@ bypass network, the ALU and an INT8 dot-product unit), the permute/reduce
 partition `vpu_permute`, and the top `vpu_top` with issue and the AXI4-Lite
 registers.
 
-![vpu_top after routing](runs/img/vpu_top_rl4.png)
+![vpu_top after routing](runs/img/vpu_top_rl6.png)
 
-*`vpu_top` routed (run RL4): lanes 0 to 3 and the permute unit along the
+*`vpu_top` routed (run RL6): lanes 0 to 3 and the permute unit along the
 south edge, the lanes' permute ports in the channels and along the row's
 north edge, the top's own logic above the permute unit, and the keep-out
 west of it. The partitions show as their abstracts.*
