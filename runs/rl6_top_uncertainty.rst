@@ -145,3 +145,15 @@ port-register skew                 20.4 ps             15.4 ps
 The sign-off figures were written to ``runs/signoff.csv`` by this run.
 
 The layout picture is ``img/vpu_top_rl6.png`` (``make picture-vpu_top``).
+
+B0 top
+------
+
+``make -o eco-vpu_top -o eco-b0-vpu_lane eco-b0-vpu_top`` on the second A0
+top used 21 spares (12 ``XNOR2``, 6 ``NAND2``, 3 ``OA21``) and left the
+changed pair-conflict paths 14.3 ps from the period (``registers_01`` and
+``registers_12``; RL4: 17.0 ps), in 6 min 44 s. The spare count and the
+XOR of the two tops' GDS at M1 and below pass (``gds_xor: 23 layers in
+1914 s``, ``gds_xor: PASS``), as do scan shift and the four-state check on
+the B0 netlists and flat timing of the B0 levels (functional mode at the
+slow corner +3 ps, hold at the fast corner +0.000 ns, shift +4.04 ns).

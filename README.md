@@ -179,8 +179,9 @@ check judges it):
   views leave out) and 29 ps for hold. Run RL6 built every level again with
   them: the partitions and the B0 lane sign off under `--release` as before,
   and the A0 top gives `SIGNOFF PASS` in a full run (setup +8.3 ps, hold
-  +2.2 ps). The B0 top's sign-off on RL6 was still running when this was
-  written. No release has been cut from RL6, and `make handoff` has not been
+  +2.2 ps). The B0 top made from it keeps M1 and below equal to A0's (GDS
+  XOR), and flat timing passes for both steppings; the B0 top's sign-off on
+  RL6 was still running when this was written. No release has been cut from RL6, and `make handoff` has not been
   run on it.
 - Release 1.1 was not rebuilt whole from a clean checkout: that run (RL5)
   was stopped after the lane's routed layout, which equalled RL3's byte for
