@@ -157,3 +157,15 @@ XOR of the two tops' GDS at M1 and below pass (``gds_xor: 23 layers in
 1914 s``, ``gds_xor: PASS``), as do scan shift and the four-state check on
 the B0 netlists and flat timing of the B0 levels (functional mode at the
 slow corner +3 ps, hold at the fast corner +0.000 ns, shift +4.04 ns).
+
+Sign-off of the B0 top (``signoff run signoff/vpu_top_b0.toml --record
+-j 6``, 58 min) passes every check:
+
+.. code-block:: text
+
+   figures: ... synth_cells=5582 cell_area_um2=1299.9 wire_length_um=2.5161e+05 power_mw=254.39 period_ns=1.111 setup_slack_ns=0.007924 hold_slack_ns=0.002183 timed_endpoints=8387 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS vpu_top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Not run on RL6: ``signoff run --release`` of the two tops, ``make
+handoff``, the B0 top's timing views (``make abstract-b0-vpu_top``) and
+the ECO checks' bad-input run.

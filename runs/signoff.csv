@@ -67,15 +67,15 @@ vpu_top_b0,bench_kernel_end_ns,908.243
 vpu_top_b0,bench_kernel_start_ns,473.842
 vpu_top_b0,bench_mac_utilization_pct,98.21
 vpu_top_b0,bench_macs_per_cycle,31.43
-vpu_top_b0,cell_area_um2,1515.82
+vpu_top_b0,cell_area_um2,1299.89
 vpu_top_b0,core_area_um2,144794
 vpu_top_b0,die_area_um2,148296
 vpu_top_b0,excepted_endpoints,0
 vpu_top_b0,exceptions,2
-vpu_top_b0,hold_slack_ns,0.010252
+vpu_top_b0,hold_slack_ns,0.002183
 vpu_top_b0,period_ns,1.111
-vpu_top_b0,power_mw,254.792
-vpu_top_b0,setup_slack_ns,0.017025
+vpu_top_b0,power_mw,254.39
+vpu_top_b0,setup_slack_ns,0.007924
 vpu_top_b0,synth_cells,5582
 vpu_top_b0,timed_endpoints,8387
-vpu_top_b0,wire_length_um,254056
+vpu_top_b0,wire_length_um,251613

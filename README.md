@@ -26,8 +26,8 @@ open: the lane's port registers lie up to 30.2 ps from the mean clock
 arrival, against the plan's 30 ps. Release 1.1's tops were signed off with
 constraints that gave the partitions' clock pins no setup uncertainty (run
 U1). Run RL6 built every level again with the corrected constraints, and its
-A0 top gives `SIGNOFF PASS` in a full `signoff run`; no release has been cut
-from it. Timing figures of the lane, the top and
+A0 and B0 tops give `SIGNOFF PASS` in full `signoff run`s; no release has
+been cut from them. Timing figures of the lane, the top and
 flat timing rest on the SRAM's typical view, scaled to the kit's corners,
 and are estimates.
 
@@ -113,7 +113,7 @@ Release 1.1's figures, with the tops of run RL6 where a row names it, which were
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | estimates, on the SRAM's stand-in corners: sign-off setup / hold: lane +8.2 / +0.4 ps, permute +5.8 / +4.2 ps, top +8.3 / +2.2 ps (RL6; +24.0 / +10.3 ps in RL4 without setup uncertainty into the partitions); B0 lane +3.4 / +0.4 ps, B0 top +17.0 / +10.3 ps (RL4); flat timing of the three levels together passes in both modes at both corners for both steppings (functional mode at SS: A0 +6 ps, B0 +3 ps; hold at FF +0.000 ns, so with no margin; shift +4.04 ns) | RL3, RL4, RL6 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | estimates, on the SRAM's stand-in corners: sign-off setup / hold: lane +8.2 / +0.4 ps, permute +5.8 / +4.2 ps, top +8.3 / +2.2 ps (RL6; +24.0 / +10.3 ps in RL4 without setup uncertainty into the partitions); B0 lane +3.4 / +0.4 ps, B0 top +7.9 / +2.2 ps (RL6); flat timing of the three levels together passes in both modes at both corners for both steppings (functional mode at SS: A0 +6 ps, B0 +3 ps; hold at FF +0.000 ns, so with no margin; shift +4.04 ns) | RL3, RL4, RL6 |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps); at the top, paths captured in a partition carry 60 and 29 ps for what the partitions' timing views leave out; every object list has both values (`scripts/check_uncertainty.tcl`) | constraints, U1 |
 | Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 30.2 ps, permute 27.7 ps, top 15.4 ps (plan: at most 30; the lane's missed) | E1, RL3, RL6 |
 | Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,108 (+64%), top 5,567 (-44%); routed: lane 32,025, permute 34,665, top 13,481 cells with scan, spares, tree and hold buffers (taps not counted at the top) | S1, RL3, RL4 |
@@ -128,7 +128,7 @@ Release 1.1's figures, with the tops of run RL6 where a row names it, which were
 | SLVT | at most 28% of cells | lane 0.4%, permute 0.7%, top 2.9% routed, after their setup ECOs | RL3, RL6 |
 | Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48% VDD and 0.47% VSS, permute 0.32% and 0.31%, top 1.22% and 1.12% at sign-off with the bumps' feed points (with the worst partition's own drop, 1.70% VDD and 1.59% VSS against 3%) | RL3, RL6 |
 | Scan chains | at most 600 flops | lane 8 (longest 531), permute 4 (448), top 3 of its own (longest 325, one on `aclk`); the shift simulation passes through every chain of each routed level, all 39 at the top, in both steppings | RL3, RL4 |
-| Spares | 3% of cell area, groups 15 um apart | lane 3.57%, permute 3.81%, top 3.37% of the routed cell area, groups at most 14.5 um apart (the top's over its own logic area only); B0 uses 26 in each lane and 22 in the top, against 30 | RL3, RL4 |
+| Spares | 3% of cell area, groups 15 um apart | lane 3.57%, permute 3.81%, top 3.37% of the routed cell area, groups at most 14.5 um apart (the top's over its own logic area only); B0 uses 26 in each lane and 21 in the top (RL6), against 30 | RL3, RL4 |
 | DRC, LVS | no error | every level of both steppings: router 0, DRC and LVS pass (the deck runs on a sample of windows: 36 of the lane's 154, 36 of the permute unit's 98, 308 of the top's 1,540) | RL3, RL4 |
 | Coverage | 90% lines and branches | top 99.6% / 99.3%, lane 100% / 100%, permute 100% / 100% | CI at 0c5275e |
 | Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20 in RL4's sign-off, where mutant 95 was set aside (29/30 and 20/20 by the locked bench alone, which binds at a release), 30/30 and 19/20 in CI at 0c5275e, where that mutant's analysis did not finish; lane 30/30 and 19/20; permute 30/30 and 6/6 | RL4, CI |
@@ -180,8 +180,8 @@ check judges it):
   them: the partitions and the B0 lane sign off under `--release` as before,
   and the A0 top gives `SIGNOFF PASS` in a full run (setup +8.3 ps, hold
   +2.2 ps). The B0 top made from it keeps M1 and below equal to A0's (GDS
-  XOR), and flat timing passes for both steppings; the B0 top's sign-off on
-  RL6 was still running when this was written. No release has been cut from RL6, and `make handoff` has not been
+  XOR), flat timing passes for both steppings, and the B0 top gives `SIGNOFF
+  PASS` in a full run (setup +7.9 ps, hold +2.2 ps). No release has been cut from RL6, and `make handoff` has not been
   run on it.
 - Release 1.1 was not rebuilt whole from a clean checkout: that run (RL5)
   was stopped after the lane's routed layout, which equalled RL3's byte for
