@@ -11,8 +11,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # A partition's timing view holds its nominal delays, without the 5% derates
 # that its own sign-off applies. At the fast corner that loses about 13 ps of
 # hold, and the view's clean clock edge at its pin hides about 8 ps more (run
-# H2). At the slow corner the lost derates cost up to 26.1 ps of setup, taken
-# as 27 ps (run U1), while a slow edge at the pin only delays the capture.
+# H2). At the slow corner the lost derates cost up to 26.2 ps of setup in
+# the lane and 23.0 ps in the permute unit, taken as 27 ps (run U1), while
+# a slow edge at the pin only delays the capture. The lane's
+# scan_en loses 35.1 ps, which the 10 ns shift period covers.
 # Paths captured in a partition carry these on top of the clock's own
 # uncertainty. A pin's own uncertainty replaces the clock's, so both checks
 # are given here.
