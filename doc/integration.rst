@@ -170,6 +170,15 @@ untimed, so do not hold the ``scan_en`` port itself in shift. Use them in
 place of the flow's ``6_eco.sdc``, which the flow writes from the functional
 file alone and which is not handed off.
 
+In both modes the top's files give the clock pins of the five partition
+instances (``u_lane0/clk`` to ``u_lane3/clk`` and ``u_permute/clk``) an
+uncertainty of their own, 60 ps for setup and 29 ps for hold, for the
+derates and the clean clock edge that the partitions' timing views leave
+out. In OpenSTA an uncertainty set on a pin replaces the clock's for every
+check captured through it, so a pin given one of the two values alone is
+timed with zero for the other. If you time the top with the partitions'
+views under constraints of your own, give those pins both values.
+
 Both files source the sign-off command's ``/opt/signoff/sdc.tcl``. Its
 procedure ``at_mean_arrival`` refers the port budgets to the register whose
 clock arrival lies nearest the mean of its clock, so the files read only where
@@ -353,7 +362,7 @@ stepping             a record of the stepping, since the ID register is the same
 Open items
 ----------
 
-Every level of both steppings signs off (release 1.1, runs RL3 and RL4).
+Every level of both steppings signs off (release 1.2, runs RL6 and RL7).
 The README's table of targets gives the figures measured against each
 target, and ``signoff/pending`` lists what is still open. These points
 affect integration:

@@ -395,10 +395,10 @@ Level            Outline (um)        Utilization   Cells (synthesis)
                                      placed        10,000)
 ===============  ==================  ============  ==============================
 
-The outlines are those of release 1.1 (runs RL3 and RL4); release 1.0's were
-109.35 x 142.56, 65.88 x 142.56 and 555.61 x 280.80 um. Run RL3 measured
-27.9% of growth in the lane and 14.1% in the permute unit, against the 30%
-and 13% that sized it.
+The outlines are those of releases 1.1 and 1.2 (runs RL3, RL4 and RL6);
+release 1.0's were 109.35 x 142.56, 65.88 x 142.56 and 555.61 x 280.80 um.
+Runs RL3 and RL6 measured 27.9% of growth in the lane and 14.1% in the
+permute unit, against the 30% and 13% that sized it.
 
 The lane is taller than the SRAM column (four 28 um SRAMs, 112 um), so the
 SRAMs sit flush with the south corners of the core and leave a band of rows

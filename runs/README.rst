@@ -98,6 +98,9 @@ RL6  all          every level again,   +8.3 (o)   0         +2.2 (o)   0        
                   the top with the
                   pins' setup
                   uncertainty
+RL7  all          release 1.2 checks:  (p)                                                                      rl7_release.rst
+                  --release on RL6,
+                  handoff
 ===  ===========  ===================  =========  ========  =========  =========  =====  ==========  ========  ============================
 
 Cells and area are the placed standard cells of the level itself (the top's
@@ -179,6 +182,9 @@ of runs RL3 and RL4, and are in the record.
 (o) RL6's figures are the A0 top's sign-off. Its partitions equal run
 RL3's figures. Cells are from the target check, area is sign-off's cell
 area.
+
+(p) RL7 made no layout. Its ``--release`` figures of each level equal those
+of run RL6, and are in the record.
 
 Worst paths at sign-off in the functional mode (runs F4 to F6), setup at the
 slow corner and hold at the fast corner, from each level's own run:

@@ -79,7 +79,8 @@ permute unit, ``6_eco``           713       19.01 ps      22.98 ps, ``perm_vs1[2
 so it binds nothing at the top. After it come ``scan_in[1]`` and the TCM
 load data (``tcm_ld_data[63]``, 25.95 ps before the slew ECO and 26.12 ps
 after it), which end at the lane's input registers. The constraints' comment
-gives 26.1 ps, the figure before the slew ECO. The pins' setup
+gave 26.1 ps, the figure before the slew ECO, until commit b0f4afb, which
+gives 26.2 ps for the lane and 23.0 ps for the permute unit. The pins' setup
 uncertainty is therefore 33 + 27 = 60 ps, one value for all five pins.
 
 The figure agrees with run RL4's comparison of the top's timing and flat

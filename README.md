@@ -18,16 +18,13 @@ south edge, the lanes' permute ports in the channels and along the row's
 north edge, the top's own logic above the permute unit, and the keep-out
 west of it. The partitions show as their abstracts.*
 
-**Status.** Release 1.1 is the current release. Its layout comes from runs
-RL3 (the partitions and the B0 lane) and RL4 (the A0 and B0 tops), and
-every level of both steppings signs off under `signoff run --release` on
-those databases (run RL5). One item of the project's own target check is
+**Status.** Release 1.2 is the current release. Its layout is run RL6's,
+which built every level of both steppings with the top's present
+constraints, and every level of both steppings signs off under `signoff run
+--release` on those databases (run RL7), from which `make handoff` writes
+the views of both steppings. One item of the project's own target check is
 open: the lane's port registers lie up to 30.2 ps from the mean clock
-arrival, against the plan's 30 ps. Release 1.1's tops were signed off with
-constraints that gave the partitions' clock pins no setup uncertainty (run
-U1). Run RL6 built every level again with the corrected constraints, and its
-A0 and B0 tops give `SIGNOFF PASS` in full `signoff run`s; no release has
-been cut from them. Timing figures of the lane, the top and
+arrival, against the plan's 30 ps. Timing figures of the lane, the top and
 flat timing rest on the SRAM's typical view, scaled to the kit's corners,
 and are estimates.
 
@@ -37,49 +34,58 @@ and are estimates.
 |---|---|---|---|
 | 1.0 | feb91b5 | RL1 | first release: every level of both steppings signed off under `--release`, the permute unit's port-register skew open (32.0 ps against 30) |
 | 1.1 | cc34f12 | RL3, RL4, RL5 | CTRL.CLEAR loses only the event at its own edge; shift constraints time the registers behind clock gates; the SRAM's slow and fast corners follow the kit's own spread; new layout of every level and both steppings; the lane's port-register skew open (30.2 ps against 30) |
+| 1.2 | the commit that adds this row | RL6, RL7 | the top's constraints give the partitions' clock pins 60 ps of setup uncertainty beside their 29 ps of hold (release 1.1's gave them hold alone, so its tops timed every setup check into a partition without the 33 ps, run U1); the top laid out again with them, and its input ECO may take a routed `HB2xp67` to `BUFx2`; the partitions and the B0 lane built again, equal to release 1.1's; the lane's port-register skew open (30.2 ps against 30) |
 
-A checkout of a release's commit rebuilds it with `make signoff`. For
-release 1.1 a clean `make signoff` at commit d022a84 rebuilt the lane's
-routed layout (`6_final`) byte for byte equal to run RL3's, and was then
-stopped to free the machine for the release checks (run RL5); the rest of
-that rebuild has not run.
+A checkout of a release's commit rebuilds it with `make signoff`. Release
+1.2's databases are run RL6's. The partitions and the B0 lane were built
+from the inputs of commit b446b86, the A0 top was routed at 23093cf and its
+ECO chain run again at 6b18f96, and the B0 top was made at 6b18f96. From
+those commits to the release's, the flow's inputs changed in two places
+only: the input ECO at 6b18f96, whose change acts on an `HB2xp67` cell
+alone and so on neither partition, which has none, and a comment in the
+top's constraints at b0f4afb. No clean `make signoff` has run at the
+release's commit, and none ran to its end for release 1.1.
 
-## Release 1.1 against release 1.0
+## Release 1.2 against release 1.1
 
-Figures are sign-off's unless the row says otherwise. Release 1.0 is run
-RL1, and release 1.1 is runs RL3 and RL4 (records in
-[runs/rl3_release.rst](runs/rl3_release.rst) and
-[runs/rl4_release.rst](runs/rl4_release.rst)). Timing figures of the lane
-and the top rest on the SRAM's stand-in corners and are estimates.
+Release 1.2 builds every level again at release 1.1's outlines. The
+partitions and the B0 lane give release 1.1's figures again, every one of
+them (run RL6), so the table compares the tops. Figures are sign-off's
+unless the row says otherwise. Release 1.1 is runs RL4 and RL5, release
+1.2 runs RL6 and RL7 (records in [runs/rl6_top_uncertainty.rst](runs/rl6_top_uncertainty.rst)
+and [runs/rl7_release.rst](runs/rl7_release.rst)). Timing figures rest on
+the SRAM's stand-in corners and are estimates.
 
-| Figure | `vpu_lane` 1.0 | `vpu_lane` 1.1 | `vpu_permute` 1.0 | `vpu_permute` 1.1 | `vpu_top` 1.0 | `vpu_top` 1.1 |
-|---|---|---|---|---|---|---|
-| placed cells | 39,103 | 32,025 | 34,989 | 34,665 | 10,818 | 13,481 |
-| hold buffers (cells named `hold*`) | 9,033 | 809 | 1,460 | 886 | | 4,729 |
-| cell area (the top without taps) | 5,014 um2 | 4,558 um2 | 4,222 um2 | 4,185 um2 | 1,323 um2 | 1,516 um2 |
-| die area | 15,589 um2 (109.35 x 142.56) | 14,587 um2 (105.52 x 138.24) | 9,392 um2 (65.88 x 142.56) | 9,152 um2 (66.20 x 138.24) | 156,014 um2 (555.61 x 280.80) | 148,296 um2 (540.59 x 274.32) |
-| utilization | 47.8% | 47.8% | 50.1% | 51.0% | | |
-| setup / hold slack | +6.9 / +11.0 ps | +8.2 / +0.4 ps | +2.2 / +6.9 ps | +5.8 / +4.2 ps | +24.8 / +5.2 ps | +24.0 / +10.3 ps |
-| port-register skew (plan: 30 ps) | 22.6 ps | 30.2 ps (open) | 32.0 ps (open) | 27.7 ps | 17.7 ps | 20.4 ps |
-| static IR drop (VDD) | 0.48% | 0.48% | 0.89% | 0.32% | 1.04% | 1.22% |
-| total power | 59.59 mW | 59.16 mW | 13.95 mW | 13.67 mW | 256.45 mW | 254.72 mW |
-| sign-off under `--release` | PASS, 29 checks | PASS, 29 checks (RL5) | PASS, 28 checks | PASS, 28 checks (RL5) | PASS, 30 checks | PASS, 30 checks (RL5); B0 top PASS, 31 checks |
+| Figure | `vpu_top` 1.1 | `vpu_top` 1.2 | B0 `vpu_top` 1.1 | B0 `vpu_top` 1.2 |
+|---|---|---|---|---|
+| uncertainty at the partitions' clock pins (setup / hold) | 0 / 29 ps | 60 / 29 ps | 0 / 29 ps | 60 / 29 ps |
+| placed cells, without taps | 13,481 | 10,489 | 13,481 | 10,489 |
+| hold buffers (cells named `hold*`) | 4,729 | 1,727 | 4,729 | 1,727 |
+| cell area | 1,515.8 um2 | 1,299.9 um2 | 1,515.8 um2 | 1,299.9 um2 |
+| setup / hold slack | +24.0 / +10.3 ps | +8.3 / +2.2 ps | +17.0 / +10.3 ps | +7.9 / +2.2 ps |
+| port-register skew (plan: 30 ps) | 20.4 ps | 15.4 ps | | |
+| static IR drop (VDD) | 1.22% | 1.22% | | |
+| total power | 254.72 mW | 254.31 mW | 254.79 mW | 254.39 mW |
+| input ECO swaps (flow) | 143 | 7 | | |
+| spares used by the B0 change | | | 22 | 21 |
+| changed pair-conflict paths from the period (B0 ECO) | | | 17.0 ps | 14.3 ps |
+| sign-off under `--release` | PASS, 30 checks (RL5) | PASS, 30 checks (RL7) | PASS, 31 checks (RL5) | PASS, 31 checks (RL7) |
 
-Both modes are timed at every corner. In `shift` the registers behind clock
-gates now have a clock, and the lane's and the permute unit's shift-mode
-hold equals their functional hold (+0.4 and +4.2 ps at the fast corner).
-The top's hold buffers sit mostly on lane 3's TCM load data and scan
-inputs, which the top's hold repair padded against the lanes' minimum input
-delays. An input ECO then keeps 80 ps of setup slack on every `tcm_*` and
-`scan_in*` input by threshold swaps (143 swaps), with 10 ps of hold, for
-the part of those paths that only flat timing sees.
+The top's hold repair pads the TCM load data against the lanes' minimum
+input delays: 698 of its 1,727 hold buffers lie on those inputs. An input
+ECO then swaps thresholds on the `tcm_*` and `scan_in*` inputs toward 80 ps
+of setup slack, keeping 10 ps of hold, for the part of those paths that
+only flat timing sees. In release 1.2 it made 7 swaps. Five of them took
+the hold cell at lane 0's `tcm_st_ready` pin from an RVT `HB2xp67` to an
+SLVT `BUFx2`, which shares its outline and pin bars, and that input stops at
+3.6 ps in the flow's timing with no cell left to swap.
 
 B0 is made from the A0 layouts by its ECO scripts. The B0 lane uses 26
 spares (7 `NOR4xp75`, 8 `AND4`, 4 `NAND3`, 4 `OA21`, 3 `AND2`), with its
-changed paths at least 60.6 ps from the period, and the B0 top 22 (12
-`XNOR2`, 6 `NAND2`, 4 `OA21`), with 17.0 ps. The B0 lane gives setup +3.4
-ps and hold +0.4 ps, the B0 top +17.0 ps and +10.3 ps. Both steppings'
-base layers are equal at M1 and below at both levels.
+changed paths at least 60.6 ps from the period, and the B0 top 21 (12
+`XNOR2`, 6 `NAND2`, 3 `OA21`), with 14.3 ps. The B0 lane gives setup +3.4
+ps and hold +0.4 ps, the B0 top +7.9 ps and +2.2 ps. Both steppings' base layers
+are equal at M1 and below at both levels.
 
 ## RTL freeze
 
@@ -96,12 +102,13 @@ from a report, a review or a failing test. Four have been made since:
 ## Outlines
 
 The outlines follow from the utilization targets and the growth between
-synthesis and the routed layout. Release 1.1 sizes them from release 1.0's
-measured growth (40.7% in the lane, 15.1% in the permute unit, run RL1) less
-the hold buffers that it returns: 30% and 13%. Run RL3 measured 27.9% and
-14.1%, and its routed utilizations lie within the targets' 3 points.
+synthesis and the routed layout. Releases 1.1 and 1.2 size them from
+release 1.0's measured growth (40.7% in the lane, 15.1% in the permute unit,
+run RL1) less the hold buffers that release 1.1 returns: 30% and 13%. Runs
+RL3 and RL6 measured 27.9% and 14.1%, and their routed utilizations lie
+within the targets' 3 points.
 
-| Level | Cells (synthesis) | Cell area | SRAM area | Outline (die), release 1.1 | Release 1.0 | From |
+| Level | Cells (synthesis) | Cell area | SRAM area | Outline (die), releases 1.1 and 1.2 | Release 1.0 | From |
 |---|---|---|---|---|---|---|
 | `vpu_lane` | 26,999 and 8 SRAMs | 3,563.0 um2 | 1,872.6 um2 | 105.516 x 138.240 um | 109.35 x 142.56 um | 48% of 130% of the cells plus the SRAMs, at 1:1.3 |
 | `vpu_permute` | 31,107 | 3,666.8 um2 | none | 66.204 x 138.240 um | 65.88 x 142.56 um | 50% of 113% of the cells, at the lanes' height |
@@ -109,29 +116,29 @@ the hold buffers that it returns: 30% and 13%. Run RL3 measured 27.9% and
 
 ## Targets and results
 
-Release 1.1's figures, with the tops of run RL6 where a row names it, which were laid out again with the corrected constraints. Each figure names the run that produced it (records in [runs/](runs/README.rst)): RL3 for the partitions and the B0 lane, RL4 and RL6 for the tops. Timing figures of the lane and the top, and flat timing, rest on the SRAM's typical view, scaled to the kit's corners, and are estimates.
+Release 1.2's figures. Each figure names the run that produced it (records in [runs/](runs/README.rst)): RL6 for the layout of every level and RL7 for its release sign-off. RL6's partitions and B0 lane repeat run RL3's figures exactly. Timing figures of the lane and the top, and flat timing, rest on the SRAM's typical view, scaled to the kit's corners, and are estimates.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | estimates, on the SRAM's stand-in corners: sign-off setup / hold: lane +8.2 / +0.4 ps, permute +5.8 / +4.2 ps, top +8.3 / +2.2 ps (RL6; +24.0 / +10.3 ps in RL4 without setup uncertainty into the partitions); B0 lane +3.4 / +0.4 ps, B0 top +7.9 / +2.2 ps (RL6); flat timing of the three levels together passes in both modes at both corners for both steppings (functional mode at SS: A0 +6 ps, B0 +3 ps; hold at FF +0.000 ns, so with no margin; shift +4.04 ns) | RL3, RL4, RL6 |
+| Clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | estimates, on the SRAM's stand-in corners: sign-off setup / hold: lane +8.2 / +0.4 ps, permute +5.8 / +4.2 ps, top +8.3 / +2.2 ps; B0 lane +3.4 / +0.4 ps, B0 top +7.9 / +2.2 ps; flat timing of the three levels together passes in both modes at both corners for both steppings (functional mode at SS: A0 +6 ps, B0 +3 ps; hold at FF +0.000 ns, so with no margin; shift +4.04 ns) | RL6, RL7 |
 | Uncertainty | setup 33 ps, hold 8 ps | in every SDC, with 5% derates; clk-aclk crossings add 30 ps of pin skew (63 and 38 ps); at the top, paths captured in a partition carry 60 and 29 ps for what the partitions' timing views leave out; every object list has both values (`scripts/check_uncertainty.tcl`) | constraints, U1 |
-| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 30.2 ps, permute 27.7 ps, top 15.4 ps (plan: at most 30; the lane's missed) | E1, RL3, RL6 |
-| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,108 (+64%), top 5,567 (-44%); routed: lane 32,025, permute 34,665, top 13,481 cells with scan, spares, tree and hold buffers (taps not counted at the top) | S1, RL3, RL4 |
+| Port budgets | bundle 500, ready 555, TCM 445, AXI4-Lite 1,000 ps | in the SDC of every level; port-register skew lane 30.2 ps, permute 27.7 ps, top 15.4 ps (plan: at most 30; the lane's missed) | E1, RL6, RL7 |
+| Cells (estimate) | lane 22,000, permute 19,000, top 10,000 | synthesis: lane 26,999 (+23%), permute 31,108 (+64%), top 5,567 (-44%); routed: lane 32,025, permute 34,665, top 10,489 cells with scan, spares, tree and hold buffers (taps not counted at the top) | S1, RL6 |
 | MULTS_PER_LANE | 8 or 16, nearest the lane estimate | 8: lane 24,927 cells, against 27,143 with 16 | S1 |
 | Sustained INT8 MACs per cycle | at least 30.4 (locked goal) | 31.43 | bench `+test=workload` |
 | MAC utilization | at least 95% | 98.21% | bench `+test=workload` |
-| Utilization | lanes 48%, permute 50% | lane 47.8%, permute 51.0% routed | RL3 |
-| Channels between partitions | at most 12 um | 11.664 to 11.988 um | RL4 |
-| Aspect | top about 2:1, lanes 1:1.3 portrait | top 540.59 x 274.32 um (1.97:1), lane 105.52 x 138.24 um (1:1.31) | RL3, RL4 |
-| Outline (locked goal) | lane at most 15,600, permute 9,700, top 157,000 um2 | lane 14,587, permute 9,152, top 148,296 um2 | RL3, RL4 |
-| Routing layers | partitions M6, top M7, M8 and M9 power | lane and permute routed on M2 to M6, top on M2 to M7, M8 and M9 only in the grid | RL3, RL4 |
-| SLVT | at most 28% of cells | lane 0.4%, permute 0.7%, top 2.9% routed, after their setup ECOs | RL3, RL6 |
-| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48% VDD and 0.47% VSS, permute 0.32% and 0.31%, top 1.22% and 1.12% at sign-off with the bumps' feed points (with the worst partition's own drop, 1.70% VDD and 1.59% VSS against 3%) | RL3, RL6 |
-| Scan chains | at most 600 flops | lane 8 (longest 531), permute 4 (448), top 3 of its own (longest 325, one on `aclk`); the shift simulation passes through every chain of each routed level, all 39 at the top, in both steppings | RL3, RL4 |
-| Spares | 3% of cell area, groups 15 um apart | lane 3.57%, permute 3.81%, top 3.37% of the routed cell area, groups at most 14.5 um apart (the top's over its own logic area only); B0 uses 26 in each lane and 21 in the top (RL6), against 30 | RL3, RL4 |
-| DRC, LVS | no error | every level of both steppings: router 0, DRC and LVS pass (the deck runs on a sample of windows: 36 of the lane's 154, 36 of the permute unit's 98, 308 of the top's 1,540) | RL3, RL4 |
-| Coverage | 90% lines and branches | top 99.6% / 99.3%, lane 100% / 100%, permute 100% / 100% | CI at 0c5275e |
-| Mutants | 26 of 30 and 14 of 20 | top 30/30 and 20/20 in RL4's sign-off, where mutant 95 was set aside (29/30 and 20/20 by the locked bench alone, which binds at a release), 30/30 and 19/20 in CI at 0c5275e, where that mutant's analysis did not finish; lane 30/30 and 19/20; permute 30/30 and 6/6 | RL4, CI |
+| Utilization | lanes 48%, permute 50% | lane 47.8%, permute 51.0% routed | RL6 |
+| Channels between partitions | at most 12 um | 11.664 to 11.988 um | RL6 |
+| Aspect | top about 2:1, lanes 1:1.3 portrait | top 540.59 x 274.32 um (1.97:1), lane 105.52 x 138.24 um (1:1.31) | RL6 |
+| Outline (locked goal) | lane at most 15,600, permute 9,700, top 157,000 um2 | lane 14,587, permute 9,152, top 148,296 um2 | RL6 |
+| Routing layers | partitions M6, top M7, M8 and M9 power | lane and permute routed on M2 to M6, top on M2 to M7, M8 and M9 only in the grid | RL6 |
+| SLVT | at most 28% of cells | lane 0.4%, permute 0.7%, top 2.9% routed, after their setup ECOs | RL6 |
+| Static IR drop | 3% per rail (1.0% + 2.0%) | lane 0.48% VDD and 0.47% VSS, permute 0.32% and 0.31%, top 1.22% and 1.12% at sign-off with the bumps' feed points (with the worst partition's own drop, 1.70% VDD and 1.59% VSS against 3%) | RL6, RL7 |
+| Scan chains | at most 600 flops | lane 8 (longest 531), permute 4 (448), top 3 of its own (longest 325, one on `aclk`); the shift simulation passes through every chain of each routed level, all 39 at the top, in both steppings | RL6 |
+| Spares | 3% of cell area, groups 15 um apart | lane 3.57%, permute 3.81%, top 3.93% of the routed cell area, groups at most 14.5 um apart (the top's over its own logic area only); B0 uses 26 in each lane and 21 in the top, against 30 | RL6 |
+| DRC, LVS | no error | every level of both steppings: router 0, DRC and LVS pass (the deck runs on a sample of windows: 36 of the lane's 154, 36 of the permute unit's 98, 308 of the top's 1,540) | RL6, RL7 |
+| Coverage | 90% lines and branches | top 99.6% / 99.3%, lane 100% / 100%, permute 100% / 100% | RL7 |
+| Mutants | 26 of 30 and 14 of 20 | top 29/30 and 20/20 under `--release`, which takes the locked bench alone (survivor 18, `hazard_stalls[13]` stuck at 0, is caught only by the counters bench that CI adds), with mutant 95 set aside by rule; lane 30/30 and 19/20; permute 30/30 and 6/6 | RL7 |
 
 ## What is closed and what is open
 
@@ -152,17 +159,19 @@ Closed:
   checks (`scripts/sram_corners.py`, checked in CI against every file that
   times the lane). Timing figures of the lane, the top and flat timing rest
   on that stand-in and are estimates.
-- Release 1.1 (runs RL3, RL4 and RL5): every level of both steppings
-  gives `SIGNOFF PASS` under `--release`, and `make handoff` writes the views of both
-  steppings from them. Flat timing passes in all eight runs (A0 and B0,
-  both modes, both corners). Release 1.0 (run RL1): `make signoff` from a
-  clean checkout of feb91b5 took 3 h 59 min.
+- Release 1.2 (runs RL6 and RL7): every level of both steppings gives
+  `SIGNOFF PASS` under `--release`, and `make handoff` writes the views of
+  both steppings from those databases. The top's hand-off constraints of
+  both steppings and both modes give the partitions' clock pins 60 ps of
+  setup and 29 ps of hold uncertainty. Flat timing passes in all eight runs
+  (A0 and B0, both modes, both corners). Release 1.0 (run RL1): `make
+  signoff` from a clean checkout of feb91b5 took 3 h 59 min.
 - B0 is built by make from A0's routed databases (`make eco-b0-vpu_lane`,
   `make eco-b0-vpu_top`): only the changed nets are routed, with every other
-  net held, and no cell is moved or resized. In release 1.1 the XOR at M1
-  and below finds no difference in either level (runs RL3 and RL4). The
-  spare count and GDS XOR checks have their bad-input runs
-  (`tests/eco_checks/`, run on RL3's lane, all cases as expected).
+  net held, and no cell is moved or resized. In release 1.2 the XOR at M1
+  and below finds no difference in either level (run RL6). The spare count
+  and GDS XOR checks have their bad-input runs (`tests/eco_checks/`, run on
+  RL6's lane in run RL7, all cases as expected).
 - The project's own checks: scan shift through every chain, the four-state
   reset check, the target check and the check that every clock uncertainty
   of the constraints has both a setup and a hold value, each with a run on
@@ -171,35 +180,31 @@ Closed:
 Open (each in `signoff/pending` with its figure, where sign-off or an own
 check judges it):
 
-- Release 1.1's tops were laid out and signed off with constraints that gave
-  the partitions' clock pins a hold uncertainty alone, which leaves their
-  setup uncertainty at zero in OpenSTA, so every setup check into a
-  partition at the top ran without the 33 ps (run U1). The constraints now
-  give those pins 60 ps for setup (33 ps and 27 ps for the derates that the
-  views leave out) and 29 ps for hold. Run RL6 built every level again with
-  them: the partitions and the B0 lane sign off under `--release` as before,
-  and the A0 top gives `SIGNOFF PASS` in a full run (setup +8.3 ps, hold
-  +2.2 ps). The B0 top made from it keeps M1 and below equal to A0's (GDS
-  XOR), flat timing passes for both steppings, and the B0 top gives `SIGNOFF
-  PASS` in a full run (setup +7.9 ps, hold +2.2 ps). No release has been cut from RL6, and `make handoff` has not been
-  run on it.
-- Release 1.1 was not rebuilt whole from a clean checkout: that run (RL5)
-  was stopped after the lane's routed layout, which equalled RL3's byte for
-  byte.
+- No release has been rebuilt whole from a clean checkout since release
+  1.0. Release 1.2's databases come from run RL6, built in steps at the
+  commits given under Releases, and release 1.1's clean rebuild (run RL5)
+  was stopped after the lane's routed layout, which equalled run RL3's byte
+  for byte.
 - The lane's port registers lie up to 30.2 ps from the mean clock arrival at
-  the slow corner (run RL3, `u_load_buffer/data_q[113]`), against the plan's
+  the slow corner (runs RL3 and RL6, `u_load_buffer/data_q[113]`), against the plan's
   30 ps; sign-off's own bar (55.6 ps) passes it. Two attempts have missed:
   run RL2's tree gave 44.4 ps, and a branch balance that delayed the gated
   branches to the ungated port registers raised the mean from 279 to
   371 ps, so that the clock gates, which stay early, missed setup from
   `tcm_st_ready` by 16.5 ps.
-- The B0 change leaves 17.0 ps of setup on the changed pair-conflict paths
-  in RL4 (51.0 ps in run B4), less than the 80 ps that the top's flow
-  constraints name for it (`flow/vpu_top/flow.sdc`), since the flow's
-  160 ps reserve read -7.4 ps on RL4's top.
+- The B0 change leaves 14.3 ps of setup on the changed pair-conflict paths
+  (`registers_01` and `registers_12`, run RL6), less than the 80 ps that the
+  top's flow constraints name for it (`flow/vpu_top/flow.sdc`). Before the
+  change A0 had 66.8 and 50.4 ps on those paths.
+- The top's input ECO aims at 80 ps of setup slack on `tcm_*` and
+  `scan_in*`, a margin set from run RL4's gap between the top's timing and
+  flat timing, before the partitions' clock pins had their setup
+  uncertainty. With it most of that margin is spare. It was kept, not
+  derived again.
 - The lane signs off with +0.4 ps of hold at the fast corner (an internal
-  path into the dot product). Flat timing of run RL4 prints hold as +0.000
-  ns at the fast corner in both steppings, so it passes with no margin.
+  path into the dot product), and the top with +2.2 ps. Flat timing of run
+  RL6 prints hold as +0.000 ns at the fast corner in both steppings, so it
+  passes with no margin.
 - The counters still spend 240 ps after the MAC event, since synthesis maps
   their module on its own and takes the event to arrive at time zero (run
   RL4).
@@ -213,7 +218,7 @@ check judges it):
   issued bundle) changes only values that the lanes do not use, since a
   lane takes the immediate in the cycle of `iss_op_valid` and its ALU result
   register loads only for a valid operation (with `scan_en` at 1 the
-  result's clock gate opens at every edge). In RL4's sign-off the second was
+  result's clock gate opens at every edge). In RL7's sign-off the second was
   set aside by rule, and in CI at 0c5275e its analysis did not finish. Each
   claim is checked by an assertion bound into every bench run of
   `tests/survivors/` in CI, and `tests/survivors/run_bad.sh` (outside CI)
