@@ -140,3 +140,9 @@ clean ``make signoff`` has run at the release's commit. In this build
 folder the levels' recorded inputs no longer match the checkout (the
 partitions' since 6b18f96, the top's since b0f4afb), so ``make signoff``
 here would build every level again.
+
+CI
+--
+
+``.ci/run`` on a clean clone of the release commit db6c742, with an empty
+``HOME``, passed 38 of 38 steps in 542 s.

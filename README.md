@@ -34,7 +34,7 @@ and are estimates.
 |---|---|---|---|
 | 1.0 | feb91b5 | RL1 | first release: every level of both steppings signed off under `--release`, the permute unit's port-register skew open (32.0 ps against 30) |
 | 1.1 | cc34f12 | RL3, RL4, RL5 | CTRL.CLEAR loses only the event at its own edge; shift constraints time the registers behind clock gates; the SRAM's slow and fast corners follow the kit's own spread; new layout of every level and both steppings; the lane's port-register skew open (30.2 ps against 30) |
-| 1.2 | the commit that adds this row | RL6, RL7 | the top's constraints give the partitions' clock pins 60 ps of setup uncertainty beside their 29 ps of hold (release 1.1's gave them hold alone, so its tops timed every setup check into a partition without the 33 ps, run U1); the top laid out again with them, and its input ECO may take a routed `HB2xp67` to `BUFx2`; the partitions and the B0 lane built again, equal to release 1.1's; the lane's port-register skew open (30.2 ps against 30) |
+| 1.2 | db6c742 | RL6, RL7 | the top's constraints give the partitions' clock pins 60 ps of setup uncertainty beside their 29 ps of hold (release 1.1's gave them hold alone, so its tops timed every setup check into a partition without the 33 ps, run U1); the top laid out again with them, and its input ECO may take a routed `HB2xp67` to `BUFx2`; the partitions and the B0 lane built again, equal to release 1.1's; the lane's port-register skew open (30.2 ps against 30) |
 
 A checkout of a release's commit rebuilds it with `make signoff`. Release
 1.2's databases are run RL6's. The partitions and the B0 lane were built
